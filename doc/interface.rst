@@ -27,14 +27,14 @@ Clocks and resets
      - in
      - APB reset, active low, asynchronous pin. Synchronized inside by two flops in the ``pclk`` domain.
 
-Both clocks must run while their reset is asserted. Each reset is taken through a two-flop synchronizer and then used as a synchronous reset, so it acts with a fixed delay. If ``rst_n`` is first sampled low at clock edge n, the ``clk`` domain is reset at edges n+2 onwards. If it is first sampled high again at edge m, the domain leaves reset at edge m+2, which is the first edge at which a port can complete a transfer. ``presetn`` acts the same way on ``pclk`` edges.
+Both clocks must run while their reset is asserted. Each reset is taken through a two-flop synchronizer and then used as a synchronous reset, so it acts with a fixed delay. If ``rst_n`` is first sampled low at clock edge n, the ``clk`` domain is reset at edges n+2 onwards. If it is first sampled high again at edge m, the domain leaves reset at edge m+2, which is the first edge at which a port can complete a transfer. One edge at which ``rst_n`` is sampled low is enough for a full reset. ``presetn`` acts the same way on ``pclk`` edges.
 
 Port handshakes follow the synchronized reset. While the ``clk`` domain is in reset, ``cmd_ready``, ``act_tready``, ``wgt_tready`` and ``res_tvalid`` are low, and while the ``pclk`` domain is in reset, ``apb_pready`` is low. A transfer completed at edge n or n+1, before the synchronized reset acts, is accepted and then cleared by the reset with everything else.
 
 A reset of one domain clears only that domain.
 
 * ``rst_n`` empties both banks of both buffers, the load FIFOs and the command queue, stops a running pass, clears every accumulator, shadow register and sticky flag, and ends the result stream. Beats of a pass that was cut by the reset never appear after it, so a result packet that was cut has no ``res_tlast``. A load burst that was cut is lost. The stream sources share the engine's reset and restart with whole bursts. APB reads during the reset show ``STATUS.ENGINE_RESET`` set.
-* ``presetn`` clears the APB state machine and any flag clear that has not completed. Passes, buffers, accumulators and every ``clk``-domain flag are left as they are. The status synchronizers into ``pclk`` are not reset, so the first read after ``presetn`` is released returns the true status.
+* ``presetn`` clears the APB state machine and abandons a flag clear that has not completed, which may or may not have taken effect. Passes, buffers, accumulators and every ``clk``-domain flag are left as they are. The status synchronizers into ``pclk`` are not reset, so the first read after ``presetn`` is released returns the true status. An access whose access phase is still held when the domain leaves reset is then carried out in full, as a new access.
 
 Ports
 -----
@@ -238,7 +238,7 @@ Sequencing and timing
 
 The command queue holds two commands that have not started. A command accepted at edge c can start at edge c+1. A pass starts at the first edge s at which it is at the head of the queue, the previous pass has issued its last step, and both of its banks are loaded (counting a last write at edge s, and not counting a bank that the previous pass releases). It then issues one step per cycle. Step k's read address is registered at edge s+k, and the pass leaves the queue at edge s.
 
-A pass with K < L first issues L - K idle steps, so its first step is at edge s + L - K. This keeps the last steps of any two passes at least L cycles apart, which the drain needs.
+A pass with K < L first issues L - K idle steps, so step k is registered at edge s + L - K + k. This keeps the last steps of any two passes at least L cycles apart, which the drain needs.
 
 For a step whose read address is registered at edge e:
 
@@ -283,7 +283,7 @@ At the last step of a pass every lane's accumulator and NaN flag are copied into
 Register file
 -------------
 
-Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` are ignored. Reads and writes take no wait state, except a write to ``FLAGS``, which holds ``apb_pready`` low until the clear has taken effect in the ``clk`` domain (about six ``pclk`` cycles).
+Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` are ignored. Reads and writes take no wait state, except a write to ``FLAGS``, which holds ``apb_pready`` low until the clear handshake has returned to idle. With both clocks at their nominal periods this takes at most 10 ``pclk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ An access to any other offset, and a write to ``ID`` or ``STATUS``, completes wi
 STATUS
 ~~~~~~
 
-Each bit is synchronized into ``pclk`` on its own, so bits read together may come from different ``clk`` cycles.
+Each bit is synchronized into ``pclk`` on its own, so bits read together may come from different ``clk`` cycles, and a field of two bits (``QUEUE_COUNT``) can read a mix of its old and new value while it changes.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,75 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Rows DR-1 to DR-12 are the faults that the first review showed, each fixed in the Nantwich-MAC engine specification and the Interface specification. Rows R2-1 to R2-3 are cases from a second reading of the plan that held for it. Their rules are now in the same two documents.
+
+The last column names the bench run (``test=NAME``) or flow run that must cover the case. It records coverage, not a result. Results are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1. At L = 6, a pass of K = 1 after K = 256 ends one cycle after it, so its shadow copy overwrites lanes 1 to 5 of the previous pass before they drain.
+     - high
+     - A pass with K < L is preceded by L - K idle steps, so the last steps of two passes are at least L cycles apart.
+     - ``test=short_passes``
+   * - DR-2. An FP16 pass with an infinity input drains 0x7E00, but the next pass chained without ``CLEAR`` drains a finite value although its sum includes the infinity.
+     - medium
+     - The NaN flag belongs to the accumulator, clears only with it and is copied into the shadow register.
+     - ``test=chaining``
+   * - DR-3. A pass accepted while its bank still holds old data reads that data, and the result depends on whether the command or the new burst arrives first.
+     - medium
+     - Banks are empty or loaded. A burst fills only an empty bank, and the command's release bits empty a bank after its last reader.
+     - ``test=buffers``
+   * - DR-4. A one-beat burst both sets the loaded flag (``TLAST``) and clears it (first beat), so a K = 1 pass can wait for good.
+     - medium
+     - The first beat clears nothing. Only the ``TLAST`` beat makes an empty bank loaded.
+     - ``test=buffers``
+   * - DR-5. The kit's SRAM model ORs a write into the old word, so reloading 2.0 over 1.0 reads infinity in simulation.
+     - medium
+     - The project's own SRAM simulation models, named in the sign-off configuration.
+     - ``test=buffers``
+   * - DR-6. The lane clock gates stay closed during ``rst_n``, so an idle lane keeps its accumulator and the next pass without ``CLEAR`` adds to it. At power-up the accumulators keep random state.
+     - high
+     - Each lane gate is enabled by stage valid OR the synchronized reset.
+     - ``test=reset_engine``, and gate-level runs from random starts in sign-off
+   * - DR-7. A burst cut by ``rst_n`` and resumed after it is written from word 0, and a result packet cut by it never gets ``res_tlast``.
+     - high
+     - A burst cut by the reset is lost and the stream sources restart with whole bursts. ``res_tuser`` marks beat 0, so the writeback buffer can drop a cut packet.
+     - ``test=reset_engine``
+   * - DR-8. ``presetn`` alone resets a toggle-based flag clear and clears a set ``clk``-domain flag, and the first read after it returns a synchronizer's reset value.
+     - medium
+     - Four-phase request and acknowledge acting only on the request's rising edge. The ``pclk`` synchronizers are not reset by ``presetn``.
+     - ``test=reset_apb``
+   * - DR-9. The head pass waits for weight bank 1 while the weight port offers a burst into loaded bank 0 first, so the engine hangs.
+     - medium
+     - The Interface specification requires bursts in the order of the passes that first read them, and ``STATUS`` shows which bank the head pass waits for.
+     - ``test=errors``, and the watchdog of every run
+   * - DR-10. A clock split of 380 ps trunk and 180 ps tile tree reaches 588 ps with derate against 595 ps, and a realistic tile tree with gates breaks it.
+     - high
+     - A larger share for the tile tree (Nantwich-MAC engine specification, section Clock tree), with SRAM and top-flop trees matched to the tile trees.
+     - The project's insertion and skew script on the routed top (not written yet)
+   * - DR-11. The stage budget assumed 60 ps clock-to-output, but SDFHx1 at SS gives 73 to 90 ps at real loads.
+     - medium
+     - About 730 ps of logic per stage in the budget table.
+     - Placed timing at SS, recorded in ``runs/``
+   * - DR-12. About 330 load and command pins share the west edge, and the activation SRAMs behind them block M1 to M4.
+     - medium
+     - West-edge pins in front of the SRAMs go on M6.
+     - ``scripts/check_floorplan.py``, and global routing without overflow at the west edge
+   * - R2-1. The top is signed off with the tiles as abstracts, whose LEF and timing views carry no current, so the top's IR drop would miss the tiles' load.
+     - high
+     - The top's IR analysis loads each tile instance with the power of the tile's own workload run, which is the sign-off default for a hardened block. The top's IR report must show a current at every tile.
+     - The top's sign-off IR check (not run yet)
+   * - R2-2. A second sticky-flag clear written while the first handshake is still active is lost.
+     - medium
+     - A ``FLAGS`` write holds ``apb_pready`` low until the four-phase handshake has returned to idle, so back-to-back clears each run their own handshake (Interface specification, section FLAGS).
+     - ``test=apb`` (back-to-back clears 10 ns apart)
+   * - R2-3. A port could complete a transfer while the logic behind it is in reset, and APB had no rule for this.
+     - medium
+     - The ports follow each domain's synchronized reset. ``cmd_ready``, ``act_tready``, ``wgt_tready``, ``res_tvalid`` and ``apb_pready`` are gated combinationally with it, and the reset acts two edges after the pin (Interface specification, section Clocks and resets).
+     - ``test=reset_engine``, ``test=reset_apb``

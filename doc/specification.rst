@@ -1,0 +1,369 @@
+Nantwich-MAC engine specification
+=================================
+
+The Nantwich-MAC engine is the INT16/FP16 multiply-accumulate array of the ADAS NPU, one of four identical engines in the SoC. It is built in ASAP7 and closes at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C. The top level ``mac_engine`` holds eight copies of one hardened tile ``mac_tile``, the eight buffer SRAMs, the operand feeders, the load, command and result ports and the APB register file.
+
+The engine is output-stationary. Each tile takes one activation per step and keeps L accumulators (``LANES``, planned 6), one per lane. A pass of length K streams K steps through the array and leaves an 8 x L block of dot products in the accumulators, which the tiles then drain as one result packet. What is seen at the ports and registers is specified in the Interface specification.
+
+Data flow
+---------
+
+A pass reads one bank of each buffer. In every cycle of a pass the feeders read one activation word and one weight word:
+
+* The activation word holds eight operands, one for each tile. Each tile gets its own 16 bits.
+* The weight word holds L operands, one for each lane, and is broadcast to all eight tiles.
+* Lane j of tile t multiplies its activation by weight j and adds the product to its accumulator, so the array performs 8 x L MACs per cycle (48 at L = 6) and a pass of length K takes K cycles.
+
+Both buffers are ping-pong. While a pass reads one bank, the load ports fill the other bank, so a steady stream of passes runs without gaps. A bank is either empty or loaded, and a bank is written only while empty and read only while loaded. The single-port SRAMs therefore never see a read and a write in the same cycle. The rules for banks, release bits and burst order are in the Interface specification (section Buffers).
+
+.. list-table:: Buffer SRAMs
+   :header-rows: 1
+
+   * - Buffer
+     - Per bank
+     - Macro
+     - Size (um)
+   * - Activation
+     - one 256x128
+     - ``fakeram_256x128``
+     - 16.72 x 84
+   * - Weight
+     - ceil(L/2) 256x32 (3 at L = 6)
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+
+At the end of a pass every lane copies its accumulator into a shadow register, and the tile's drain converts one lane per cycle into a 32-bit result. The result port carries one beat per lane, with all eight tiles side by side in the 256-bit word. The drain takes L cycles, which hide behind the next pass whenever K >= L.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``mac_lane``
+     - tile
+     - Operand decode, the 17x17 multiplier, alignment, sign, 80-bit accumulate and saturate, NaN flag, shadow register
+   * - ``mac_drain``
+     - tile
+     - One per tile. Steps through the L shadow registers and converts each to FP16 or saturates it to INT32
+   * - ``mac_tile``
+     - tile
+     - Registered ports, the stage-control pipeline common to all lanes, L lanes and the drain
+   * - ``mac_load``
+     - top
+     - The two AXI4-Stream load ports with their FIFOs, bank state and SRAM writes
+   * - ``mac_cmd``
+     - top
+     - Command port, two-entry queue and the pass sequencer (read addresses and step tags)
+   * - ``mac_feeder``
+     - top
+     - Bank select and the single broadcast register set that drives all tiles
+   * - ``mac_result``
+     - top
+     - Collects the eight tile results into the 256-bit result stream
+   * - ``mac_regs``
+     - top
+     - APB register file in the ``pclk`` domain, status, sticky flags and the clock-domain crossings
+   * - ``mac_sram_256x128``, ``mac_sram_256x32``
+     - top
+     - SRAM wrappers. Simulation uses the project's own models, because the kit's fakeram model ORs a write into the old word
+   * - ``mac_clock_gate``
+     - both
+     - Integrated clock gate wrapper with a test enable
+   * - ``mac_sync``
+     - both
+     - Two-flop synchronizer wrapper
+
+The RTL holds one copy of each broadcast and control register. Only the flow may duplicate them, on placed timing, and the routed netlists must stay equivalent to the RTL with the same cycle latency.
+
+Arithmetic
+----------
+
+Both modes use one signed 17x17 multiplier per lane. An INT16 operand is sign-extended to 17 bits. An FP16 operand gives its 11-bit significand with the hidden bit, zero-extended, and the sign and exponent are handled beside the multiplier. This follows the common integer mantissa product of *XtraMAC: An Efficient MAC Architecture for Mixed-Precision LLM Inference on FPGA* (section "What carries the argument") and of *XtraMAC: Adaptive Mixed-Precision MAC* (section "3. Unified arithmetic decomposition"), where an integer operand is treated as a mantissa with a fixed exponent. The mode switch is then a mux in front of and behind the multiplier, not a reconfiguration. Unlike the reconfigurable unit of *TransDot: An Area-efficient Reconfigurable Floating-Point Unit for Trans-Precision Dot-Product Accumulation for FPGA AI Engines* (section "Core claim"), which needs an extra stage in one of its modes, our INT16 product passes the same stages as an FP16 product with a shift of zero, so both modes have the same latency.
+
+The accumulator is 80 bits wide. In FP16 mode its LSB weighs 2^-40. The largest FP16 product has a significand product just under 2^22 and a left shift of 50, so it is just under 2^72 LSBs. That leaves seven bits of headroom below the saturation limit at 2^79.
+
+The exact rules for flushing, NaN handling, truncation, saturation and the drain's rounding are in the Interface specification (section Arithmetic and section Results). The reference model in ``model/`` implements them.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the edge at which the sequencer registers a read address to the edge at which the accumulator holds the sum that includes that word. The edges below are those of the Interface specification (section Sequencing and timing). The table adds where each register sits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Unit
+     - Level
+   * - 0
+     - read address and step tags
+     - ``mac_cmd``
+     - top
+   * - 1
+     - SRAM read data
+     - SRAM wrappers
+     - top
+   * - 2
+     - feeder register after the bank select
+     - ``mac_feeder``
+     - top
+   * - 3
+     - tile input register
+     - ``mac_tile``
+     - tile
+   * - 4
+     - decode (exponent sum, class, operand mux)
+     - ``mac_lane``
+     - tile
+   * - 5
+     - radix-4 partial products, carry-save
+     - ``mac_lane``
+     - tile
+   * - 6
+     - product
+     - ``mac_lane``
+     - tile
+   * - 7
+     - aligned magnitude
+     - ``mac_lane``
+     - tile
+   * - 8
+     - signed addend
+     - ``mac_lane``
+     - tile
+   * - 9
+     - accumulator
+     - ``mac_lane``
+     - tile
+
+We use 9 of the 11 cycles that the specification allows. A spare stage is spent only if placed timing at SS shows a path that RTL restructuring cannot fix, and the Interface specification then states the new count. The latency is the same in every tile and both modes by construction. One broadcast register set in ``mac_feeder`` drives all tiles in the same cycle, every tile has the same stages, and an INT16 product takes the FP16 path with no shift.
+
+The drain copies all accumulators into the shadow registers at the last step of a pass and then emits one lane per cycle. The shadow copies of two passes must therefore be at least L cycles apart. Two passes start at least K cycles apart, but a short pass after a long one can end one cycle after it (K = 256 followed by K = 1), and its shadow copy would overwrite lanes that have not yet been drained. To avoid this, a pass with K < L is preceded by L - K idle steps, which keeps the last steps of any two passes at least L cycles apart (DR-1). The drain's own timing is in the Interface specification (section Sequencing and timing).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Corners and margins
+   * - ``clk``
+     - 937.5 ps
+     - Setup at SS, 0.63 V, 100 C, hold at SS and FF, 5% OCV, uncertainty 30 ps setup and 8 ps hold
+   * - ``pclk``
+     - 5 ns
+     - Asynchronous to ``clk``, same corners and margins
+
+The constraints are split by mode:
+
+* ``func`` is normal operation with ``scan_en`` and ``scan_mode`` held low.
+* ``shift`` is scan shift. Both clocks run at 10 ns, and ``scan_en`` = ``scan_mode`` = 1 by case analysis.
+
+The two clock domains meet only in ``mac_regs``:
+
+* Level status crosses into ``pclk`` through ``mac_sync``, one synchronizer per bit.
+* A sticky-flag clear crosses into ``clk`` by a four-phase request and acknowledge. The ``clk`` side acts only on the rising edge of the request, so a ``presetn`` that drops the request clears nothing (DR-8).
+* A write to ``FLAGS`` holds ``apb_pready`` low until the handshake has returned to idle, so a second clear that follows at once runs a handshake of its own (R2-2).
+* The ``pclk`` synchronizer stages are not reset by ``presetn``, so the first read after its release shows the true status.
+
+Both resets are asynchronous pins. Each is synchronized in its own domain by a two-flop synchronizer and then used as a synchronous reset. The clocks must run while a reset is asserted. The ready and valid outputs of each port are gated combinationally with their domain's synchronized reset, so no port completes a transfer while the logic behind it is in reset (R2-3). A reset of one domain clears only that domain. What each reset alone does, and when it acts, is in the Interface specification (section Clocks and resets).
+
+Scan and clock gating
+---------------------
+
+The design is full scan. The ASAP7 scan flop (SDFH) has only a QN output, so the chains invert. It has no asynchronous reset either, which is why both resets are used as synchronous resets. The scan flops are swapped in after the floorplan.
+
+Every lane's pipeline stages and its accumulator sit behind ``mac_clock_gate`` instances, one per stage, and the drain's stages are gated the same way. A gate is enabled by the stage-valid pipeline OR the synchronized reset, and its test enable is ``scan_en``. The reset term is needed because a gate that stays closed would otherwise let an idle lane keep its accumulator through a reset (DR-6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Contents
+   * - 0 to 15
+     - ``clk``
+     - Chains 2t and 2t+1 pass through tile t. The top's own ``clk`` flops are stitched by location ahead of the tile segment nearest to them.
+   * - 16
+     - ``pclk``
+     - The ``pclk`` flops of ``mac_regs``
+
+The tile declares its two chains in its RTL (``scan_in[1:0]``, ``scan_out[1:0]``) and is stitched as a block. The top stitches its own flops after a first global placement.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square, and its side follows from its cell area at the specification's 58% utilization:
+
+    a = sqrt(A_cells / 0.58)
+
+The figures below are the estimate that the first synthesis will replace. With about 26,000 cells and 3,300 to 3,700 um2 of cell area including scan flops, a is 75.4 to 79.9 um, so we plan for a tile of about 76 to 80 um. The outline is fixed at RTL freeze from the synthesized area.
+
+All tile pins, the clock pin included, lie on the edge that faces the spine, which is the south edge in the tile's own frame. Signal pins are placed on M3 and M5. At L = 6 there are about 160 signal pins (16 activation bits, 96 weight bits, step tags, reset, scan, and 32 result bits with their flags), which gives about 0.5 um of edge per pin. The tile routes signals and supplies on M1 to M6, with its supply pins on M6.
+
+Top
+~~~
+
+The top is about 430 x 205 um, an aspect of about 2:1. The SRAMs and feeders form a column on the west edge. The tiles stand in two rows of four on either side of a horizontal spine.
+
+.. list-table:: West column, from the west edge inward
+   :header-rows: 1
+
+   * - Element
+     - Width (um)
+     - Orientation
+     - Pins face
+   * - Activation SRAMs, two stacked (168 um high)
+     - 16.72
+     - MY
+     - east
+   * - Logic channel (load, command, feeders)
+     - about 20
+     - 
+     - 
+   * - Weight bank 0, three stacked (126 um high)
+     - 8.36
+     - R0
+     - west, into the channel
+   * - Weight bank 1, three stacked (126 um high)
+     - 8.36
+     - MY
+     - east, toward the spine
+
+The macros take 33.4 um of the column's width, and the logic channel and halos bring it to about 60 um. ``mac_regs`` sits at the southwest corner beside the APB pins.
+
+The north row of tiles is placed R0 with its pin edge facing south. The south row is mirrored (MX), so its pin edge faces north. The spine is about 30 um high and runs from the west column to the east edge. It holds the broadcast buffering, the result collection with ``mac_result`` at its east end, and the clock trunk. The channels between neighbouring tiles are plain and at most 12 um wide.
+
+With a tile of side a, the die is about
+
+    W = 60 + 4a + 3 x 12 + 20 (east strip for the result register and pins)
+
+    H = 2a + 30 + 2 x 10 (north and south edge strips)
+
+which at a = 78 um gives 428 x 206 um. The two activation SRAMs (168 um) and each weight bank (126 um) fit in that height.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Notes
+   * - West
+     - ``act_*``, ``wgt_*``, ``cmd_*`` (about 330 pins)
+     - On M6, because the SRAMs behind them block M1 to M4 (DR-12)
+   * - East
+     - ``res_*``
+     - Next to ``mac_result`` at the spine's east end
+   * - South
+     - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``, ``scan_*``
+     - Beside ``mac_regs``
+   * - North
+     - ``clk``
+     - At the northeast corner, where the cluster clock spine ends near the LPDDR PHY
+
+The top routes signals on M1 to M7, with M7 running vertically over the tiles. M8 and M9 carry power.
+
+Clock tree
+----------
+
+``clk`` enters at the northeast corner. A trunk on M6 and M7 with double width and spacing runs south to the spine and then west along it, tapping each tile's clock pin, the SRAM clock pins and the top's own flops. The SRAMs and the top flops get local trees matched to the tile trees, so that skew stays within the specification's 100 ps across the ``clk`` domain.
+
+The insertion budget is split between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - Pin to each tile's clock pin (top trunk)
+     - 290 ps
+   * - Tile tree with its clock gates
+     - 250 ps
+   * - Sum
+     - 540 ps
+   * - Sum with the 5% late derate
+     - 567 ps
+   * - Specification's limit
+     - 595 ps
+
+This leaves 28 ps of margin. An earlier split of 380 ps for the trunk and 180 ps for the tile left no room for a realistic tile tree with gates (DR-10).
+
+Power
+-----
+
+Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top grid runs on M8 and M9, with M7 straps down to the tiles' M6 supply pins and M5 straps over the SRAMs' M4 pins.
+
+The static IR drop of the tile adds to that of the top grid at the tile's pins, so the specification's 3% per rail is divided between the levels:
+
+* tile 1.0%
+* top 2.0%
+
+The top is analysed with the tiles as abstracts, which carry no current. The top's IR analysis therefore loads each tile instance with the power of the tile's own workload run, which is the sign-off command's default for a hardened block (R2-1). The SRAMs count at the specification's estimates of 6 mW per 256x128 and 2 mW per 256x32, 24 mW in all at L = 6.
+
+Flops, clock buffers and most logic use LVT cells. SLVT is used only on paths that need it, within the specification's 32% of cells per level.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Logic per stage at SS
+     - about 730 ps
+     - 937.5 less 30 uncertainty, 90 clock-to-output of SDFHx1 (75 to 90 ps at real loads) and 25 setup gives 792.5 ps. The 5% derate on the data path and on the non-common part of the clock tree takes it to about 730 ps (DR-11).
+   * - Accumulate loop
+     - about 450 ps
+     - 80-bit add, saturate and clear mux in one cycle
+   * - SRAM read to feeder register
+     - 240 ps plus the bank mux
+     - 218 ps clock-to-output in the typical-only view, with a 10% derate
+   * - Feeder to farthest tile input
+     - about 300 ps
+     - about 400 um of buffered wire from the west column to the east tiles
+   * - Farthest tile output to result register
+     - about 300 ps
+     - about 380 um of buffered wire from the west tiles to ``mac_result``
+   * - Cells
+     - about 218,000
+     - 8 x 26,000 in the tiles and about 10,000 of the top's own
+
+The SRAM figure rests on a typical-only model and is an estimate. The tile's constraints split each boundary path between the tile and the top to match the two wire budgets.
+
+``LANES`` has the largest effect on size. We plan 6, and the specification accepts 5 to 7 after trial synthesis. At L = 7 each weight bank needs four SRAMs and the column grows. The decision will be recorded in ``runs/`` after the first synthesis.
+
+Levels and sign-off
+-------------------
+
+The engine is built and signed off at two levels, each with its own sign-off configuration under ``signoff/``:
+
+* ``mac_tile``, hardened once and placed eight times
+* ``mac_engine``, with the tiles as abstracts and the SRAMs by the kit's views
+
+The locked limits are in ``signoff/mac_tile.limits.toml`` and ``signoff/mac_engine.limits.toml``. The engine's testbench prints the throughput, the lane count and the read-to-update latency as figures for the sign-off goals.
+
+The sign-off command does not judge everything across the hierarchy. The project's own scripts measure:
+
+* flat timing across both levels
+* clock skew and insertion delay from the top's clock pin to every flop
+* tile utilization
+* the Vt mix of each level
+* a scan shift simulation through every chain
+* a four-state simulation in which no control output is unknown after reset
+
+Status
+------
+
+The RTL is not frozen yet. The tile outline, the ``LANES`` decision and the budgets above will be updated from the first synthesis and placement, and the runs that decide them will be recorded in ``runs/``.
