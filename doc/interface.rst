@@ -3,7 +3,7 @@ Interface specification
 
 The MAC engine (``mac_engine``) computes blocks of dot products for the NPU. Activations and weights are streamed into on-chip buffers through two AXI4-Stream load ports, a command starts a pass over one bank of each buffer, and the engine streams the results out on a 256-bit AXI4-Stream port. An APB register file gives status and sticky error flags. This document specifies what is seen at the ports and in the registers, fully enough to verify from. The reference model in ``model/`` implements it bit for bit.
 
-``LANES`` (L) is the number of lanes per tile, set in ``rtl/mac_pkg.sv`` (6). There are eight tiles, so the engine performs 8 x L multiply-accumulates per cycle while a pass runs.
+``LANES`` (L) is the number of lanes per tile, set in ``rtl/mac_pkg.sv`` (7). There are eight tiles, so the engine performs 8 x L multiply-accumulates per cycle while a pass runs.
 
 Clocks and resets
 -----------------
@@ -296,8 +296,8 @@ Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` are ignored. Re
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D43_0601
-     - Bits 31:16 0x4D43, bits 15:8 LANES (6), bits 7:0 version 1.
+     - 0x4D43_0701
+     - Bits 31:16 0x4D43, bits 15:8 LANES (7), bits 7:0 version 1.
    * - 0x004
      - ``STATUS``
      - RO

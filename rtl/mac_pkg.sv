@@ -1,8 +1,8 @@
 // Shared sizes and command word fields of the MAC engine.
 package mac_pkg;
 
-  // LANES per tile (trial synthesis picks 5 to 7)
-  localparam int LANES = 6;
+  // LANES per tile (7 after trial synthesis; see runs/)
+  localparam int LANES = 7;
   localparam int TILES = 8;
 
   localparam int WGT_BITS = 16 * LANES;

@@ -1,0 +1,156 @@
+// Hardened MAC tile: registered ports, stage control, the lanes and the drain.
+module mac_tile
+  import mac_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+  input  logic [1:0]          scan_in,
+  output logic [1:0]          scan_out,
+  input  logic                step_valid,
+  input  logic                step_first,
+  input  logic                step_last,
+  input  logic                step_clear,
+  input  logic                step_mode,
+  input  logic [15:0]         act_data,
+  input  logic [WGT_BITS-1:0] wgt_data,
+  output logic                result_valid,
+  output logic                result_first,
+  output logic                result_last,
+  output logic                result_mode,
+  output logic [31:0]         result_data,
+  output logic                nan_input,
+  output logic                acc_saturated,
+  output logic                result_saturated
+);
+
+  // SCAN PORTS
+  // The chains are stitched in layout, so the RTL leaves scan_in unread.
+  assign scan_out = 2'b00;
+
+  // INPUT REGISTERS
+  logic                reset_in;
+  logic [15:0]         act_in;
+  logic [WGT_BITS-1:0] wgt_in;
+
+  always_ff @(posedge clk) begin
+    reset_in <= reset;
+    act_in <= act_data;
+    wgt_in <= wgt_data;
+  end
+
+  // STAGE CONTROL
+  // Tags are indexed by the edge that writes them; edge 3 is the input register.
+  logic [9:3] stage_valid;
+  logic [8:3] stage_first;
+  logic [9:3] stage_last;
+  logic [8:3] stage_clear;
+  logic [9:3] stage_mode;
+  logic       last_mode;
+  logic       restart;
+
+  always_ff @(posedge clk) begin
+    if (reset_in)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[8:3], step_valid};
+    stage_first <= {stage_first[7:3], step_first};
+    stage_last <= {stage_last[8:3], step_last};
+    stage_clear <= {stage_clear[7:3], step_clear};
+    stage_mode <= {stage_mode[8:3], step_mode};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_in)
+      last_mode <= 1'b0;
+    else if (stage_valid[8])
+      last_mode <= stage_mode[8];
+  end
+
+  assign restart = stage_first[8] && (stage_clear[8] || stage_mode[8] != last_mode);
+
+  // SHADOW CONTROL
+  logic shadow_load;
+  logic shadow_mode;
+
+  assign shadow_load = stage_valid[9] && stage_last[9];
+
+  always_ff @(posedge clk) begin
+    if (reset_in)
+      shadow_mode <= 1'b0;
+    else if (shadow_load)
+      shadow_mode <= stage_mode[9];
+  end
+
+  // LANES
+  logic [10:4]                    stage_enable;
+  logic [LANES-1:0]               lane_nan;
+  logic [LANES-1:0]               lane_overflow;
+  logic [LANES-1:0][ACC_BITS-1:0] shadow_value;
+  logic [LANES-1:0]               shadow_nan;
+
+  assign stage_enable = {shadow_load, stage_valid[8:3]} | {7{reset_in}};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    mac_lane u_lane (
+      .clk          (clk),
+      .reset        (reset_in),
+      .test_enable  (scan_en),
+      .stage_enable (stage_enable),
+      .decode_mode  (stage_mode[3]),
+      .addend_mode  (stage_mode[7]),
+      .restart      (restart),
+      .act_data     (act_in),
+      .wgt_data     (wgt_in[16*lane +: 16]),
+      .nan_decoded  (lane_nan[lane]),
+      .acc_overflow (lane_overflow[lane]),
+      .shadow_value (shadow_value[lane]),
+      .shadow_nan   (shadow_nan[lane])
+    );
+  end
+
+  // STATUS PULSES
+  always_ff @(posedge clk) begin
+    if (reset_in) begin
+      nan_input <= 1'b0;
+      acc_saturated <= 1'b0;
+    end else begin
+      nan_input <= stage_valid[4] && |lane_nan;
+      acc_saturated <= stage_valid[9] && |lane_overflow;
+    end
+  end
+
+  // DRAIN
+  mac_drain u_drain (
+    .clk              (clk),
+    .reset            (reset_in),
+    .test_enable      (scan_en),
+    .load             (shadow_load),
+    .shadow_mode      (shadow_mode),
+    .shadow_value     (shadow_value),
+    .shadow_nan       (shadow_nan),
+    .result_valid     (result_valid),
+    .result_first     (result_first),
+    .result_last      (result_last),
+    .result_mode      (result_mode),
+    .result_data      (result_data),
+    .result_saturated (result_saturated)
+  );
+
+  // LATENCY CHECKS
+  // A step in the input register reaches the accumulator six edges later unless a reset
+  // intervenes, and the first and last beats of its pass leave the output registers six
+  // and 5 + LANES edges after the shadow copy.
+  assert property (@(posedge clk) stage_valid[9] |-> $past(stage_valid[3], 6));
+  assert property (@(posedge clk) $past(stage_valid[3], 6) && !$past(reset_in, 1) && !$past(reset_in, 2) && !$past(reset_in, 3)
+                   && !$past(reset_in, 4) && !$past(reset_in, 5) && !$past(reset_in, 6) |-> stage_valid[9]);
+  assert property (@(posedge clk) result_first |-> $past(shadow_load, 6));
+  assert property (@(posedge clk) result_last |-> $past(shadow_load, 5 + LANES));
+
+  // Shadow copies of two passes must be at least LANES cycles apart, so the drain finishes
+  // one pass before the next overwrites the shadow registers.
+  for (genvar distance = 1; distance < LANES; distance++) begin : gen_spacing
+    assert property (@(posedge clk) shadow_load |-> !$past(shadow_load, distance));
+  end
+
+endmodule
