@@ -139,6 +139,8 @@ Result port (AXI4-Stream, no TREADY)
      - out
      - Bit 0 marks beat 0 of a pass. Bit 1 is the pass mode (1 for FP16).
 
+``res_tdata``, ``res_tlast`` and ``res_tuser`` carry no meaning while ``res_tvalid`` is low.
+
 APB4 slave (``pclk``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -327,7 +329,7 @@ Each bit is synchronized into ``pclk`` on its own, so bits read together may com
      - The ``clk`` domain is in reset.
    * - 1
      - ``BUSY``
-     - A command is queued, a pass is running or its results are still draining.
+     - A command is queued, a pass is running or its results are still draining (until the last beat has been driven).
    * - 3:2
      - ``QUEUE_COUNT``
      - Commands waiting in the queue (0 to 2).
@@ -345,10 +347,10 @@ Each bit is synchronized into ``pclk`` on its own, so bits read together may com
      - The head pass waits for its weight bank.
    * - 10
      - ``HEAD_ACT_BANK``
-     - Activation bank of the head pass.
+     - Activation bank of the head pass (0 with an empty queue).
    * - 11
      - ``HEAD_WGT_BANK``
-     - Weight bank of the head pass.
+     - Weight bank of the head pass (0 with an empty queue).
 
 FLAGS
 ~~~~~

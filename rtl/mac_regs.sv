@@ -1,0 +1,217 @@
+// APB register file with the status and flag crossings from the compute clock.
+module mac_regs
+  import mac_pkg::*;
+(
+  // COMPUTE CLOCK DOMAIN
+  input  logic         clk,
+  input  logic         reset,
+  input  logic [11:1]  status,             // STATUS bits 11:1, combinational
+  input  logic [5:0]   flag_set,           // FLAGS events
+
+  // APB CLOCK DOMAIN
+  input  logic         pclk,
+  input  logic         preset,
+  input  logic [11:0]  paddr,
+  input  logic         psel,
+  input  logic         penable,
+  input  logic         pwrite,
+  input  logic [31:0]  pwdata,
+  input  logic [3:0]   pstrb,
+  output logic [31:0]  prdata,
+  output logic         pready,
+  output logic         pslverr
+);
+
+  localparam logic [31:0] ID_VALUE = {16'h4d43, 8'(LANES), 8'h01};
+
+  // CLK SIDE STATUS
+  logic [11:0]  status_q;
+
+  always_ff @(posedge clk) begin
+    status_q <= {status, reset};
+  end
+
+  // CLK SIDE FLAGS AND CLEAR
+  // The request edge detector and acknowledge are left out of the rst_n reset,
+  // so a FLAGS write still completes while the compute domain is in reset.
+  logic         clear_request;
+  logic [5:0]   clear_mask;
+  logic         request_sync;
+  logic         clear_ack;
+  logic         clear_now;
+  logic [5:0]   flags;
+
+  mac_sync u_request_sync (
+    .clk      (clk),
+    .data_in  (clear_request),
+    .data_out (request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    clear_ack <= request_sync;
+  end
+
+  assign clear_now = request_sync & ~clear_ack;
+
+  // A flag set in the cycle of its clear stays set.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flags <= 6'd0;
+    end else if (clear_now) begin
+      flags <= (flags & ~clear_mask) | flag_set;
+    end else begin
+      flags <= flags | flag_set;
+    end
+  end
+
+  // PCLK SYNCHRONIZERS
+  logic [11:0]  status_sync;
+  logic [5:0]   flags_sync;
+  logic         ack_sync;
+
+  mac_sync #(.WIDTH(12)) u_status_sync (
+    .clk      (pclk),
+    .data_in  (status_q),
+    .data_out (status_sync)
+  );
+
+  mac_sync #(.WIDTH(6)) u_flags_sync (
+    .clk      (pclk),
+    .data_in  (flags),
+    .data_out (flags_sync)
+  );
+
+  mac_sync u_ack_sync (
+    .clk      (pclk),
+    .data_in  (clear_ack),
+    .data_out (ack_sync)
+  );
+
+  // APB DECODE
+  localparam logic [9:0] ADDR_ID = 10'd0;
+  localparam logic [9:0] ADDR_STATUS = 10'd1;
+  localparam logic [9:0] ADDR_FLAGS = 10'd2;
+
+  logic         setup;
+  logic         flags_write;
+  logic [31:0]  read_value;
+  logic         access_error;
+
+  assign setup = psel & ~penable;
+  assign flags_write = pwrite & (paddr[11:2] == ADDR_FLAGS);
+
+  always_comb begin
+    read_value = 32'd0;
+    access_error = 1'b0;
+    case (paddr[11:2])
+      ADDR_ID: begin
+        read_value = ID_VALUE;
+        access_error = pwrite;
+      end
+      ADDR_STATUS: begin
+        read_value = {20'd0, status_sync};
+        access_error = pwrite;
+      end
+      ADDR_FLAGS: begin
+        read_value = {26'd0, flags_sync};
+      end
+      default: begin
+        access_error = 1'b1;
+      end
+    endcase
+    if (pwrite | access_error) begin
+      read_value = 32'd0;
+    end
+  end
+
+  // Read data and error are registered in the setup phase, so the access phase
+  // drives them from flops.
+  always_ff @(posedge pclk) begin
+    if (preset) begin
+      prdata <= 32'd0;
+      pslverr <= 1'b0;
+    end else if (setup) begin
+      prdata <= read_value;
+      pslverr <= access_error;
+    end
+  end
+
+  // FLAG CLEAR HANDSHAKE
+  // A FLAGS write holds PREADY low through the whole four-phase handshake. A
+  // presetn in the middle of a handshake can leave the acknowledge high, so a
+  // new request waits for it to drop first.
+  typedef enum logic [1:0] {
+    CLEAR_IDLE,
+    CLEAR_WAIT,
+    CLEAR_REQUEST,
+    CLEAR_RETURN
+  } clear_state_t;
+
+  clear_state_t  clear_state;
+  logic          pready_q;
+
+  always_ff @(posedge pclk) begin
+    if (preset) begin
+      clear_state <= CLEAR_IDLE;
+      clear_request <= 1'b0;
+      pready_q <= 1'b1;
+    end else begin
+      case (clear_state)
+        CLEAR_IDLE: begin
+          if (setup & flags_write & ack_sync) begin
+            clear_state <= CLEAR_WAIT;
+            pready_q <= 1'b0;
+          end else if (setup & flags_write) begin
+            clear_state <= CLEAR_REQUEST;
+            clear_request <= 1'b1;
+            pready_q <= 1'b0;
+          end
+        end
+        CLEAR_WAIT: begin
+          if (!ack_sync) begin
+            clear_state <= CLEAR_REQUEST;
+            clear_request <= 1'b1;
+          end
+        end
+        CLEAR_REQUEST: begin
+          if (ack_sync) begin
+            clear_state <= CLEAR_RETURN;
+            clear_request <= 1'b0;
+          end
+        end
+        CLEAR_RETURN: begin
+          if (!ack_sync) begin
+            clear_state <= CLEAR_IDLE;
+            pready_q <= 1'b1;
+          end
+        end
+        default: begin
+          clear_state <= CLEAR_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The mask changes only in the idle state, so it is stable while the request is high.
+  always_ff @(posedge pclk) begin
+    if (clear_state == CLEAR_IDLE && setup && flags_write) begin
+      clear_mask <= pwdata[5:0] & {6{pstrb[0]}};
+    end
+  end
+
+  assign pready = pready_q & ~preset;
+
+  // UNUSED APB BITS
+  logic unused_apb;
+
+  assign unused_apb = ^{paddr[1:0], pwdata[31:6], pstrb[3:1]};
+
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  assert property (@(posedge pclk) disable iff (preset !== 1'b0) clear_request && $past(clear_request) |-> $stable(clear_mask))
+    else $error("clear mask changed while the request is high");
+  assert property (@(posedge pclk) disable iff (preset !== 1'b0) psel && penable && pready && !pwrite |-> !(prdata != 32'd0 && pslverr))
+    else $error("error response with read data");
+`endif
+
+endmodule
