@@ -1,0 +1,8 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include $(wildcard flow/*.mk)
+
+.PHONY: ci
+ci: ci-tile

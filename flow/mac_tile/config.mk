@@ -1,0 +1,61 @@
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PROJECT_ROOT
+
+# DESIGN
+export DESIGN_NAME = mac_tile
+export DESIGN_NICKNAME = mac_tile
+export PLATFORM = asap7
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(TILE_RTL))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mac_tile.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops and clock buffers are LVT. Sequential SLVT cells
+# and the flop without a scan twin are barred.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* \
+    DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL
+
+# SCAN
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = 2
+export SCAN_PLAIN_FLOP = DFFHQN
+export SCAN_FLOP = SDFH
+export SCAN_BAND_UM = 4
+export SCAN_NOT_LAST = *sync*stage1*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# FLOORPLAN
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mac_tile/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/mac_tile/pins.tcl
+export TILE_PIN_MARGIN_UM = 3
+export PDN_TCL = $(PROJECT_ROOT)/flow/mac_tile/pdn.tcl
+export SUPPLY_PIN_LAYER = M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_tile/place.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
