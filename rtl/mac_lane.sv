@@ -144,15 +144,19 @@ module mac_lane
   assign {level4[1], level4[0]} = compress(level3[0], level3[1], level2[3]);
   assign {partial_carry_d, partial_sum_d} = compress(level4[0], level4[1], rows[9]);
 
+  // Carry bits 0 to 4 and 6 are zero for every operand pair, because the low
+  // Booth rows are sparse, so they are not registered.
   logic [33:0] partial_sum;
-  logic [33:0] partial_carry;
+  logic [33:7] partial_carry_high;
+  logic        partial_carry_5;
   logic [5:0]  partial_shift;
   logic        partial_sign;
   logic        partial_nan;
 
   always_ff @(posedge stage_clk[5]) begin
     partial_sum <= partial_sum_d;
-    partial_carry <= partial_carry_d;
+    partial_carry_high <= partial_carry_d[33:7];
+    partial_carry_5 <= partial_carry_d[5];
     partial_shift <= decode_shift;
     partial_sign <= decode_sign;
     partial_nan <= decode_nan;
@@ -165,7 +169,7 @@ module mac_lane
   logic        product_nan;
 
   always_ff @(posedge stage_clk[6]) begin
-    product <= partial_sum + partial_carry;
+    product <= partial_sum + {partial_carry_high, 1'b0, partial_carry_5, 5'b0};
     product_shift <= partial_shift;
     product_sign <= partial_sign;
     product_nan <= partial_nan;
