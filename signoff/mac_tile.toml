@@ -1,10 +1,11 @@
 include = "signoff/mac_tile.limits.toml"
 design = "designs/mac_tile.json"
 
+# The hand-off layout: routed, or its ECO once one has run (make tile-final).
 [files]
 synth = "build/mac_tile/synth/mac_tile.v"
-def = "build/mac_tile/flow/results/asap7/mac_tile/base/6_final.def"
-gds = "build/mac_tile/flow/results/asap7/mac_tile/base/6_final.gds"
+def = "build/mac_tile/final/mac_tile.def"
+gds = "build/mac_tile/final/mac_tile.gds"
 
 [[mode]]
 name = "func"
@@ -40,3 +41,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan, and the chains are stitched after global placement"
+
+# The tile's bench is the top's, whose RTL holds the buffer SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]

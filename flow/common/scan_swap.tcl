@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 # drop out of the chains without notice.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential]} {
+    if {![$master isSequential] || [$master isBlock]} {
         continue
     }
     set master_name [$master getName]

@@ -1,0 +1,99 @@
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PROJECT_ROOT
+
+# DESIGN
+export DESIGN_NAME = mac_engine
+export DESIGN_NICKNAME = mac_engine
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mac_engine.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+# The SRAMs have one typical view, which serves both corners.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_DIR = $(FLOW_HOME)/platforms/asap7
+SRAM_LIBS = $(SRAM_DIR)/lib/NLDM/fakeram_256x128.lib $(SRAM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/fakeram_256x128.lef $(SRAM_DIR)/lef/fakeram7_256x32.lef \
+    $(ENGINE_TILE_LEF)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(ENGINE_TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(ENGINE_TILE_LIB_FAST)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(ENGINE_TILE_LIB_SLOW)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* \
+    DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL
+
+# SCAN
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_PLAIN_FLOP = DFFHQN
+export SCAN_FLOP = SDFH
+
+# FLOORPLAN
+# Sizes in um. From west to east the die holds the SRAM column, four tiles with
+# three channels between them, and an east channel for the result register.
+# The column holds an activation SRAM (16.72), the load channel for the load
+# FIFOs and SRAM input muxes, the two weight banks back to back (2 x 8.36) and
+# the feeder channel, about 60 in all. Tile channels hold supply straps and
+# filler rows and stay under the 12 allowed. From south to north the die holds a band,
+# the south tile row, the 30 um spine, the north tile row and a band. The
+# width is rounded up to 0.432, the common step of the site and of the M3 and
+# M5 tracks, and the height to 2.16, that of the rows and the M4 tracks. With
+# tiles of 80.655 this gives 431.784 x 211.68.
+ENGINE_MARGIN = 1.08
+ENGINE_LOAD_CHANNEL = 14.04
+ENGINE_FEED_CHANNEL = 12.96
+ENGINE_TILE_CHANNEL = 10.368
+ENGINE_EAST_CHANNEL = 14.04
+ENGINE_BAND = 8.64
+ENGINE_SPINE = 30.24
+lef_size = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(1))
+ENGINE_TILE_SIZE := $(call lef_size,$(ENGINE_TILE_LEF))
+ENGINE_ACT_SIZE := $(call lef_size,$(SRAM_DIR)/lef/fakeram_256x128.lef)
+ENGINE_WGT_SIZE := $(call lef_size,$(SRAM_DIR)/lef/fakeram7_256x32.lef)
+ENGINE_DIE := $(shell awk -v tile_w=$(word 1,$(ENGINE_TILE_SIZE)) -v tile_h=$(word 2,$(ENGINE_TILE_SIZE)) \
+    -v act_w=$(word 1,$(ENGINE_ACT_SIZE)) -v wgt_w=$(word 1,$(ENGINE_WGT_SIZE)) \
+    -v margin=$(ENGINE_MARGIN) -v load=$(ENGINE_LOAD_CHANNEL) -v feed=$(ENGINE_FEED_CHANNEL) \
+    -v channel=$(ENGINE_TILE_CHANNEL) -v east=$(ENGINE_EAST_CHANNEL) -v band=$(ENGINE_BAND) \
+    -v spine=$(ENGINE_SPINE) 'function up(v, s) { return s * int(v / s + 0.999) } BEGIN { \
+        column = act_w + load + 2 * wgt_w + feed; \
+        width = up(up(margin + column, 0.432) + 4 * tile_w + 3 * channel + east + margin, 0.432); \
+        height = up(2 * margin + 2 * band + 2 * tile_h + spine, 2.16); \
+        printf "%.3f %.3f", width, height }')
+export DIE_AREA = 0 0 $(ENGINE_DIE)
+export CORE_AREA = $(ENGINE_MARGIN) $(ENGINE_MARGIN) \
+    $(shell awk -v die="$(ENGINE_DIE)" -v margin=$(ENGINE_MARGIN) \
+        'BEGIN { split(die, size, " "); printf "%.3f %.3f", size[1] - margin, size[2] - margin }')
+export ENGINE_LOAD_CHANNEL ENGINE_FEED_CHANNEL ENGINE_TILE_CHANNEL ENGINE_EAST_CHANNEL ENGINE_BAND ENGINE_SPINE
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mac_engine/scan.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/mac_engine/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mac_engine/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/mac_engine/taps.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/mac_engine/pdn.tcl
+export SUPPLY_PIN_LAYER = M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_engine/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_engine/place.tcl
+
+# CLOCK TREE
+# The tiles' and SRAMs' clock pins are sinks of the same tree as the top's
+# flops. Port budgets need the tree, so the constraints are read again after it.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/mac_engine/layer_rc.tcl

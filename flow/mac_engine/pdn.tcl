@@ -1,0 +1,38 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 with M5 and M6 straps for the standard cells, as in the
+# tile. M7 straps run over the tiles to their M6 supply pins, and an M8 and M9
+# mesh carries the supply from the bumps. The M8 and M9 straps repeat every
+# 10.8 um, so each 16 um bump pad lands on at least one strap of its rail.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default M6 to M7 cuts stand closer than the via spacing rule allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# Default M8 to M9 cut arrays break the cut spacing rule in the stream-out.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The tile's supply pins are M6 straps, joined by the core's M7 straps above.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mac_tile -halo 1.08
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMS
+# The SRAMs' supply pins are M4 rails across their width, joined by the core's
+# M5 straps that run over them.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.08
+add_pdn_connect -grid srams -layers {M4 M5}

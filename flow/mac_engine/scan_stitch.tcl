@@ -1,0 +1,187 @@
+# SCAN STITCH
+# Chain 2t+i enters at scan_in[2t+i], runs through a share of the top's own
+# clk flops and goes on into tile t's scan_in[i], whose chain ends at
+# scan_out[2t+i]. Chain 16 runs through the pclk flops from scan_in[16] to
+# scan_out[16]. Shares are cut by x, so the chains of the western tiles take
+# the flops of the SRAM column and those of the eastern tiles the spine's.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set band [ord::microns_to_dbu 4.0]
+
+proc stitch_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc stitch_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc stitch_is_buffer {inst} {
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}
+}
+
+proc stitch_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# The net that a port's chain starts from, past the port buffer.
+proc stitch_head {block port} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [stitch_loads $net]
+    if {[llength $loads] == 1 && [stitch_is_buffer [[lindex $loads 0] getInst]]} {
+        set net [stitch_output_net [[lindex $loads 0] getInst]]
+    }
+    return $net
+}
+
+# Serpentine order in 4 um columns, west to east, so that a chain ends at its
+# eastern end, next to the tile that it enters.
+proc stitch_order {block flops band} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $band}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order [lindex $item 2]
+    }
+
+    # A chain must not end on a synchronizer's first stage, whose output
+    # would then leave the synchronizer.
+    set last [lindex $order end]
+    if {[string match *sync*stage1* [$last getName]] && [llength $order] > 1} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+    return $order
+}
+
+proc stitch_chain {block order net} {
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_net_[$inst getId]"]
+            [$inst findITerm QN] connect $net
+        }
+    }
+    return $net
+}
+
+# FLOPS BY CLOCK
+# Each flop's clock port is found by walking back from its clock pin through
+# any buffers.
+proc stitch_clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set hop 0} {$hop < 20 && $net ne "NULL"} {incr hop} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [stitch_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set net NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+set clk_flops {}
+set pclk_flops {}
+foreach inst [$block getInsts] {
+    if {![string match "$::env(SCAN_FLOP)*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [stitch_clock_port $inst]
+    switch $clock {
+        clk { lappend clk_flops [list [lindex [$inst getLocation] 0] $inst] }
+        pclk { lappend pclk_flops $inst }
+        default { error "scan stitch: [$inst getName] has no clk or pclk clock" }
+    }
+}
+set clk_flops [lmap item [lsort -integer -index 0 $clk_flops] {lindex $item 1}]
+
+# TILE CHAINS
+set entries {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mac_tile"} {
+        continue
+    }
+    regexp {(\d+)\D*$} [$inst getName] -> index
+    foreach bit {0 1} {
+        set iterm [$inst findITerm "scan_in\[$bit\]"]
+        lassign [$iterm getAvgXY] found x y
+        lappend entries [list $x [expr {2 * $index + $bit}] $iterm]
+    }
+}
+set entries [lsort -integer -index 0 $entries]
+
+set total [llength $clk_flops]
+set count [llength $entries]
+set position 0
+foreach entry $entries {
+    lassign $entry x chain tile_in
+    set first [expr {$position * $total / $count}]
+    set last [expr {($position + 1) * $total / $count - 1}]
+    set order [stitch_order $block [lrange $clk_flops $first $last] $band]
+    set head [stitch_head $block "scan_in\[$chain\]"]
+    $tile_in disconnect
+    $tile_in connect [stitch_chain $block $order $head]
+    puts "scan stitch: chain $chain has [llength $order] top flops before [[$tile_in getInst] getName]"
+    incr position
+}
+
+# PCLK CHAIN
+# scan_out[16] is tied low in the RTL. The chain's last output takes over the
+# port buffer's input, or the port itself, and the tie cell goes.
+set order [stitch_order $block $pclk_flops $band]
+set tail [stitch_chain $block $order [stitch_head $block "scan_in\[16\]"]]
+set port [$block findBTerm "scan_out\[16\]"]
+set driver [stitch_driver [$port getNet]]
+if {$driver ne "NULL" && [stitch_is_buffer [$driver getInst]]} {
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set sink $iterm
+        }
+    }
+    set old_net [$sink getNet]
+    $sink disconnect
+    $sink connect $tail
+} else {
+    set old_net [$port getNet]
+    $port disconnect
+    $port connect $tail
+}
+set old_driver [stitch_driver $old_net]
+if {![llength [stitch_loads $old_net]] && ![llength [$old_net getBTerms]]} {
+    if {$old_driver ne "NULL"} {
+        odb::dbInst_destroy [$old_driver getInst]
+    }
+    odb::dbNet_destroy $old_net
+}
+global_connect
+puts "scan stitch: chain 16 has [llength $order] pclk flops"
