@@ -18,8 +18,8 @@ LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_TOOL) YOSYS_EXE=/bin/false
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -threads $(TOOL_THREADS) -exit
 
 # SIMULATION
-# $(call simulate,FILE_LIST,TOP,SEED)
-simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # EQUIVALENCE
 # $(call equivalence,TOP,RTL,NETLIST,LIBERTY,FOLDER,STAGES,DROPPED_OUTPUTS,HELD_INPUTS)
