@@ -4,5 +4,5 @@ export FLOW_HOME
 include tools/tools.mk
 include $(wildcard flow/*.mk)
 
-.PHONY: ci
-ci: ci-tile
+
+

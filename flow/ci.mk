@@ -1,0 +1,39 @@
+# CONTINUOUS INTEGRATION
+# Each step is a make target. scripts/ci_steps.sh runs them in order, keeps
+# each log under build/ci and ends with the count of passed and failed steps.
+CI_STEPS := model-test xcheck xcheck-fails engine-function tile-function ci-tile ci-engine
+
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)
+
+# REFERENCE MODEL
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q model
+
+# FOUR-STATE RESET CHECK
+# The simulator runs four-state: no control output may be unknown once the
+# resets have acted. The second target holds the resets off and must fail.
+.PHONY: xcheck xcheck-fails
+XCHECK_BUILD := build/xcheck
+
+xcheck:
+	mkdir -p $(XCHECK_BUILD)
+	$(call simulate,tests/xcheck/files.f,mac_engine_xcheck_tb,1,) > $(XCHECK_BUILD)/xcheck.log 2>&1; \
+	status=$$?; tail -2 $(XCHECK_BUILD)/xcheck.log; exit $$status
+
+xcheck-fails:
+	mkdir -p $(XCHECK_BUILD)
+	$(call simulate,tests/xcheck/files.f,mac_engine_xcheck_tb,1,+no_reset) > $(XCHECK_BUILD)/no_reset.log 2>&1; \
+	status=$$?; tail -2 $(XCHECK_BUILD)/no_reset.log; test $$status -ne 0 && grep -q "0 passed, 1 failed" $(XCHECK_BUILD)/no_reset.log
+
+# FUNCTION CHECKS OF THE SIGN-OFF COMMAND
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+.PHONY: engine-function tile-function
+engine-function:
+	signoff run signoff/mac_engine.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_engine_function
+
+tile-function:
+	signoff run signoff/mac_tile.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_tile_function
