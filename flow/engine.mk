@@ -116,8 +116,26 @@ ENGINE_EARLY_INPUT = $(firstword $(wildcard $(ENGINE_PLACED_DEF)) $(ENGINE_NETLI
 engine-early:
 	signoff run signoff/$(ENGINE).toml --early $(ENGINE_EARLY_INPUT)
 
+# FLOORPLAN TARGETS
+ENGINE_CONFIG := flow/$(ENGINE)/config.mk
+ENGINE_CHECK_LEFS = $(ASAP7_LEFS) $(ENGINE_SRAM_LEFS) $(ENGINE_TILE_LEF)
+
+.PHONY: engine-floorplan-check engine-floorplan-check-fails
+engine-floorplan-check:
+	python3 scripts/check_floorplan.py top --def $(ENGINE_PLACED_DEF) --config $(ENGINE_CONFIG) \
+		--lef $(ENGINE_CHECK_LEFS)
+
+# A copy of the placed DEF with the north row of tiles mirrored must fail.
+engine-floorplan-check-fails:
+	mkdir -p $(ENGINE_BUILD)/bad
+	sed '/mac_tile/s/ N ;/ FS ;/' $(ENGINE_PLACED_DEF) > $(ENGINE_BUILD)/bad/3_place.def
+	! python3 scripts/check_floorplan.py top --def $(ENGINE_BUILD)/bad/3_place.def --config $(ENGINE_CONFIG) \
+		--lef $(ENGINE_CHECK_LEFS)
+
 # CI
 .PHONY: ci-engine
 ci-engine:
 	$(MAKE) engine-place
 	$(MAKE) engine-early
+	$(MAKE) engine-floorplan-check
+	$(MAKE) engine-floorplan-check-fails

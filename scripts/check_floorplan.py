@@ -268,6 +268,14 @@ def check_chains(design, settings, faults):
 
 # TOP
 
+def lanes():
+    with open("rtl/mac_pkg.sv") as package:
+        found = re.search(r"localparam int LANES = (\d+);", package.read())
+    if not found:
+        raise SystemExit("floorplan: LANES not found in rtl/mac_pkg.sv")
+    return int(found.group(1))
+
+
 def check_top(design, settings, macros, faults):
     left, bottom, right, top = design.die
     parts = design.components
@@ -279,8 +287,10 @@ def check_top(design, settings, macros, faults):
     tiles = of_master("mac_tile")
     activation = of_master("fakeram_256x128")
     weights = of_master("fakeram7_256x32")
-    if len(tiles) != 8 or len(activation) != 2 or len(weights) != 6:
-        faults.append(f"macros: {len(tiles)} tiles, {len(activation)} and {len(weights)} SRAMs, not 8, 2 and 6")
+    weight_srams = 2 * ((lanes() + 1) // 2)
+    if len(tiles) != 8 or len(activation) != 2 or len(weights) != weight_srams:
+        faults.append(f"macros: {len(tiles)} tiles, {len(activation)} and {len(weights)} SRAMs, "
+                      f"not 8, 2 and {weight_srams}")
         return "incomplete"
 
     # SRAM column on the west edge
@@ -291,7 +301,7 @@ def check_top(design, settings, macros, faults):
     for name, part in activation:
         if ORIENT.get(part["orient"]) != "MY":
             faults.append(f"macros: {name} is {ORIENT.get(part['orient'])}, not MY")
-    bank_split = sorted(part["x"] for name, part in weights)[3]
+    bank_split = sorted(part["x"] for name, part in weights)[weight_srams // 2]
     for name, part in weights:
         wanted = "R0" if part["x"] < bank_split else "MY"
         if ORIENT.get(part["orient"]) != wanted:
