@@ -56,3 +56,7 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# SCAN SHIFT SIMULATION
+# scripts/scan_shift.py fills in {files} and {top}.
+SCAN_SIMULATE = $(SIM_TOOL) sim -f {files} --top {top} --seed 1
