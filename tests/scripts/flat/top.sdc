@@ -1,0 +1,6 @@
+create_clock -name clk -period 937.5 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports d]
+set_output_delay 0 -clock clk [get_ports q]
+
+# Each tree net carries 30 fF, which puts the tiles' flops far past the insertion limit.
+set_load 30 [get_nets -hierarchical clk_*]
