@@ -97,7 +97,15 @@ module mac_regs
   logic [31:0]  read_value;
   logic         access_error;
 
-  assign setup = psel & ~penable;
+  // An access phase still held when presetn ends is taken as a new access, so
+  // the first cycle after the reset acts as its setup phase.
+  logic         preset_delayed;
+
+  always_ff @(posedge pclk) begin
+    preset_delayed <= preset;
+  end
+
+  assign setup = psel & (~penable | preset_delayed);
   assign flags_write = pwrite & (paddr[11:2] == ADDR_FLAGS);
 
   always_comb begin
@@ -199,7 +207,7 @@ module mac_regs
     end
   end
 
-  assign pready = pready_q & ~preset;
+  assign pready = pready_q & ~preset & ~preset_delayed;
 
   // UNUSED APB BITS
   logic unused_apb;
