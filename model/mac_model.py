@@ -50,12 +50,7 @@ WAIT_WGT = 1 << 9
 HEAD_ACT_BANK = 1 << 10
 HEAD_WGT_BANK = 1 << 11
 
-ID_VALUE = 0x4D430001 | (LANES << 8)
-
-# pipeline offsets from a step's read-address edge
-UPDATE_DELAY = 9
-SHADOW_DELAY = 10
-BEAT_DELAY = 16
+BEAT_DELAY = 16                       # last read address to beat 0
 
 
 def signed(value, bits):
@@ -406,6 +401,6 @@ def run_traffic(engine, commands=(), act_bursts=(), wgt_bursts=(), limit=20000):
             act_beats.pop(0)
         if taken[2]:
             wgt_beats.pop(0)
-        if not (commands or act_beats or wgt_beats or engine.busy() or engine.queue):
+        if not (commands or act_beats or wgt_beats or engine.busy()):
             return beats
     raise RuntimeError("traffic did not finish")
