@@ -541,11 +541,20 @@ module mac_engine
       else $error("weight bank %0d read and written in one cycle", bank);
   end
 
-  // Every tile sees the same broadcast, so their outputs move in lockstep.
-  assert property (@(posedge clk) disable iff (tile_reset !== 1'b0) tile_valid == {TILES{tile_valid[0]}} && tile_last == {TILES{tile_last[0]}})
+  // Every tile sees the same broadcast, so their outputs move in lockstep once
+  // the tiles have been reset. Their tags carry meaning only with a valid beat.
+  logic tiles_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (tile_reset === 1'b1)
+      tiles_reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!tiles_reset_seen || tile_reset !== 1'b0) tile_valid == {TILES{tile_valid[0]}})
     else $error("tile outputs out of step");
-  assert property (@(posedge clk) disable iff (tile_reset !== 1'b0) tile_first == {TILES{tile_first[0]}} && tile_mode == {TILES{tile_mode[0]}})
-    else $error("tile outputs out of step");
+  assert property (@(posedge clk) disable iff (!tiles_reset_seen || tile_reset !== 1'b0)
+      tile_valid[0] |-> tile_first == {TILES{tile_first[0]}} && tile_last == {TILES{tile_last[0]}} && tile_mode == {TILES{tile_mode[0]}})
+    else $error("tile tags out of step");
 `endif
 
 endmodule
