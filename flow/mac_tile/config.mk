@@ -50,8 +50,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_tile/place.tcl
 
 # CLOCK TREE
+# One BUFx12 in LVT for root and branches. The skew bound keeps the builder
+# from spending skew on data paths, which the top would see as port skew.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -59,3 +63,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_grt.tcl
+
+# FINISHING
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final.tcl
