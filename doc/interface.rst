@@ -316,7 +316,7 @@ An access to any other offset, and a write to ``ID`` or ``STATUS``, completes wi
 STATUS
 ~~~~~~
 
-Each bit is synchronized into ``pclk`` on its own, so bits read together may come from different ``clk`` cycles, and a field of two bits (``QUEUE_COUNT``) can read a mix of its old and new value while it changes.
+Each bit is synchronized into ``pclk`` on its own through two flops, so a read shows the ``clk``-domain state of two to three ``pclk`` cycles before the read data is registered. Bits read together may come from different ``clk`` cycles, and a field of two bits (``QUEUE_COUNT``) can read a mix of its old and new value while it changes. ``FLAGS`` reaches the register file the same way.
 
 .. list-table::
    :header-rows: 1

@@ -18,6 +18,8 @@ module mac_engine_tb;
 
   // CLOCKS
 
+  localparam real PCLK_NS = 5.0;
+
   real period_ns;
   logic clk = 0;
   logic pclk = 0;
@@ -29,7 +31,7 @@ module mac_engine_tb;
 
   initial begin
     #1.3;
-    forever #2.5 pclk = ~pclk;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
   end
 
   // DUT
@@ -112,6 +114,11 @@ module mac_engine_tb;
     model.fail(message);
   endfunction
 
+  // BUSY HISTORY
+  localparam int HISTORY = 64;
+  realtime busy_time[HISTORY] = '{default: -1.0};
+  bit busy_state[HISTORY];
+
   // CLK EDGE
 
   always @(posedge clk) begin
@@ -158,6 +165,8 @@ module mac_engine_tb;
     end
     model.step(rst_n, cmd_fire, cmd_data, act_fire, act_tdata, act_tlast, act_tdest,
                wgt_fire, wgt_tdata, wgt_tlast, wgt_tdest);
+    busy_time[model.now % HISTORY] = $realtime;
+    busy_state[model.now % HISTORY] = model.busy();
 
     if (cmd_fire) void'(cmd_q.pop_front());
     if (act_fire) void'(act_q.pop_front());
@@ -263,6 +272,7 @@ module mac_engine_tb;
   // APB ACCESSES
 
   realtime apb_done_time = -1.0;
+  realtime apb_complete_time = -1.0;
   int apb_waits;
 
   // The test process drives DUT inputs 1 ns after a pclk edge (a quarter period after a clk
@@ -296,7 +306,10 @@ module mac_engine_tb;
     apb_waits = 0;
     forever begin
       @(posedge pclk);
-      if (apb_pready === 1'b1) break;
+      if (apb_pready === 1'b1) begin
+        apb_complete_time = $realtime;
+        break;
+      end
       apb_waits++;
       if (apb_waits == 400) begin
         fail($sformatf("APB access to %h never completed", addr));
@@ -310,7 +323,26 @@ module mac_engine_tb;
     apb_access(0, addr, '0, '0, rdata, slverr);
     if (slverr !== 1'b0) fail($sformatf("read of %h: pslverr %b", addr, slverr));
     if (apb_waits != 0) fail($sformatf("read of %h took %0d wait states", addr, apb_waits));
+    if (addr[11:2] == STATUS_ADDR[11:2]) check_busy(rdata[BUSY], apb_complete_time);
   endtask
+
+  // A STATUS bit passes two pclk flops, so a read shows the clk domain as it was at least two
+  // pclk periods before the read completes, and at most the 48 cycles that wait_stable allows.
+  // BUSY must match the engine at some clk edge in that window.
+  function automatic void check_busy(bit busy, realtime completed);
+    bit found, matched;
+    found = 0;
+    matched = 0;
+    for (int index = 0; index < HISTORY; index++)
+      if (busy_time[index] >= 0 && busy_time[index] >= completed - 48 * period_ns && busy_time[index] <= completed - 2 * PCLK_NS) begin
+        found = 1;
+        if (busy_state[index] == busy) matched = 1;
+      end
+    if (!found) fail("no clk edge recorded for the BUSY crossing window");
+    else if (!matched)
+      fail($sformatf("STATUS.BUSY %b at %0t, but the engine was %s for the whole crossing window", busy,
+                     completed, busy ? "idle" : "busy"));
+  endfunction
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb = 4'hF);
     logic [31:0] rdata;
@@ -604,6 +636,41 @@ module mac_engine_tb;
     check_registers("FP16 flags cleared");
     issue(encode(128, 1, 0, 0, 0, 1, 1));
     wait_idle();
+    fp16_ties();
+  endtask
+
+  // Each tile sums 1 + 2f/1024 and 2^-11, exactly half an ulp, scaled by 2^(j-3) in lane j.
+  // Even significands stay put and odd ones round up, in every tile.
+  task automatic fp16_ties();
+    logic [127:0] act_words[$], wgt_words[$];
+    logic [127:0] word;
+    logic [15:0] expected;
+    int first;
+    for (int bank = 0; bank < 2; bank++) begin
+      act_words.delete();
+      word = '0;
+      for (int tile = 0; tile < TILES; tile++) word[16*tile +: 16] = {1'(tile), 5'd15, 10'(2 * tile + bank)};
+      act_words.push_back(word);
+      for (int tile = 0; tile < TILES; tile++) word[16*tile +: 16] = {1'(tile), 5'd4, 10'd0};
+      act_words.push_back(word);
+      push_words(ACT, bank, act_words);
+    end
+    word = noise();
+    for (int lane = 0; lane < LANES; lane++) word[16*lane +: 16] = {1'b0, 5'(12 + lane), 10'd0};
+    wgt_words = '{word, word};
+    push_words(WGT, 0, wgt_words);
+    first = model.passes;
+    issue(encode(2, 1, 1, 0, 0, 1, 0));
+    issue(encode(2, 1, 1, 1, 0, 1, 1));
+    wait_idle();
+    for (int bank = 0; bank < 2; bank++)
+      for (int tile = 0; tile < TILES; tile++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          expected = {1'(tile), 5'(12 + lane), 10'(2 * tile + 2 * bank)};
+          if (result_of(first + bank, lane, tile) !== {16'h0000, expected})
+            fail($sformatf("tie in tile %0d lane %0d: %h, expected %h", tile, lane,
+                           result_of(first + bank, lane, tile), expected));
+        end
   endtask
 
   task automatic random_passes(input int count, input int kind_act, input int kind_wgt,
@@ -751,6 +818,30 @@ module mac_engine_tb;
     foreach (seen[index]) if (seen[index].pass_index >= first) results.push_back(seen[index].data);
   endtask
 
+  // Two bursts wait in a full FIFO behind a loaded bank 1, then drain while the port keeps
+  // pushing. The lengths place TLAST at each slot, and a 257-beat burst sends its dropped
+  // TLAST beat through the shifting entries.
+  task automatic waiting_bursts(input int first_length, input int second_length);
+    int held;
+    load(ACT, 1, 2, INT_SMALL);
+    load(WGT, 1, 2, INT_SMALL);
+    wait_idle();
+    load(ACT, 1, first_length, INT_SMALL);
+    load(WGT, 1, first_length, INT_SMALL);
+    load(ACT, 0, second_length, INT_SMALL);
+    load(WGT, 0, second_length, INT_SMALL);
+    wait_cycles(20);
+    held = first_length + second_length - FIFO_DEPTH;
+    if (act_q.size() != held || wgt_q.size() != held)
+      fail($sformatf("%0d and %0d beats held at the ports, expected %0d", act_q.size(), wgt_q.size(), held));
+    issue(encode(2, 0, 1, 1, 1, 1, 1));
+    issue(encode(first_length > DEPTH ? DEPTH : first_length, 0, 1, 1, 1, 1, 1));
+    issue(encode(second_length, 0, 1, 0, 0, 1, 1));
+    wait_idle();
+    check_registers($sformatf("bursts of %0d and %0d beats after a full FIFO", first_length, second_length));
+    clear_flags(32'h3F);
+  endtask
+
   task automatic test_buffers();
     logic [127:0] old_words[$], new_words[$], wgt_words[$];
     logic [255:0] command_first[$], burst_first[$];
@@ -809,6 +900,18 @@ module mac_engine_tb;
     issue(encode(8, 0, 1, 1, 1, 1, 1));
     wait_idle();
 
+    // pops and pushes that meet in a full FIFO
+    waiting_bursts(1, 4);
+    waiting_bursts(2, 2);
+    waiting_bursts(3, 1);
+    waiting_bursts(3, 2);
+    waiting_bursts(4, 1);
+    waiting_bursts(4, 4);
+    waiting_bursts(DEPTH + 1, 3);
+    gap_percent = 30;
+    waiting_bursts(DEPTH + 1, 5);
+    gap_percent = 0;
+
     // full command queue
     for (int index = 0; index < 4; index++) issue(encode(4, index % 2, 1, 0, 1, index == 3, index == 3));
     wait_cycles(60);
@@ -823,6 +926,7 @@ module mac_engine_tb;
   task automatic test_reset_engine();
     logic [31:0] status;
     int first, cut_pass;
+    longint cut_step;
     bit seen_reset;
 
     // reset while idle, then a pass without clear
@@ -868,6 +972,24 @@ module mac_engine_tb;
       fail($sformatf("first transfers after reset at edges %0d %0d %0d, expected %0d", first_cmd_edge,
                      first_act_edge, first_wgt_edge, rst_rise_edge + 2));
     check_registers("after reset in mid-traffic");
+
+    // one-cycle rst_n pulses from the shadow copy to the last beat of a saturating packet
+    for (int offset = 8; offset <= LANES + 16; offset++) begin
+      load(ACT, 0, LANES, CONST, 16'h8000);
+      load(WGT, 0, LANES, CONST, 16'h8000);
+      cut_pass = model.passes;
+      issue(encode(LANES, 0, 1, 0, 0, 1, 1));
+      while (model.passes == cut_pass) @(posedge clk);
+      cut_step = model.last_step;
+      while (model.now < cut_step + offset) @(posedge clk);
+      set_rst_n(0);
+      @(posedge clk);
+      set_rst_n(1);
+      wait_idle();
+      if (seen_index(cut_pass, LANES - 1) >= 0 && offset < LANES + 14)
+        fail($sformatf("pass cut at edge %0d + %0d showed its last beat", cut_step, offset));
+      check_registers($sformatf("after a one-cycle reset at the last step + %0d", offset));
+    end
 
     // reset while a long pass issues steps and the queue is full
     load(ACT, 0, 256, FP_MODERATE);
@@ -1058,6 +1180,20 @@ module mac_engine_tb;
     wait_idle();
     check_registers("after a clear during NaN inputs");
     clear_flags(32'h3F);
+
+    // BUSY read at points through the drain of a pass
+    load(ACT, 0, 64, INT_SMALL);
+    load(WGT, 0, 64, INT_SMALL);
+    for (int offset = 6; offset <= 30; offset += 2) begin
+      longint last_step;
+      first = model.passes;
+      issue(encode(64, 0, 1, 0, 0, offset == 30, offset == 30));
+      while (model.passes == first) @(posedge clk);
+      last_step = model.last_step;
+      while (model.now < last_step + offset) @(posedge clk);
+      apb_read(STATUS_ADDR, value);
+      wait_idle();
+    end
     check_registers("apb");
   endtask
 
