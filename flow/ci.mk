@@ -29,11 +29,15 @@ xcheck-fails:
 	status=$$?; tail -2 $(XCHECK_BUILD)/no_reset.log; test $$status -ne 0 && grep -q "0 passed, 1 failed" $(XCHECK_BUILD)/no_reset.log
 
 # FUNCTION CHECKS OF THE SIGN-OFF COMMAND
-SIGNOFF_FUNCTION ?= lock,design,bench
+# The tile is tested where it stands, by the top's bench, so mutants and
+# coverage run once, at the top.
+SIGNOFF_CORES ?= 8
 
 .PHONY: engine-function tile-function
 engine-function:
-	signoff run signoff/mac_engine.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_engine_function
+	signoff run signoff/mac_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+		--out build/signoff/ci_engine_function
 
 tile-function:
-	signoff run signoff/mac_tile.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_tile_function
+	signoff run signoff/mac_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+		--out build/signoff/ci_tile_function
