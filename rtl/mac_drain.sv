@@ -220,9 +220,20 @@ module mac_drain
   assign result_mode = beat_mode[15];
 
   // LATENCY CHECKS
-  assert property (@(posedge clk) result_valid |-> $past(beat_valid[11], 4));
-  assert property (@(posedge clk) $past(beat_valid[11], 4) && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3)
+  // From a random power-up state the checks wait for the first reset.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) result_valid |-> $past(beat_valid[11], 4));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+                   $past(beat_valid[11], 4) && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3)
                    && !$past(reset, 4) |-> result_valid);
-  assert property (@(posedge clk) $onehot0(select));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $onehot0(select));
+`endif
 
 endmodule

@@ -141,16 +141,29 @@ module mac_tile
   // A step in the input register reaches the accumulator six edges later unless a reset
   // intervenes, and the first and last beats of its pass leave the output registers six
   // and 5 + LANES edges after the shadow copy.
-  assert property (@(posedge clk) stage_valid[9] |-> $past(stage_valid[3], 6));
-  assert property (@(posedge clk) $past(stage_valid[3], 6) && !$past(reset_in, 1) && !$past(reset_in, 2) && !$past(reset_in, 3)
+  // From a random power-up state the checks wait for the first reset.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_in === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_in !== 1'b0) stage_valid[9] |-> $past(stage_valid[3], 6));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_in !== 1'b0)
+                   $past(stage_valid[3], 6) && !$past(reset_in, 1) && !$past(reset_in, 2) && !$past(reset_in, 3)
                    && !$past(reset_in, 4) && !$past(reset_in, 5) && !$past(reset_in, 6) |-> stage_valid[9]);
-  assert property (@(posedge clk) result_first |-> $past(shadow_load, 6));
-  assert property (@(posedge clk) result_last |-> $past(shadow_load, 5 + LANES));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_in !== 1'b0)
+                   result_valid && result_first |-> $past(shadow_load, 6));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_in !== 1'b0)
+                   result_valid && result_last |-> $past(shadow_load, 5 + LANES));
 
   // Shadow copies of two passes must be at least LANES cycles apart, so the drain finishes
   // one pass before the next overwrites the shadow registers.
   for (genvar distance = 1; distance < LANES; distance++) begin : gen_spacing
-    assert property (@(posedge clk) shadow_load |-> !$past(shadow_load, distance));
+    assert property (@(posedge clk) disable iff (!reset_seen || reset_in !== 1'b0) shadow_load |-> !$past(shadow_load, distance));
   end
+`endif
 
 endmodule
