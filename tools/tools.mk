@@ -22,7 +22,9 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -threads $(TOOL_THREADS) -exit
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # EQUIVALENCE
-# $(call equivalence,TOP,RTL,NETLIST,LIBERTY,FOLDER,STAGES,DROPPED_OUTPUTS,HELD_INPUTS)
+# $(call equivalence,TOP,RTL,NETLIST,LIBERTY,FOLDER,STAGES,DROPPED_OUTPUTS,HELD_INPUTS,CLOCKS,RESETS)
+# CLOCKS defaults to clk; with two or more the control rule is off. RESETS are
+# words such as rst_n=0, held for four cycles at the start.
 # HELD_INPUTS are words such as scan_en=0.
 # The reference and the netlist lose the outputs that scan adds, the held
 # inputs are tied, and the check runs in the real folder with its inputs one
@@ -43,7 +45,9 @@ define equivalence
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(or $(9),clk),'$(clock)'))]"; \
+	  $(if $(word 2,$(or $(9),clk)),echo "control_rule: off";) \
+	  $(if $(10),echo "reset: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(10))))}"; echo "reset_cycles: 4";) \
 	  echo "constants: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(8))))}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(TOOL_THREADS)"; \
