@@ -86,6 +86,11 @@ if {!$signoff} {
     set_max_delay 937.5 -ignore_clock_latency -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
     # Static enables have no hold relation to pclk.
     set_false_path -hold -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
+    # scan_en reaches every flop and tile, and it settles over several clk
+    # cycles between shift and capture, so its setup gets four cycles. The
+    # hold check stays at the launch edge.
+    set_multicycle_path 4 -setup -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 3 -hold -from [get_ports scan_en] -to [get_clocks clk]
 }
 
 # ASYNCHRONOUS RESETS

@@ -12,7 +12,7 @@ A pass reads one bank of each buffer. In every cycle of a pass the feeders read 
 
 * The activation word holds eight operands, one for each tile. Each tile gets its own 16 bits.
 * The weight word holds L operands, one for each lane, and is broadcast to all eight tiles.
-* Lane j of tile t multiplies its activation by weight j and adds the product to its accumulator, so the array performs 8 x L MACs per cycle (48 at L = 6) and a pass of length K takes K cycles.
+* Lane j of tile t multiplies its activation by weight j and adds the product to its accumulator, so the array performs 8 x L MACs per cycle (56 at L = 7) and a pass of length K takes K cycles.
 
 Both buffers are ping-pong. While a pass reads one bank, the load ports fill the other bank, so a steady stream of passes runs without gaps. A bank is either empty or loaded, and a bank is written only while empty and read only while loaded. The single-port SRAMs therefore never see a read and a write in the same cycle. The rules for banks, release bits and burst order are in the Interface specification (section Buffers).
 
@@ -28,7 +28,7 @@ Both buffers are ping-pong. While a pass reads one bank, the load ports fill the
      - ``fakeram_256x128``
      - 16.72 x 84
    * - Weight
-     - ceil(L/2) 256x32 (3 at L = 6)
+     - ceil(L/2) 256x32 (4 at L = 7)
      - ``fakeram7_256x32``
      - 8.36 x 42
 
@@ -190,7 +190,7 @@ Every lane's pipeline stages and its accumulator sit behind ``mac_clock_gate`` i
      - Contents
    * - 0 to 15
      - ``clk``
-     - Chains 2t and 2t+1 pass through tile t. The top's own ``clk`` flops are stitched by location ahead of the tile segment nearest to them.
+     - Chains 2t and 2t+1 pass through tile t. The top's own ``clk`` flops are stitched by location after the tile segment, so each tile's ``scan_in`` stays on its port as in the RTL, which the equivalence of the tiles' inputs needs.
    * - 16
      - ``pclk``
      - The ``pclk`` flops of ``mac_regs``
@@ -207,9 +207,9 @@ The tile is square, and its side follows from its cell area at the specification
 
     a = sqrt(A_cells / 0.58)
 
-The figures below are the estimate that the first synthesis will replace. With about 26,000 cells and 3,300 to 3,700 um2 of cell area including scan flops, a is 75.4 to 79.9 um, so we plan for a tile of about 76 to 80 um. The outline is fixed at RTL freeze from the synthesized area.
+The plan's estimate was about 26,000 cells and 3,300 to 3,700 um2 of cell area including scan flops, which gives 75.4 to 79.9 um. Trial synthesis gave fewer cells than planned at every lane count, so ``LANES`` is 7, the value nearest the planned size (run R01). At seven lanes the tile synthesizes to about 21,600 cells and 3,408 um2 of cell area with scan flops, so the core is 76.7 um square and the die, with its margins for the power ring and pins, 80.27 um square (runs R02 and R12). The outline is fixed at RTL freeze from the synthesized area.
 
-All tile pins, the clock pin included, lie on the edge that faces the spine, which is the south edge in the tile's own frame. Signal pins are placed on M3 and M5. At L = 6 there are about 160 signal pins (16 activation bits, 96 weight bits, step tags, reset, scan, and 32 result bits with their flags), which gives about 0.5 um of edge per pin. The tile routes signals and supplies on M1 to M6, with its supply pins on M6.
+All tile pins, the clock pin included, lie on the edge that faces the spine, which is the south edge in the tile's own frame. Signal pins are placed on M3 and M5. At L = 7 there are 181 signal pins (16 activation bits, 112 weight bits, step tags, reset, scan, and 32 result bits with their flags), which gives about 0.44 um of edge per pin. The tile routes signals and supplies on M1 to M6, with its supply pins on M6.
 
 Top
 ~~~
@@ -231,11 +231,11 @@ The top is about 430 x 205 um, an aspect of about 2:1. The SRAMs and feeders for
      - about 20
      - 
      - 
-   * - Weight bank 0, three stacked (126 um high)
+   * - Weight bank 0, four stacked (168 um high)
      - 8.36
      - R0
      - west, into the channel
-   * - Weight bank 1, three stacked (126 um high)
+   * - Weight bank 1, four stacked (168 um high)
      - 8.36
      - MY
      - east, toward the spine
@@ -250,7 +250,7 @@ With a tile of side a, the die is about
 
     H = 2a + 30 + 2 x 10 (north and south edge strips)
 
-which at a = 78 um gives 428 x 206 um. The two activation SRAMs (168 um) and each weight bank (126 um) fit in that height.
+which at a = 78 um gives 428 x 206 um. The two activation SRAMs and each weight bank (168 um each at L = 7) fit in that height. The placed top, with the routed tile of 80.27 um and channels of 10.4 um, is 429.4 x 211.7 um (run R03).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -308,7 +308,7 @@ The static IR drop of the tile adds to that of the top grid at the tile's pins, 
 * tile 1.0%
 * top 2.0%
 
-The top is analysed with the tiles as abstracts, which carry no current. The top's IR analysis therefore loads each tile instance with the power of the tile's own workload run, which is the sign-off command's default for a hardened block (R2-1). The SRAMs count at the specification's estimates of 6 mW per 256x128 and 2 mW per 256x32, 24 mW in all at L = 6.
+The top is analysed with the tiles as abstracts, which carry no current. The top's IR analysis therefore loads each tile instance with the power of the tile's own workload run, which is the sign-off command's default for a hardened block (R2-1). The SRAMs count at the specification's estimates of 6 mW per 256x128 and 2 mW per 256x32, 28 mW in all at L = 7 (two 256x128 and eight 256x32).
 
 Flops, clock buffers and most logic use LVT cells. SLVT is used only on paths that need it, within the specification's 32% of cells per level.
 

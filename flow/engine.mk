@@ -22,29 +22,50 @@ ENGINE_SRAM_LIBS = $(foreach sram,$(ENGINE_SRAMS),$(ASAP7_LIB)/$(sram).lib)
 
 # TILE VIEWS
 # The top sees the tile through an abstract LEF and one Liberty view for each
-# corner, written from the newest tile database there is: routed, else placed.
-# Each corner's view is written in a session of its own, from the tile's
+# corner. Once the tile is routed, its hand-off views are copied in under the
+# names that the flow and sign-off read. Until then they are written from the
+# placed tile, each corner in a session of its own, from the tile's
 # constraints without the driving cell on its inputs, because that cell's
 # delay would otherwise be counted into every arc of the view.
 ENGINE_TILE_VIEWS := $(ENGINE_BUILD)/tile
 ENGINE_TILE_LEF := $(ENGINE_TILE_VIEWS)/mac_tile.lef
 ENGINE_TILE_LIB_SLOW := $(ENGINE_TILE_VIEWS)/mac_tile_slow.lib
 ENGINE_TILE_LIB_FAST := $(ENGINE_TILE_VIEWS)/mac_tile_fast.lib
-ENGINE_TILE_DB = $(firstword $(wildcard build/mac_tile/flow/results/asap7/mac_tile/base/6_final.odb \
-    build/mac_tile/flow/results/asap7/mac_tile/base/3_place.odb))
-ENGINE_TILE_SPEF = $(wildcard $(basename $(ENGINE_TILE_DB)).spef)
+ENGINE_TILE_HANDOFF := build/mac_tile/views
+ENGINE_TILE_HANDOFF_FILES := $(addprefix $(ENGINE_TILE_HANDOFF)/mac_tile,.lef _ss.lib _tt.lib _ff.lib)
+ENGINE_TILE_ROUTED = $(wildcard $(ENGINE_TILE_HANDOFF)/mac_tile.lef)
+ENGINE_TILE_DB = $(firstword $(wildcard build/mac_tile/flow/results/asap7/mac_tile/base/3_place.odb))
+ENGINE_TILE_GDS := build/mac_tile/final/mac_tile.gds
 
 ENGINE_TT_LIBS = $(subst _SS_,_TT_,$(ASAP7_SS_LIBS))
 ENGINE_FF_LIBS = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS))
 
+# The tile's files are never prerequisites here, because the tile's own rules
+# would then rebuild the tile. A stamp of their content decides instead.
+ENGINE_STAMPS := $(ENGINE_BUILD)/stamps
+ENGINE_TILE_SOURCES = $(if $(ENGINE_TILE_ROUTED),$(ENGINE_TILE_HANDOFF_FILES),$(ENGINE_TILE_DB) \
+    constraints/mac_tile.sdc flow/mac_engine/tile_abstract.tcl flow/mac_engine/tile_timing.tcl)
+
+.PHONY: engine-check-inputs
+engine-check-inputs:
+
+$(ENGINE_STAMPS)/tile-views: engine-check-inputs
+	@test -n "$(ENGINE_TILE_ROUTED)$(ENGINE_TILE_DB)" || { echo "no tile views or database under build/mac_tile"; exit 1; }
+	$(STAMP) $@ $(ENGINE_TILE_SOURCES)
+
 .PHONY: engine-tile-views
 engine-tile-views: $(ENGINE_TILE_LIB_SLOW)
+	@echo "tile views from the $(if $(ENGINE_TILE_ROUTED),routed,placed) tile"
 
-$(ENGINE_TILE_LIB_SLOW): $(ENGINE_TILE_DB) constraints/mac_tile.sdc flow/mac_engine/tile_abstract.tcl \
-        flow/mac_engine/tile_timing.tcl
-	@test -n "$(ENGINE_TILE_DB)" || { echo "no tile database under build/mac_tile: run make tile-place first"; exit 1; }
+$(ENGINE_TILE_LIB_SLOW): $(ENGINE_STAMPS)/tile-views
 	rm -rf $(ENGINE_TILE_VIEWS)
 	mkdir -p $(ENGINE_TILE_VIEWS)
+ifneq ($(ENGINE_TILE_ROUTED),)
+	cp $(ENGINE_TILE_HANDOFF)/mac_tile.lef $(ENGINE_TILE_LEF)
+	cp $(ENGINE_TILE_HANDOFF)/mac_tile_tt.lib $(ENGINE_TILE_VIEWS)/mac_tile_typical.lib
+	cp $(ENGINE_TILE_HANDOFF)/mac_tile_ff.lib $(ENGINE_TILE_LIB_FAST)
+	cp $(ENGINE_TILE_HANDOFF)/mac_tile_ss.lib $(ENGINE_TILE_LIB_SLOW)
+else
 	grep -v '^ *set_driving_cell' constraints/mac_tile.sdc > $(ENGINE_TILE_VIEWS)/mac_tile_views.sdc
 	TILE_DB=$(ENGINE_TILE_DB) TILE_LEF=$(ENGINE_TILE_LEF) \
 	$(LAYOUT_RUN) flow/mac_engine/tile_abstract.tcl > $(ENGINE_TILE_VIEWS)/abstract.log 2>&1 \
@@ -52,10 +73,11 @@ $(ENGINE_TILE_LIB_SLOW): $(ENGINE_TILE_DB) constraints/mac_tile.sdc flow/mac_eng
 	$(call engine_tile_view,typical,$(ENGINE_TT_LIBS))
 	$(call engine_tile_view,fast,$(ENGINE_FF_LIBS))
 	$(call engine_tile_view,slow,$(ASAP7_SS_LIBS))
+endif
 
 # $(call engine_tile_view,CORNER,LIBERTY)
 define engine_tile_view
-	TILE_DB=$(ENGINE_TILE_DB) TILE_SPEF="$(ENGINE_TILE_SPEF)" TILE_CORNER=$(1) TILE_LIBS="$(2)" \
+	TILE_DB=$(ENGINE_TILE_DB) TILE_SPEF= TILE_CORNER=$(1) TILE_LIBS="$(2)" \
 	TILE_SDC=$(ENGINE_TILE_VIEWS)/mac_tile_views.sdc TILE_RC=$(ASAP7)/setRC.tcl \
 	TILE_VIEW=$(ENGINE_TILE_VIEWS)/mac_tile_$(1).lib \
 	$(LAYOUT_RUN) flow/mac_engine/tile_timing.tcl > $(ENGINE_TILE_VIEWS)/timing_$(1).log 2>&1 \
@@ -83,14 +105,37 @@ $(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl $(ENGINE_TILE_LIB
 	python3 scripts/cell_report.py $(ENGINE_NETLIST) $(ASAP7_LEFS) | tee $(ENGINE_SYNTH)/reports/cells.txt
 
 # PLACEMENT
-# As for the tile, the stock flow starts from our netlist and rebuilds every
-# later stage on each call. ENGINE_FLOW_ARGS takes extra settings for a trial
-# run, such as another hook.
+# As for the tile, the stock flow starts from our netlist. engine-place
+# rebuilds the layout from the floorplan on each call, and each later stage
+# is called by its do- target, which runs that stage alone from the database
+# that the stage before saved. ENGINE_FLOW_ARGS takes extra settings for a
+# trial run, such as another hook.
 ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(ENGINE)/config.mk WORK_HOME=$(ENGINE_WORK) \
     ENGINE_TILE_LEF=$(CURDIR)/$(ENGINE_TILE_LEF) ENGINE_TILE_LIB_SLOW=$(CURDIR)/$(ENGINE_TILE_LIB_SLOW) \
-    ENGINE_TILE_LIB_FAST=$(CURDIR)/$(ENGINE_TILE_LIB_FAST) NUM_CORES=$(ENGINE_THREADS) $(LAYOUT_FLOW_VARS) \
+    ENGINE_TILE_LIB_FAST=$(CURDIR)/$(ENGINE_TILE_LIB_FAST) ENGINE_TILE_GDS=$(CURDIR)/$(ENGINE_TILE_GDS) \
+    NUM_CORES=$(ENGINE_THREADS) $(LAYOUT_FLOW_VARS) \
     $(ENGINE_FLOW_ARGS) -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
+ENGINE_LOGS := $(ENGINE_BUILD)/logs
+ENGINE_PLACED := $(ENGINE_RESULTS)/3_place.odb
+ENGINE_CTS := $(ENGINE_RESULTS)/4_cts.odb
+ENGINE_GRT := $(ENGINE_RESULTS)/5_1_grt.odb
+ENGINE_ROUTED := $(ENGINE_RESULTS)/5_route.odb
+ENGINE_FINAL_DEF := $(ENGINE_RESULTS)/6_final.def
+
+# $(call engine_stage,NAME,TARGETS)
+define engine_stage
+	mkdir -p $(ENGINE_LOGS)
+	$(ENGINE_FLOW) $(2) > $(ENGINE_LOGS)/$(1).log 2>&1 || { tail -40 $(ENGINE_LOGS)/$(1).log; exit 1; }
+endef
+
+define engine_place
+	rm -rf $(ENGINE_WORK)
+	mkdir -p $(ENGINE_RESULTS)
+	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v
+	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(ENGINE_FLOW) place > $(ENGINE_BUILD)/place.log 2>&1 || { tail -40 $(ENGINE_BUILD)/place.log; exit 1; }
+endef
 
 .PHONY: engine-floorplan engine-place
 engine-floorplan: $(ENGINE_NETLIST)
@@ -101,12 +146,101 @@ engine-floorplan: $(ENGINE_NETLIST)
 	$(ENGINE_FLOW) floorplan > $(ENGINE_BUILD)/floorplan.log 2>&1 || { tail -40 $(ENGINE_BUILD)/floorplan.log; exit 1; }
 
 engine-place: $(ENGINE_NETLIST)
-	rm -rf $(ENGINE_WORK)
-	mkdir -p $(ENGINE_RESULTS)
-	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v
-	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
-	$(ENGINE_FLOW) place > $(ENGINE_BUILD)/place.log 2>&1 || { tail -40 $(ENGINE_BUILD)/place.log; exit 1; }
+	$(engine_place)
 	head -20 $(ENGINE_REPORTS)/3_place_timing.txt
+
+ENGINE_PLACE_SCRIPTS := $(addprefix flow/$(ENGINE)/,config.mk scan.tcl pins.tcl floorplan.tcl taps.tcl pdn.tcl \
+    scan_stitch.tcl place.tcl) $(addprefix flow/common/,scan_swap.tcl check_placed.tcl)
+
+$(ENGINE_PLACED): $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_PLACE_SCRIPTS)
+	$(engine_place)
+
+# CLOCK TREE
+# The trunk script, the tree builder on the top's local tree and pclk, then
+# the SRAM clock pins, the constraints once more and the repair.
+ENGINE_CTS_SCRIPTS := $(addprefix flow/$(ENGINE)/,clock_trunk.tcl post_cts.tcl clock_groups.tcl) \
+    $(addprefix flow/common/,cts.tcl post_cts.tcl clock_report.tcl timing_report.tcl)
+
+.PHONY: engine-cts
+engine-cts: $(ENGINE_CTS)
+	cat $(ENGINE_REPORTS)/4_clock_groups.txt
+	head -2 $(ENGINE_REPORTS)/4_cts_timing.txt
+
+$(ENGINE_CTS): $(ENGINE_PLACED) $(ENGINE_CTS_SCRIPTS)
+	$(call engine_stage,cts,do-cts)
+
+# ROUTING
+# The route stage needs a global route without overflow.
+.PHONY: engine-grt engine-route
+engine-grt: $(ENGINE_GRT)
+	grep -h "^Total" $(ENGINE_LOGS)/grt.log
+	head -2 $(ENGINE_REPORTS)/5_grt_timing.txt
+
+$(ENGINE_GRT): $(ENGINE_CTS) flow/common/post_grt.tcl
+	$(call engine_stage,grt,do-5_1_grt)
+	awk '/^Total/ { overflow = $$NF } END { exit overflow != 0 }' $(ENGINE_LOGS)/grt.log || \
+		{ echo "global route ends with overflow"; rm -f $@; exit 1; }
+
+engine-route: $(ENGINE_ROUTED)
+	grep -h "DRT-0199" $(ENGINE_LOGS)/route.log | tail -1
+
+$(ENGINE_ROUTED): $(ENGINE_GRT)
+	$(call engine_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	grep -h "DRT-0199" $(ENGINE_LOGS)/route.log | tail -1 | grep -q "violations = 0\.$$" || \
+		{ echo "detailed route ends with violations"; rm -f $@; exit 1; }
+
+# FINISHING
+# The final netlist, DEF and SPEF for each corner, then the stock KLayout
+# merge with the tile's GDS.
+.PHONY: engine-final
+engine-final: $(ENGINE_FINAL_DEF)
+	head -2 $(ENGINE_REPORTS)/6_final_timing.txt
+
+$(ENGINE_FINAL_DEF): $(ENGINE_ROUTED) flow/$(ENGINE)/layer_rc.tcl flow/common/final.tcl
+	$(call engine_stage,final,do-finish do-gds)
+
+# PICTURE
+.PHONY: engine-picture
+engine-picture: $(ENGINE_BUILD)/engine.png
+
+$(ENGINE_BUILD)/engine.png: $(ENGINE_FINAL_DEF) flow/common/picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_CHECK_LEFS)" PICTURE_DEF=$(ENGINE_FINAL_DEF) \
+	PICTURE_WIDTH=1200 PICTURE_FILE=$@ openroad -no_init -threads 2 flow/common/picture.tcl \
+		> $(ENGINE_LOGS)/picture.log 2>&1 || { tail -20 $(ENGINE_LOGS)/picture.log; exit 1; }
+	test -s $@
+
+# EQUIVALENCE
+# The newest netlist of the top, routed or placed, against the RTL, with the
+# tiles and SRAMs as boxes by their Liberty views and the scan outputs and
+# enables out of the comparison. The chains enter each tile straight from
+# its scan_in ports, as in the RTL, and are checked by the scan shift
+# simulation. Both clocks are named, and the check starts from both resets,
+# because no relation between the registers is found from an arbitrary start.
+ENGINE_EQUIVALENCE := $(ENGINE_BUILD)/equivalence
+# The repair may use SLVT flops, so their library is read too.
+ENGINE_EQUIVALENCE_LIBS = $(ASAP7_SS_LIBS) $(subst _LVT_,_SLVT_,$(firstword $(ASAP7_SS_LIBS))) $(ENGINE_SRAM_LIBS)
+ENGINE_EQUIVALENCE_NETLIST = $(firstword $(wildcard $(ENGINE_RESULTS)/6_final.v) $(ENGINE_RESULTS)/3_place.v)
+
+.PHONY: engine-equivalence
+engine-equivalence:
+	@echo "equivalence of $(ENGINE_EQUIVALENCE_NETLIST)"
+	$(call equivalence,$(ENGINE),$(ENGINE_RTL),$(ENGINE_EQUIVALENCE_NETLIST),$(ENGINE_EQUIVALENCE_LIBS) \
+		$(CURDIR)/$(ENGINE_TILE_LIB_SLOW),$(ENGINE_EQUIVALENCE),$(ENGINE_SYNTH)/stages,scan_out,scan_en=0 scan_mode=0,\
+		clk pclk,rst_n=0 presetn=0)
+
+# SIGN-OFF
+# A whole run needs the tile's own whole run, which the levels check reads,
+# and takes long at this size: run nothing heavy beside it.
+# engine-signoff-partial judges the timing and layout checks alone.
+ENGINE_SIGNOFF_ARGS ?=
+
+.PHONY: engine-signoff engine-signoff-partial
+engine-signoff: $(ENGINE_FINAL_DEF)
+	signoff run signoff/$(ENGINE).toml $(ENGINE_SIGNOFF_ARGS)
+
+engine-signoff-partial: $(ENGINE_FINAL_DEF)
+	signoff run signoff/$(ENGINE).toml --only timing,layout --out build/signoff/engine_partial $(ENGINE_SIGNOFF_ARGS)
 
 # SIGN-OFF BEFORE ROUTING
 # The placed DEF when there is one, else the synthesized netlist.
@@ -136,6 +270,7 @@ engine-floorplan-check-fails:
 .PHONY: ci-engine
 ci-engine:
 	$(MAKE) engine-place
+	$(MAKE) engine-equivalence
 	$(MAKE) engine-early
 	$(MAKE) engine-floorplan-check
 	$(MAKE) engine-floorplan-check-fails

@@ -83,6 +83,9 @@ switch $mode {
     }
 }
 require_file $::env(FLAT_SDC) constraints
+# The trees are built, so the port budgets count from the registers' mean
+# clock arrival, as in sign-off.
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

@@ -83,17 +83,29 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_engine/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_engine/place.tcl
 
 # CLOCK TREE
-# The tiles' and SRAMs' clock pins are sinks of the same tree as the top's
-# flops. Port budgets need the tree, so the constraints are read again after it.
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts.tcl
+# The trunk to the tiles is built by script ahead of the tree builder, which
+# then builds only the top's two local trees behind the trunk's taps and the
+# pclk tree. The delay stages of the west and east trees set their insertion
+# level with the flops inside the tiles. The tiles' and SRAMs' clock pins are
+# not the builder's sinks.
+export ENGINE_CLOCK_DELAY_STAGES = 0 2   # west, east
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mac_engine/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -clk_nets {clk_local_west clk_local_east pclk} -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mac_engine/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets above the leaves, the trunk among them, run on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_grt.tcl
 
-# FINAL REPORT
+# FINISHING
+# The tile's GDS is merged in. The kit's SRAMs have none and stay black boxes.
+export ADDITIONAL_GDS = $(ENGINE_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/mac_engine/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final.tcl

@@ -66,22 +66,27 @@ foreach tile $tiles {
 
 # ACTIVATION SRAMS
 # Stacked against the west edge around the spine, mirrored so that their pins
-# face east into the load channel.
-set act_y [snap [expr {$spine_y - $act_h}] 2.16]
-foreach sram $act_srams y [list [expr {$act_y + $act_h}] $act_y] {
+# face east into the load channel. Abutting SRAMs break the spacing rules
+# between their obstructions and leave no room at the pins next to the seam,
+# so each stack steps by the SRAM's height rounded up to the 2.16 um grid.
+set act_pitch [snap $act_h 2.16]
+set act_y [snap [expr {$spine_y - $act_pitch + ($act_pitch - $act_h) / 2.0}] 2.16]
+foreach sram $act_srams y [list [expr {$act_y + $act_pitch}] $act_y] {
     place_macro -macro_name $sram -location [list $core_lx $y] -orientation MY -exact
 }
 
 # WEIGHT SRAMS
-# Bank 0 faces west into the load channel and bank 1, back to back with it,
-# faces east toward the feeder and the spine. Each bank is a stack around the
-# spine, with its first SRAM on top.
+# Bank 0 faces west into the load channel and bank 1, back to back with it
+# across a 0.432 um gap, faces east toward the feeder and the spine. Each bank
+# is a stack around the spine, with its first SRAM on top, on the same grid
+# step as the activation SRAMs.
 set bank0_x [snap [expr {$core_lx + $act_w + $::env(ENGINE_LOAD_CHANNEL)}] 0.054]
-set bank1_x [snap [expr {$bank0_x + $wgt_w}] 0.054]
-set wgt_y [snap [expr {$spine_y - $bank_srams * $wgt_h / 2.0}] 2.16]
+set bank1_x [snap [expr {$bank0_x + $wgt_w + 0.432}] 0.054]
+set wgt_pitch [snap $wgt_h 2.16]
+set wgt_y [snap [expr {$spine_y - ($bank_srams * $wgt_pitch - ($wgt_pitch - $wgt_h)) / 2.0}] 2.16]
 set index 0
 foreach sram $wgt_srams {
-    set y [expr {$wgt_y + ($bank_srams - 1 - $index % $bank_srams) * $wgt_h}]
+    set y [expr {$wgt_y + ($bank_srams - 1 - $index % $bank_srams) * $wgt_pitch}]
     if {$index < $bank_srams} {
         place_macro -macro_name $sram -location [list $bank0_x $y] -orientation R0 -exact
     } else {
@@ -89,6 +94,30 @@ foreach sram $wgt_srams {
     }
     incr index
 }
+
+# SEAMS
+# The gaps between stacked SRAMs and between the two banks only lead into the
+# SRAMs on their own layers, and a wire that the global router sends into one
+# of them has no way out. They are blocked on M1 to M4, clear of the pin
+# edges by 0.3 um so that the wires to the pins next to a seam keep their
+# spacing.
+set tech [[ord::get_db] getTech]
+set pin_clearance 0.3
+proc block_seam {block tech lx ly ux uy} {
+    foreach layer {M1 M2 M3 M4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [ord::microns_to_dbu $lx] \
+            [ord::microns_to_dbu $ly] [ord::microns_to_dbu $ux] [ord::microns_to_dbu $uy]
+    }
+}
+block_seam $block $tech $core_lx [expr {$act_y + $act_h}] [expr {$core_lx + $act_w - $pin_clearance}] \
+    [expr {$act_y + $act_pitch}]
+for {set index 0} {$index < $bank_srams - 1} {incr index} {
+    set seam_y [expr {$wgt_y + $index * $wgt_pitch + $wgt_h}]
+    block_seam $block $tech [expr {$bank0_x + $pin_clearance}] $seam_y [expr {$bank1_x + $wgt_w - $pin_clearance}] \
+        [expr {$seam_y + $wgt_pitch - $wgt_h}]
+}
+block_seam $block $tech [expr {$bank0_x + $wgt_w}] $wgt_y $bank1_x \
+    [expr {$wgt_y + ($bank_srams - 1) * $wgt_pitch + $wgt_h}]
 
 # CHECKS
 # Every macro must be fixed inside the core, and the widest tile channel must

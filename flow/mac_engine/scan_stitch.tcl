@@ -1,7 +1,6 @@
 # SCAN STITCH
-# Chain 2t+i enters at scan_in[2t+i], runs through a share of the top's own
-# clk flops and goes on into tile t's scan_in[i], whose chain ends at
-# scan_out[2t+i]. Chain 16 runs through the pclk flops from scan_in[16] to
+# Chain 2t+i enters at scan_in[2t+i], runs through tile t's chain i, then
+# through a share of the top's own clk flops, and ends at scan_out[2t+i]. Chain 16 runs through the pclk flops from scan_in[16] to
 # scan_out[16]. Shares are cut by x, so the chains of the western tiles take
 # the flops of the SRAM column and those of the eastern tiles the spine's.
 set block [ord::get_db_block]
@@ -51,8 +50,7 @@ proc stitch_head {block port} {
     return $net
 }
 
-# Serpentine order in 4 um columns, west to east, so that a chain ends at its
-# eastern end, next to the tile that it enters.
+# Serpentine order in 4 um columns, west to east.
 proc stitch_order {block flops band} {
     set keyed {}
     foreach inst $flops {
@@ -126,6 +124,27 @@ foreach inst [$block getInsts] {
 set clk_flops [lmap item [lsort -integer -index 0 $clk_flops] {lindex $item 1}]
 
 # TILE CHAINS
+# The top's flops follow the tile's segment, so each tile's scan_in stays on
+# its port as in the RTL, and the equivalence of the tiles' inputs holds.
+proc stitch_port_sink {block port} {
+    set port_term [$block findBTerm $port]
+    set driver [stitch_driver [$port_term getNet]]
+    if {$driver ne "NULL" && [stitch_is_buffer [$driver getInst]]} {
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                return $iterm
+            }
+        }
+    }
+    return $port_term
+}
+
+proc stitch_drop_net {net} {
+    if {![llength [stitch_loads $net]] && ![llength [$net getBTerms]] && [stitch_driver $net] eq "NULL"} {
+        odb::dbNet_destroy $net
+    }
+}
+
 set entries {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "mac_tile"} {
@@ -133,7 +152,7 @@ foreach inst [$block getInsts] {
     }
     regexp {(\d+)\D*$} [$inst getName] -> index
     foreach bit {0 1} {
-        set iterm [$inst findITerm "scan_in\[$bit\]"]
+        set iterm [$inst findITerm "scan_out\[$bit\]"]
         lassign [$iterm getAvgXY] found x y
         lappend entries [list $x [expr {2 * $index + $bit}] $iterm]
     }
@@ -144,14 +163,22 @@ set total [llength $clk_flops]
 set count [llength $entries]
 set position 0
 foreach entry $entries {
-    lassign $entry x chain tile_in
+    lassign $entry x chain tile_out
     set first [expr {$position * $total / $count}]
     set last [expr {($position + 1) * $total / $count - 1}]
+
     set order [stitch_order $block [lrange $clk_flops $first $last] $band]
-    set head [stitch_head $block "scan_in\[$chain\]"]
-    $tile_in disconnect
-    $tile_in connect [stitch_chain $block $order $head]
-    puts "scan stitch: chain $chain has [llength $order] top flops before [[$tile_in getInst] getName]"
+
+    set sink [stitch_port_sink $block "scan_out\[$chain\]"]
+    set old_net [$sink getNet]
+    set start [odb::dbNet_create $block "scan_tile_out_$chain"]
+    $tile_out disconnect
+    $tile_out connect $start
+    set tail [stitch_chain $block $order $start]
+    $sink disconnect
+    $sink connect $tail
+    stitch_drop_net $old_net
+    puts "scan stitch: chain $chain has [llength $order] top flops after [[$tile_out getInst] getName]"
     incr position
 }
 
