@@ -126,19 +126,6 @@ set clk_flops [lmap item [lsort -integer -index 0 $clk_flops] {lindex $item 1}]
 # TILE CHAINS
 # The top's flops follow the tile's segment, so each tile's scan_in stays on
 # its port as in the RTL, and the equivalence of the tiles' inputs holds.
-proc stitch_port_sink {block port} {
-    set port_term [$block findBTerm $port]
-    set driver [stitch_driver [$port_term getNet]]
-    if {$driver ne "NULL" && [stitch_is_buffer [$driver getInst]]} {
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                return $iterm
-            }
-        }
-    }
-    return $port_term
-}
-
 proc stitch_drop_net {net} {
     if {![llength [stitch_loads $net]] && ![llength [$net getBTerms]] && [stitch_driver $net] eq "NULL"} {
         odb::dbNet_destroy $net
@@ -169,15 +156,22 @@ foreach entry $entries {
 
     set order [stitch_order $block [lrange $clk_flops $first $last] $band]
 
-    set sink [stitch_port_sink $block "scan_out\[$chain\]"]
-    set old_net [$sink getNet]
+    # Whatever the tile's scan_out drove on its way to the port, buffers
+    # included, moves behind the chain's last flop.
+    set tile_net [$tile_out getNet]
     set start [odb::dbNet_create $block "scan_tile_out_$chain"]
     $tile_out disconnect
     $tile_out connect $start
     set tail [stitch_chain $block $order $start]
-    $sink disconnect
-    $sink connect $tail
-    stitch_drop_net $old_net
+    foreach load [stitch_loads $tile_net] {
+        $load disconnect
+        $load connect $tail
+    }
+    foreach port_term [$tile_net getBTerms] {
+        $port_term disconnect
+        $port_term connect $tail
+    }
+    stitch_drop_net $tile_net
     puts "scan stitch: chain $chain has [llength $order] top flops after [[$tile_out getInst] getName]"
     incr position
 }
