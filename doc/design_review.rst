@@ -63,8 +63,8 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
      - ``scripts/check_floorplan.py``, and global routing without overflow at the west edge
    * - R2-1. The top is signed off with the tiles as abstracts, whose LEF and timing views carry no current, so the top's IR drop would miss the tiles' load.
      - high
-     - The top's IR analysis loads each tile instance with the power of the tile's own workload run, which is the sign-off default for a hardened block. The top's IR report must show a current at every tile.
-     - The top's sign-off IR check (not run yet)
+     - The top's IR analysis loads each tile instance with the power of the tile's own workload run, which is the sign-off default for a hardened block. A top run without the tile's passing run fails the levels check, so the tiles cannot drop out unseen.
+     - The top's sign-off power and IR checks (R22: the top's power rose from 67.6 to 156.4 mW once the tile's run existed, eight tiles at 11.1 mW)
    * - R2-2. A second sticky-flag clear written while the first handshake is still active is lost.
      - medium
      - A ``FLAGS`` write holds ``apb_pready`` low until the four-phase handshake has returned to idle, so back-to-back clears each run their own handshake (Interface specification, section FLAGS).

@@ -81,17 +81,19 @@ check-channels:
 # SCAN_SIMULATE names a simulator command with {files} and {top} in it. When
 # it is empty, the script compiles with Icarus.
 SCAN_SHIFT_SRAM_MODELS := sim/fakeram_256x128.v sim/fakeram7_256x32.v
+# Repair may pick SLVT flops, so their library is read too.
+SCAN_SHIFT_LIBS = $(ASAP7_SS_LIBS) $(subst _LVT_,_SLVT_,$(firstword $(ASAP7_SS_LIBS)))
 SCAN_SIMULATE ?=
 
 .PHONY: check-scan-shift-tile check-scan-shift-top
 check-scan-shift-tile:
 	python3 scripts/scan_shift.py --netlist $(CHECK_TILE_NETLIST) --top $(TILE) --chains 2 \
-		--lib $(ASAP7_SS_LIBS) --clocks clk --hold-high scan_en --work $(CHECKS_BUILD)/scan_tile \
+		--lib $(SCAN_SHIFT_LIBS) --clocks clk --hold-high scan_en --work $(CHECKS_BUILD)/scan_tile \
 		--simulate "$(SCAN_SIMULATE)"
 
 check-scan-shift-top:
 	python3 scripts/scan_shift.py --netlist $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) --top $(ENGINE) \
-		--chains 17 --lib $(ASAP7_SS_LIBS) --models $(SCAN_SHIFT_SRAM_MODELS) --clocks clk pclk \
+		--chains 17 --lib $(SCAN_SHIFT_LIBS) --models $(SCAN_SHIFT_SRAM_MODELS) --clocks clk pclk \
 		--hold-high scan_en scan_mode --work $(CHECKS_BUILD)/scan_top --simulate "$(SCAN_SIMULATE)"
 
 # SELF-TESTS
