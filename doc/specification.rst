@@ -207,7 +207,7 @@ The tile is square, and its side follows from its cell area at the specification
 
     a = sqrt(A_cells / 0.58)
 
-The plan's estimate was about 26,000 cells and 3,300 to 3,700 um2 of cell area including scan flops, which gives 75.4 to 79.9 um. Trial synthesis gave fewer cells than planned at every lane count, so ``LANES`` is 7, the value nearest the planned size (run R01). At seven lanes the tile synthesizes to about 21,600 cells and 3,408 um2 of cell area with scan flops, so the core is 76.7 um square and the die, with its margins for the power ring and pins, 80.27 um square (runs R02 and R12). The outline is fixed at RTL freeze from the synthesized area.
+The plan's estimate was about 26,000 cells and 3,300 to 3,700 um2 of cell area including scan flops, which gives 75.4 to 79.9 um. Trial synthesis gave fewer cells than planned at every lane count, so ``LANES`` is 7, the value nearest the planned size (run R01). At RTL freeze (commit 5f6c6c9) the tile synthesizes to 21,617 cells and 3,374 um2 of cell area with scan flops, so the core is 76.3 um square at 58% and the die, with its margins for the grid and pins, 80.27 um square (runs R12 and R15). This outline is fixed.
 
 All tile pins, the clock pin included, lie on the edge that faces the spine, which is the south edge in the tile's own frame. Signal pins are placed on M3 and M5. At L = 7 there are 181 signal pins (16 activation bits, 112 weight bits, step tags, reset, scan, and 32 result bits with their flags), which gives about 0.44 um of edge per pin. The tile routes signals and supplies on M1 to M6, with its supply pins on M6.
 
@@ -366,4 +366,4 @@ The sign-off command does not judge everything across the hierarchy. The project
 Status
 ------
 
-The RTL is not frozen yet. The tile outline, the ``LANES`` decision and the budgets above will be updated from the first synthesis and placement, and the runs that decide them will be recorded in ``runs/``.
+The RTL is frozen at commit 5f6c6c9. A later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The tile's cell area and outline above are the frozen figures.

@@ -50,3 +50,113 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - not run
      - 1,053 cells, 90,900 die
      - r03_engine_place.rst
+   * - R10
+     - tile
+     - 37c60b2
+     - clock tree
+     - +22.3
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 3,548
+     - r10_tile_cts.rst
+   * - R11
+     - tile
+     - 37c60b2
+     - detailed route, fill, GDS
+     - +19.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,601
+     - r11_tile_route.rst
+   * - R12
+     - tile
+     - 37c60b2
+     - abstract LEF and Liberty views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r12_tile_views.rst
+   * - R13
+     - tile
+     - 13fcf8a
+     - whole sign-off: FAIL on gatesim only
+     - +24.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,572
+     - r13_tile_signoff.rst
+   * - R14
+     - tile
+     - 13fcf8a
+     - ECO stage: nothing to fix
+     - +24.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,572
+     - r14_tile_eco.rst
+   * - R15
+     - tile
+     - 5f6c6c9
+     - whole sign-off: PASS
+     - +24.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,572
+     - r15_tile_signoff_pass.rst
+   * - R20
+     - top
+     - 13691cc
+     - clock trunk and local trees
+     - +125.8
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - n/a
+     - r20_engine_cts.rst
+   * - R21
+     - top
+     - 13691cc
+     - detailed route, GDS
+     - +91.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - n/a
+     - r21_engine_route.rst
+   * - R22
+     - top
+     - 13691cc
+     - sign-off: FAIL (ir, equiv, rtl, gatesim, levels, record)
+     - +96.9
+     - n/a
+     - +4.0
+     - 0
+     - 0
+     - n/a
+     - r22_engine_signoff.rst
+   * - R23
+     - top
+     - 9d7dd69
+     - scan order after the tiles, rebuilt to GDS, project checks
+     - +105.3 (flow)
+     - 0
+     - +3.2 (flow)
+     - 0
+     - 0
+     - n/a
+     - r23_engine_restitch.rst
