@@ -160,3 +160,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - n/a
      - r23_engine_restitch.rst
+   * - R24
+     - top
+     - 9d7dd69
+     - whole sign-off: OPEN on the VSS drop
+     - +115.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 1,854 cells
+     - r24_engine_signoff.rst
