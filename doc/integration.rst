@@ -90,6 +90,6 @@ Physical integration
 
 The pins are grouped by edge: load and command ports on the west, result port on the east, APB, resets and scan on the south, and ``clk`` at the northeast corner. The Nantwich-MAC engine specification (section Floorplan) gives the details.
 
-The engine routes signals on M1 to M7 and its power grid on M8 and M9, so chip-level signals cannot be routed across it. Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9.
+The engine routes signals on M1 to M7 and its power grid on M8 and M9, so chip-level signals cannot be routed across it. Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top's analysis places the VDD bumps at (25 + 50i, 25 + 50j) um from the engine's lower left corner and the VSS bumps 25 um north of them, so both rails have bumps over the SRAM column. The chip's bump map must match this, or the drop figures do not hold. With it the top's ground drop is 2.56%, above its 2.0% share, and the engine is not signed off on this item.
 
 The specification's static IR-drop limit of 3% per rail is divided between the levels as 1.0% in the tile and 2.0% in the top, and both are measured from the bump pads inward. Any drop in the package and bumps up to the pads is outside this budget and must be covered by the chip's own power analysis. The top's analysis takes each tile's current from the tile's own workload run and the SRAM power from the specification's estimates.

@@ -171,3 +171,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 1,854 cells
      - r24_engine_signoff.rst
+   * - R25
+     - top
+     - 9d7dd69
+     - power and IR with ground bumps over the SRAM column: VSS 2.56%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r25_engine_bumps.rst

@@ -108,10 +108,10 @@ reason = "held stable while the clear request is high, and sampled only on the r
 
 # SUPPLY
 # Each rail is fed from bumps on a 50 um array, with 16 um pads on M9. VDD
-# bumps sit at x = 25 + 50i and VSS bumps 25 um east of them, both at
-# y = 25 + 50j. Each bump feeds the M9 straps of its rail under its pad,
-# which the power grid places every 10.8 um (VDD at x = 8.48 + 10.8k, VSS at
-# x = 3.08 + 10.8k).
+# bumps sit at (25 + 50i, 25 + 50j) and VSS bumps 25 um north of them, so
+# the SRAM column on the west edge has bumps of both rails over it. Each
+# bump feeds the M9 straps of its rail under its pad, which the power grid
+# places every 10.8 um (VDD at x = 8.48 + 10.8k, VSS at x = 3.08 + 10.8k).
 [power]
 sources.VDD = [
     ["M9", 19.28, 25.0], ["M9", 30.08, 25.0], ["M9", 19.28, 75.0], ["M9", 30.08, 75.0],
@@ -128,15 +128,17 @@ sources.VDD = [
     ["M9", 375.68, 25.0], ["M9", 375.68, 75.0], ["M9", 375.68, 125.0], ["M9", 375.68, 175.0],
 ]
 sources.VSS = [
-    ["M9", 46.28, 25.0], ["M9", 57.08, 25.0], ["M9", 46.28, 75.0], ["M9", 57.08, 75.0],
-    ["M9", 46.28, 125.0], ["M9", 57.08, 125.0], ["M9", 46.28, 175.0], ["M9", 57.08, 175.0],
-    ["M9", 100.28, 25.0], ["M9", 100.28, 75.0], ["M9", 100.28, 125.0], ["M9", 100.28, 175.0],
-    ["M9", 143.48, 25.0], ["M9", 154.28, 25.0], ["M9", 143.48, 75.0], ["M9", 154.28, 75.0],
-    ["M9", 143.48, 125.0], ["M9", 154.28, 125.0], ["M9", 143.48, 175.0], ["M9", 154.28, 175.0],
-    ["M9", 197.48, 25.0], ["M9", 197.48, 75.0], ["M9", 197.48, 125.0], ["M9", 197.48, 175.0],
-    ["M9", 251.48, 25.0], ["M9", 251.48, 75.0], ["M9", 251.48, 125.0], ["M9", 251.48, 175.0],
-    ["M9", 294.68, 25.0], ["M9", 305.48, 25.0], ["M9", 294.68, 75.0], ["M9", 305.48, 75.0],
-    ["M9", 294.68, 125.0], ["M9", 305.48, 125.0], ["M9", 294.68, 175.0], ["M9", 305.48, 175.0],
-    ["M9", 348.68, 25.0], ["M9", 348.68, 75.0], ["M9", 348.68, 125.0], ["M9", 348.68, 175.0],
-    ["M9", 402.68, 25.0], ["M9", 402.68, 75.0], ["M9", 402.68, 125.0], ["M9", 402.68, 175.0],
+    ["M9", 24.68, 50.0], ["M9", 24.68, 100.0], ["M9", 24.68, 150.0], ["M9", 24.68, 200.0],
+    ["M9", 67.88, 50.0], ["M9", 67.88, 100.0], ["M9", 67.88, 150.0], ["M9", 67.88, 200.0],
+    ["M9", 78.68, 50.0], ["M9", 78.68, 100.0], ["M9", 78.68, 150.0], ["M9", 78.68, 200.0],
+    ["M9", 121.88, 50.0], ["M9", 121.88, 100.0], ["M9", 121.88, 150.0], ["M9", 121.88, 200.0],
+    ["M9", 132.68, 50.0], ["M9", 132.68, 100.0], ["M9", 132.68, 150.0], ["M9", 132.68, 200.0],
+    ["M9", 175.88, 50.0], ["M9", 175.88, 100.0], ["M9", 175.88, 150.0], ["M9", 175.88, 200.0],
+    ["M9", 219.08, 50.0], ["M9", 219.08, 100.0], ["M9", 219.08, 150.0], ["M9", 219.08, 200.0],
+    ["M9", 229.88, 50.0], ["M9", 229.88, 100.0], ["M9", 229.88, 150.0], ["M9", 229.88, 200.0],
+    ["M9", 273.08, 50.0], ["M9", 273.08, 100.0], ["M9", 273.08, 150.0], ["M9", 273.08, 200.0],
+    ["M9", 327.08, 50.0], ["M9", 327.08, 100.0], ["M9", 327.08, 150.0], ["M9", 327.08, 200.0],
+    ["M9", 370.28, 50.0], ["M9", 370.28, 100.0], ["M9", 370.28, 150.0], ["M9", 370.28, 200.0],
+    ["M9", 381.08, 50.0], ["M9", 381.08, 100.0], ["M9", 381.08, 150.0], ["M9", 381.08, 200.0],
+    ["M9", 424.28, 50.0], ["M9", 424.28, 100.0], ["M9", 424.28, 150.0], ["M9", 424.28, 200.0],
 ]

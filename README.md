@@ -4,7 +4,7 @@ The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 a
 
 ![Routed top: SRAM column on the west, two rows of four tiles about the spine](doc/images/mac_engine.png)
 
-The tile is **signed off** (SIGNOFF PASS, run R15). The top is **not signed off**: its whole run (R24) passes every check but the static IR drop on VSS, 2.74% against the specification's 2.0% share, which stands open in `signoff/pending`.
+The tile is **signed off** (SIGNOFF PASS, run R15). The top is **not signed off**: its whole run (R24) passes every check but the static IR drop on VSS, 2.56% at best (R25) against the specification's 2.0% share, which stands open in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -21,7 +21,7 @@ The tile is **signed off** (SIGNOFF PASS, run R15). The top is **not signed off*
 | Clock skew, compute domain | at most 100 ps | 31.2 ps | R23, 9d7dd69 |
 | Flat timing across the hierarchy | slack not negative | setup +19.5 ps at SS, hold +7.0 ps at FF | R23, 9d7dd69 |
 | Static IR drop, tile | 1.0% (share of 3%) | 0.22% | R15, 5f6c6c9 |
-| Static IR drop, top | 2.0% (share of 3%) | VDD met, VSS 2.74% (open) | R24, 9d7dd69 |
+| Static IR drop, top | 2.0% (share of 3%) | VDD met, VSS 2.56% (open after three attempts) | R25, 9d7dd69 |
 | SLVT share per level | at most 32% | tile 2.2%, top 7.3% | R23, 9d7dd69 |
 | Tile utilization | 58% | 58.4% of the core at synthesis with scan flops | R23, 9d7dd69 |
 | Channels between tiles | at most 12 um | 10.45 um | R23, 9d7dd69 |
@@ -39,7 +39,7 @@ Closed:
 
 Open (see `signoff/pending`):
 
-* The top's static drop on VSS, 2.74% against its 2.0% share, at the activation SRAMs on the west edge (R22, R24).
+* The top's static drop on VSS, 2.56% against its 2.0% share, at the SRAMs of the west column, after three attempts (R22, R24, R25).
 
 ## Building and testing
 
