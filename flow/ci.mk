@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step is a make target. scripts/ci_steps.sh runs them in order, keeps
 # each log under build/ci and ends with the count of passed and failed steps.
-CI_STEPS := model-test xcheck xcheck-fails engine-function tile-function ci-tile ci-engine
+CI_STEPS := model-test tile-unit xcheck xcheck-fails engine-function tile-function ci-tile ci-engine
 
 .PHONY: ci
 ci:
@@ -11,6 +11,16 @@ ci:
 .PHONY: model-test
 model-test:
 	python3 -m pytest -q model
+
+# TILE UNIT BENCH
+# The tile alone against the unit bench's own model, every beat and cycle.
+UNIT_BUILD := build/tile_unit
+
+.PHONY: tile-unit
+tile-unit:
+	mkdir -p $(UNIT_BUILD)
+	$(call simulate,tb/tile/mac_tile_unit.f,mac_tile_unit_tb,1,+seed=1) > $(UNIT_BUILD)/unit.log 2>&1; \
+	status=$$?; tail -1 $(UNIT_BUILD)/unit.log; test $$status -eq 0 && grep -q " 0 failed$$" $(UNIT_BUILD)/unit.log
 
 # FOUR-STATE RESET CHECK
 # The simulator runs four-state: no control output may be unknown once the

@@ -1,18 +1,0 @@
-../../rtl/mac_pkg.sv
-../../rtl/mac_sync.sv
-../../rtl/mac_clock_gate.sv
-../../rtl/mac_lane.sv
-../../rtl/mac_drain.sv
-../../rtl/mac_tile.sv
-../../rtl/mac_sram_256x128.sv
-../../rtl/mac_sram_256x32.sv
-../../rtl/mac_load.sv
-../../rtl/mac_cmd.sv
-../../rtl/mac_feeder.sv
-../../rtl/mac_result.sv
-../../rtl/mac_regs.sv
-../../rtl/mac_engine.sv
-../../sim/fakeram_256x128.v
-../../sim/fakeram7_256x32.v
-../../sim/ICGx2_ASAP7_75t_L.v
-top_smoke_tb.sv
