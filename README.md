@@ -47,7 +47,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks, both levels' flows through placement with equivalence, early sign-off and the floorplan check. `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on both and the project's own checks, and gathers the hand-off views under `build/handoff`.
+It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks, and both levels' flows through placement with equivalence, early sign-off and the floorplan check, in about 20 minutes. `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on both, an ECO round on the tile when its run leaves violations, and the project's own checks, and gathers the hand-off views under `build/handoff`. Each of its steps has been run on its own (runs R11 to R25), but not yet the whole chain as one command from a clean checkout.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
