@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The Nantwich-MAC engine is delivered as one hardened macro, ``mac_engine``, of about 430 x 205 um. The NPU holds four copies. Inside it, eight copies of the hardened tile ``mac_tile`` sit beside eight buffer SRAMs. The chip sees only the engine's ports, which are specified in the Interface specification, and the physical views listed below.
+The Nantwich-MAC engine is delivered as one hardened macro, ``mac_engine``, of 429.4 x 211.7 um. The NPU holds four copies. Inside it, eight copies of the hardened tile ``mac_tile`` sit beside ten buffer SRAMs. The chip sees only the engine's ports, which are specified in the Interface specification, and the physical views listed below.
 
 Clocks
 ------

@@ -1,7 +1,7 @@
 Nantwich-MAC engine specification
 =================================
 
-The Nantwich-MAC engine is the INT16/FP16 multiply-accumulate array of the ADAS NPU, one of four identical engines in the SoC. It is built in ASAP7 and closes at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C. The top level ``mac_engine`` holds eight copies of one hardened tile ``mac_tile``, the eight buffer SRAMs, the operand feeders, the load, command and result ports and the APB register file.
+The Nantwich-MAC engine is the INT16/FP16 multiply-accumulate array of the ADAS NPU, one of four identical engines in the SoC. It is built in ASAP7 and closes at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C. The top level ``mac_engine`` holds eight copies of one hardened tile ``mac_tile``, the ten buffer SRAMs (eight in the plan, ten at seven lanes), the operand feeders, the load, command and result ports and the APB register file.
 
 The engine is output-stationary. Each tile takes one activation per step and keeps L accumulators (``LANES``, planned 6), one per lane. A pass of length K streams K steps through the array and leaves an 8 x L block of dot products in the accumulators, which the tiles then drain as one result packet. What is seen at the ports and registers is specified in the Interface specification.
 
