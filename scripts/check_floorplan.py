@@ -5,7 +5,7 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-TILE_UTILIZATION = 0.58
+TILE_DIE_AREA = "0 0 80.273 80.273"   # frozen at RTL freeze
 PLACED_UTILIZATION = (0.56, 0.66)   # outline at 58%, plus taps and repair buffers
 TILE_PIN_LAYERS = {"M3", "M5"}
 TILE_TOP_LAYER = "M6"
@@ -168,8 +168,8 @@ def check_tile(design, settings, macros, faults):
     width, height = right - left, top - bottom
     if abs(width - height) > 0.01 * width:
         faults.append(f"outline: {width:.2f} x {height:.2f} um is not square")
-    if settings.get("CORE_UTILIZATION") != str(round(TILE_UTILIZATION * 100)) or settings.get("CORE_ASPECT_RATIO") != "1":
-        faults.append("outline: the settings do not make a square core at 58%")
+    if settings.get("DIE_AREA") != TILE_DIE_AREA or "CORE_UTILIZATION" in settings:
+        faults.append(f"outline: the settings do not fix the die at {TILE_DIE_AREA}")
     utilization = check_utilization(design, macros, faults)
 
     # Keep-outs: no macro, and no cell outside the rows
