@@ -7,24 +7,29 @@ check_newest = $(firstword $(wildcard $(1)) $(2))
 
 CHECK_TILE_NETLIST = $(call check_newest,$(TILE_FINAL)/$(TILE).v,$(TILE_PLACED_NETLIST))
 CHECK_TILE_DEF = $(call check_newest,$(TILE_FINAL_DEF),$(TILE_PLACED_DEF))
-CHECK_TOP_NETLIST = $(call check_newest,$(ENGINE_RESULTS)/6_final.v,$(ENGINE_RESULTS)/3_place.v)
-CHECK_TOP_DEF = $(call check_newest,$(ENGINE_RESULTS)/6_final.def,$(ENGINE_PLACED_DEF))
+CHECK_TOP_NETLIST = $(call check_newest,$(ENGINE_FINAL)/$(ENGINE).v,$(ENGINE_RESULTS)/3_place.v)
+CHECK_TOP_DEF = $(call check_newest,$(ENGINE_FINAL_DEF),$(ENGINE_PLACED_DEF))
 
 .PHONY: checks
 checks: check-flat-timing check-clock-insertion check-vt-mix check-utilization check-channels \
-    check-scan-shift-tile check-scan-shift-top
+    check-scan-shift-tile check-scan-shift-top check-latency-gates
+
+# Each check's bad inputs, which must fail.
+.PHONY: checks-selftest
+checks-selftest: check-scripts-selftest check-latency-gates-broken broadcast-report-broken handoff-selftest
 
 # FLAT TIMING
 # Routed netlists and each corner's SPEF of both levels. The tiles are linked
 # in from their own netlist, with their SPEF read under each instance.
 FLAT_TILE_NETLIST ?= $(TILE_FINAL)/$(TILE).v
-FLAT_TOP_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(ENGINE_FINAL)/$(ENGINE).v
 FLAT_TILE_SPEF_slow ?= $(TILE_FINAL)/$(TILE)_slow.spef
 FLAT_TILE_SPEF_fast ?= $(TILE_FINAL)/$(TILE)_fast.spef
-FLAT_TOP_SPEF_slow ?= $(ENGINE_RESULTS)/6_final_slow.spef
-FLAT_TOP_SPEF_fast ?= $(ENGINE_RESULTS)/6_final_fast.spef
-FLAT_LIBS_slow = $(ASAP7_SS_LIBS) $(ENGINE_SRAM_LIBS)
-FLAT_LIBS_fast = $(ENGINE_FF_LIBS) $(ENGINE_SRAM_LIBS)
+FLAT_TOP_SPEF_slow ?= $(ENGINE_FINAL)/$(ENGINE)_slow.spef
+FLAT_TOP_SPEF_fast ?= $(ENGINE_FINAL)/$(ENGINE)_fast.spef
+# Repair may pick SLVT flops, so their library is read too.
+FLAT_LIBS_slow = $(ASAP7_SS_LIBS) $(subst _LVT_,_SLVT_,$(firstword $(ASAP7_SS_LIBS))) $(ENGINE_SRAM_LIBS)
+FLAT_LIBS_fast = $(ENGINE_FF_LIBS) $(subst _LVT_,_SLVT_,$(firstword $(ENGINE_FF_LIBS))) $(ENGINE_SRAM_LIBS)
 FLAT_SDC_func = constraints/$(ENGINE).sdc
 FLAT_SDC_shift = constraints/$(ENGINE)_shift.sdc
 FLAT_DRY_RUN ?= 0
@@ -113,7 +118,7 @@ endef
 SCAN_SMALL := tests/scan/scan_small.v
 scan_small = python3 scripts/scan_shift.py --netlist $(1) --top scan_small --chains 2 --lib $(ASAP7_SS_LIBS) \
     --work $(SELFTEST)/scan_$(2)
-flat_small = FLAT_MODE=shift FLAT_CORNER=slow FLAT_REPORTS="timing clock" FLAT_LIBS="$(ASAP7_SS_LIBS)" \
+flat_small = FLAT_MODE=shift FLAT_CORNER=slow FLAT_REPORTS="timing clock" FLAT_LIBS="$(or $(2),$(ASAP7_SS_LIBS))" \
     FLAT_NETLISTS="tests/scripts/flat/tile.v tests/scripts/flat/top.v" FLAT_TOP=flat_top FLAT_TILE=$(TILE) \
     FLAT_SDC=tests/scripts/flat/top.sdc FLAT_DRY_RUN=$(1) FLAT_CLOCK=clk \
     FLAT_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_PS) \
@@ -123,6 +128,7 @@ flat_small = FLAT_MODE=shift FLAT_CORNER=slow FLAT_REPORTS="timing clock" FLAT_L
 check-scripts-selftest:
 	$(call expect_failure,flat_no_parasitics,FAIL flat timing: no parasitics,$(call flat_small,0))
 	$(call expect_failure,clock_insertion,FAIL insertion,$(call flat_small,1))
+	$(call expect_failure,flat_no_flops,FAIL flat timing: .* cells have no Liberty view,$(call flat_small,1,$(filter-out %_SEQ_LVT_SS_nldm_220123.lib,$(ASAP7_SS_LIBS))))
 	$(call expect_failure,clock_skew,FAIL skew,$(call flat_small,1))
 	$(call expect_failure,vt_mix,FAIL vt_mix heavy,python3 scripts/vt_mix.py heavy=tests/scripts/vt_heavy.v)
 	$(call expect_failure,vt_mix_unreadable,FAIL vt_mix missing,python3 scripts/vt_mix.py missing=$(SELFTEST)/none.v)

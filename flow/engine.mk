@@ -91,7 +91,11 @@ ENGINE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF
 .PHONY: engine-synth
 engine-synth: $(ENGINE_NETLIST)
 
-$(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl $(ENGINE_TILE_LIB_SLOW)
+$(ENGINE_STAMPS)/synth: $(ENGINE_TILE_LIB_SLOW) engine-check-inputs
+	$(STAMP) $@ $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl scripts/cell_report.py $(ENGINE_TILE_LIB_SLOW) \
+		$(ENGINE_TILE_LEF) --text "$(ENGINE_SYNTH_DONT_USE)" --text "$(ASAP7_SS_LIBS) $(ENGINE_SRAM_LIBS)"
+
+$(ENGINE_NETLIST): $(ENGINE_STAMPS)/synth
 	rm -rf $(ENGINE_SYNTH)
 	mkdir -p $(ENGINE_SYNTH)/reports
 	SYNTH_TOP=$(ENGINE) SYNTH_FILES="$(ENGINE_RTL)" SYNTH_RESET="rst_n presetn" \
@@ -121,7 +125,34 @@ ENGINE_PLACED := $(ENGINE_RESULTS)/3_place.odb
 ENGINE_CTS := $(ENGINE_RESULTS)/4_cts.odb
 ENGINE_GRT := $(ENGINE_RESULTS)/5_1_grt.odb
 ENGINE_ROUTED := $(ENGINE_RESULTS)/5_route.odb
-ENGINE_FINAL_DEF := $(ENGINE_RESULTS)/6_final.def
+
+# The hand-off layout: the routed top, or its ECO once one has run.
+ENGINE_FINAL := $(ENGINE_BUILD)/final
+ENGINE_FINAL_DEF := $(ENGINE_FINAL)/$(ENGINE).def
+
+# STAGE STAMPS
+# As for the tile, a stage is redone when the content of its inputs changes.
+ENGINE_PLACE_SCRIPTS := $(addprefix flow/$(ENGINE)/,config.mk scan.tcl pins.tcl floorplan.tcl taps.tcl pdn.tcl \
+    scan_stitch.tcl place.tcl) $(addprefix flow/common/,scan_swap.tcl check_placed.tcl)
+ENGINE_CTS_SCRIPTS := $(addprefix flow/$(ENGINE)/,clock_trunk.tcl post_cts.tcl clock_groups.tcl) \
+    $(addprefix flow/common/,cts.tcl post_cts.tcl clock_report.tcl timing_report.tcl)
+
+$(ENGINE_STAMPS)/place: $(ENGINE_NETLIST) engine-check-inputs
+	$(STAMP) $@ $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_PLACE_SCRIPTS) $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB_FAST)
+
+$(ENGINE_STAMPS)/cts: $(ENGINE_PLACED) engine-check-inputs
+	$(STAMP) $@ $(ENGINE_PLACED) $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_SDC) flow/$(ENGINE)/config.mk \
+		$(ENGINE_CTS_SCRIPTS)
+
+$(ENGINE_STAMPS)/grt: $(ENGINE_CTS) engine-check-inputs
+	$(STAMP) $@ $(ENGINE_CTS) $(ENGINE_RESULTS)/4_cts.sdc flow/$(ENGINE)/config.mk flow/common/post_grt.tcl
+
+$(ENGINE_STAMPS)/route: $(ENGINE_GRT) engine-check-inputs
+	$(STAMP) $@ $(ENGINE_GRT) $(ENGINE_RESULTS)/5_1_grt.sdc flow/$(ENGINE)/config.mk
+
+$(ENGINE_STAMPS)/final: $(ENGINE_ROUTED) engine-check-inputs
+	$(STAMP) $@ $(ENGINE_ROUTED) $(ENGINE_RESULTS)/5_route.sdc flow/$(ENGINE)/config.mk \
+		flow/$(ENGINE)/layer_rc.tcl flow/common/final.tcl $(ENGINE_TILE_GDS)
 
 # $(call engine_stage,NAME,TARGETS)
 define engine_stage
@@ -129,8 +160,10 @@ define engine_stage
 	$(ENGINE_FLOW) $(2) > $(ENGINE_LOGS)/$(1).log 2>&1 || { tail -40 $(ENGINE_LOGS)/$(1).log; exit 1; }
 endef
 
+# A new placement drops the later stages' stamps, since their databases go
+# with the work folder.
 define engine_place
-	rm -rf $(ENGINE_WORK)
+	rm -rf $(ENGINE_WORK) $(addprefix $(ENGINE_STAMPS)/,cts grt route final eco)
 	mkdir -p $(ENGINE_RESULTS)
 	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v
 	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
@@ -145,59 +178,95 @@ engine-floorplan: $(ENGINE_NETLIST)
 	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
 	$(ENGINE_FLOW) floorplan > $(ENGINE_BUILD)/floorplan.log 2>&1 || { tail -40 $(ENGINE_BUILD)/floorplan.log; exit 1; }
 
-engine-place: $(ENGINE_NETLIST)
-	$(engine_place)
+engine-place: $(ENGINE_PLACED)
 	head -20 $(ENGINE_REPORTS)/3_place_timing.txt
 
-ENGINE_PLACE_SCRIPTS := $(addprefix flow/$(ENGINE)/,config.mk scan.tcl pins.tcl floorplan.tcl taps.tcl pdn.tcl \
-    scan_stitch.tcl place.tcl) $(addprefix flow/common/,scan_swap.tcl check_placed.tcl)
-
-$(ENGINE_PLACED): $(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_PLACE_SCRIPTS)
+$(ENGINE_PLACED): $(ENGINE_STAMPS)/place
 	$(engine_place)
 
 # CLOCK TREE
 # The trunk script, the tree builder on the top's local tree and pclk, then
 # the SRAM clock pins, the constraints once more and the repair.
-ENGINE_CTS_SCRIPTS := $(addprefix flow/$(ENGINE)/,clock_trunk.tcl post_cts.tcl clock_groups.tcl) \
-    $(addprefix flow/common/,cts.tcl post_cts.tcl clock_report.tcl timing_report.tcl)
-
 .PHONY: engine-cts
 engine-cts: $(ENGINE_CTS)
 	cat $(ENGINE_REPORTS)/4_clock_groups.txt
 	head -2 $(ENGINE_REPORTS)/4_cts_timing.txt
 
-$(ENGINE_CTS): $(ENGINE_PLACED) $(ENGINE_CTS_SCRIPTS)
+$(ENGINE_CTS): $(ENGINE_STAMPS)/cts
 	$(call engine_stage,cts,do-cts)
 
 # ROUTING
-# The route stage needs a global route without overflow.
+# The route stage needs a global route with no more than a few tracks of
+# overflow. One track remains on M6 at the pin edge of the weight SRAM next
+# to the spine, where the load channel's wires cross the banks, and the
+# detailed route resolves it (R26). More than that means the placement must
+# change.
+ENGINE_GRT_OVERFLOW := 4
 .PHONY: engine-grt engine-route
 engine-grt: $(ENGINE_GRT)
 	grep -h "^Total" $(ENGINE_LOGS)/grt.log
 	head -2 $(ENGINE_REPORTS)/5_grt_timing.txt
 
-$(ENGINE_GRT): $(ENGINE_CTS) flow/common/post_grt.tcl
+$(ENGINE_GRT): $(ENGINE_STAMPS)/grt
 	$(call engine_stage,grt,do-5_1_grt)
-	awk '/^Total/ { overflow = $$NF } END { exit overflow != 0 }' $(ENGINE_LOGS)/grt.log || \
-		{ echo "global route ends with overflow"; rm -f $@; exit 1; }
+	awk '/^Total/ { overflow = $$NF } END { exit overflow > $(ENGINE_GRT_OVERFLOW) }' $(ENGINE_LOGS)/grt.log || \
+		{ echo "global route ends with more than $(ENGINE_GRT_OVERFLOW) tracks of overflow"; rm -f $@; exit 1; }
 
 engine-route: $(ENGINE_ROUTED)
 	grep -h "DRT-0199" $(ENGINE_LOGS)/route.log | tail -1
 
-$(ENGINE_ROUTED): $(ENGINE_GRT)
+$(ENGINE_ROUTED): $(ENGINE_STAMPS)/route
 	$(call engine_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	grep -h "DRT-0199" $(ENGINE_LOGS)/route.log | tail -1 | grep -q "violations = 0\.$$" || \
 		{ echo "detailed route ends with violations"; rm -f $@; exit 1; }
 
 # FINISHING
 # The final netlist, DEF and SPEF for each corner, then the stock KLayout
-# merge with the tile's GDS.
+# merge with the tile's GDS. The results are copied under fixed names into
+# the hand-off folder that sign-off, the checks and the ECO read.
 .PHONY: engine-final
 engine-final: $(ENGINE_FINAL_DEF)
-	head -2 $(ENGINE_REPORTS)/6_final_timing.txt
+	head -2 $(ENGINE_FINAL)/6_final_timing.txt
 
-$(ENGINE_FINAL_DEF): $(ENGINE_ROUTED) flow/$(ENGINE)/layer_rc.tcl flow/common/final.tcl
+$(ENGINE_FINAL_DEF): $(ENGINE_STAMPS)/final
 	$(call engine_stage,final,do-finish do-gds)
+	rm -rf $(ENGINE_FINAL)
+	mkdir -p $(ENGINE_FINAL)
+	for corner in slow fast; do cp $(ENGINE_RESULTS)/6_final_$$corner.spef $(ENGINE_FINAL)/$(ENGINE)_$$corner.spef; done
+	cp $(ENGINE_REPORTS)/6_final_timing.txt $(ENGINE_FINAL)
+	for kind in odb v sdc gds def; do cp $(ENGINE_RESULTS)/6_final.$$kind $(ENGINE_FINAL)/$(ENGINE).$$kind; done
+
+# ECO
+# The tile's repair round, on the top's hand-off layout with sign-off's own
+# parasitics. It changes nothing unless the last sign-off run of that layout
+# left setup, hold, slew, load or fanout violations.
+ENGINE_SIGNOFF := build/signoff/$(ENGINE)
+ENGINE_ECO := $(ENGINE_BUILD)/eco
+ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/$(ENGINE)/eco
+ENGINE_ECO_SPEFS := slow $(CURDIR)/$(ENGINE_SIGNOFF)/parasitics/SS.spef fast $(CURDIR)/$(ENGINE_SIGNOFF)/parasitics/FF.spef
+
+$(ENGINE_STAMPS)/eco: engine-check-inputs
+	$(STAMP) $@ $(ENGINE_SIGNOFF)/report.json $(filter %.spef,$(ENGINE_ECO_SPEFS)) $(ENGINE_FINAL_DEF) \
+		flow/common/eco.tcl --text "$(ECO_SETUP_LIMIT) $(ECO_HOLD_LIMIT)"
+
+.PHONY: engine-eco
+engine-eco: $(ENGINE_ECO)/eco.txt
+	cat $<
+
+$(ENGINE_ECO)/eco.txt: $(ENGINE_STAMPS)/eco
+	python3 scripts/judged.py $(ENGINE_SIGNOFF)/report.json $(ENGINE_FINAL_DEF)
+	rm -rf $(ENGINE_ECO) $(ENGINE_ECO_RESULTS)
+	mkdir -p $(ENGINE_ECO) $(ENGINE_ECO_RESULTS)
+	$(call engine_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+		ECO_DB=$(CURDIR)/$(ENGINE_FINAL)/$(ENGINE).odb ECO_SPEFS="$(ENGINE_ECO_SPEFS)" \
+		ECO_SETUP_LIMIT=$(ECO_SETUP_LIMIT) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) ECO_REPORT=$(CURDIR)/$(ENGINE_ECO)/report.txt)
+	grep -q "^eco: after:\|^eco: nothing to fix" $(ENGINE_LOGS)/eco.log || { tail -20 $(ENGINE_LOGS)/eco.log; exit 1; }
+	if grep -q "^after:" $(ENGINE_ECO)/report.txt; then \
+		$(ENGINE_FLOW) FLOW_VARIANT=eco do-gds > $(ENGINE_LOGS)/eco_gds.log 2>&1 || { tail -20 $(ENGINE_LOGS)/eco_gds.log; exit 1; }; \
+		for corner in slow fast; do cp $(ENGINE_ECO_RESULTS)/6_final_$$corner.spef $(ENGINE_FINAL)/$(ENGINE)_$$corner.spef; done; \
+		for kind in odb v sdc gds def; do cp $(ENGINE_ECO_RESULTS)/6_final.$$kind $(ENGINE_FINAL)/$(ENGINE).$$kind; done; \
+	fi
+	mv $(ENGINE_ECO)/report.txt $@
 
 # PICTURE
 .PHONY: engine-picture
@@ -220,7 +289,7 @@ $(ENGINE_BUILD)/engine.png: $(ENGINE_FINAL_DEF) flow/common/picture.tcl
 ENGINE_EQUIVALENCE := $(ENGINE_BUILD)/equivalence
 # The repair may use SLVT flops, so their library is read too.
 ENGINE_EQUIVALENCE_LIBS = $(ASAP7_SS_LIBS) $(subst _LVT_,_SLVT_,$(firstword $(ASAP7_SS_LIBS))) $(ENGINE_SRAM_LIBS)
-ENGINE_EQUIVALENCE_NETLIST = $(firstword $(wildcard $(ENGINE_RESULTS)/6_final.v) $(ENGINE_RESULTS)/3_place.v)
+ENGINE_EQUIVALENCE_NETLIST = $(firstword $(wildcard $(ENGINE_FINAL)/$(ENGINE).v) $(ENGINE_RESULTS)/3_place.v)
 
 .PHONY: engine-equivalence
 engine-equivalence:

@@ -129,7 +129,7 @@ tile-place: $(TILE_PLACED)
 	head -20 $(TILE_REPORTS)/3_place_timing.txt
 
 $(TILE_PLACED): $(TILE_STAMPS)/place
-	rm -rf $(TILE_WORK)
+	rm -rf $(TILE_WORK) $(addprefix $(TILE_STAMPS)/,cts grt route final eco)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
@@ -242,19 +242,17 @@ ECO_HOLD_LIMIT ?= 0
 
 $(TILE_STAMPS)/eco: tile-check-inputs
 	$(STAMP) $@ $(TILE_SIGNOFF)/report.json $(filter %.spef,$(TILE_ECO_SPEFS)) $(TILE_FINAL_DEF) \
-		flow/$(TILE)/eco.tcl --text "$(ECO_SETUP_LIMIT) $(ECO_HOLD_LIMIT)"
+		flow/common/eco.tcl --text "$(ECO_SETUP_LIMIT) $(ECO_HOLD_LIMIT)"
 
 .PHONY: tile-eco
 tile-eco: $(TILE_ECO)/eco.txt
 	cat $<
 
 $(TILE_ECO)/eco.txt: $(TILE_STAMPS)/eco
-	python3 -c "import hashlib, json, sys; inputs = json.load(open('$(TILE_SIGNOFF)/report.json'))['inputs']; \
-		digest = hashlib.sha256(open('$(TILE_FINAL_DEF)', 'rb').read()).hexdigest(); \
-		sys.exit(0 if inputs.get('$(TILE_FINAL_DEF)') == digest else 'sign-off has not judged $(TILE_FINAL_DEF): run tile-signoff first')"
+	python3 scripts/judged.py $(TILE_SIGNOFF)/report.json $(TILE_FINAL_DEF)
 	rm -rf $(TILE_ECO) $(TILE_ECO_RESULTS)
 	mkdir -p $(TILE_ECO) $(TILE_ECO_RESULTS)
-	$(call tile_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(TILE)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(call tile_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 		ECO_DB=$(CURDIR)/$(TILE_FINAL)/$(TILE).odb ECO_SPEFS="$(TILE_ECO_SPEFS)" \
 		ECO_SETUP_LIMIT=$(ECO_SETUP_LIMIT) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) ECO_REPORT=$(CURDIR)/$(TILE_ECO)/report.txt)
 	grep -q "^eco: after:\|^eco: nothing to fix" $(TILE_LOGS)/eco.log || { tail -20 $(TILE_LOGS)/eco.log; exit 1; }
@@ -279,9 +277,13 @@ $(TILE_BUILD)/tile.png: $(TILE_FINAL_DEF) flow/common/picture.tcl
 	test -s $@
 
 # EQUIVALENCE
+# The newest netlist of the tile, routed or placed, against the RTL.
+TILE_EQUIVALENCE_NETLIST = $(firstword $(wildcard $(TILE_FINAL)/$(TILE).v) $(TILE_PLACED_NETLIST))
+
 .PHONY: tile-equivalence
 tile-equivalence:
-	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_PLACED_NETLIST),$(ASAP7_SS_LIBS),$(TILE_BUILD)/equivalence,$(TILE_SYNTH)/stages,scan_out,scan_en=0)
+	@echo "equivalence of $(TILE_EQUIVALENCE_NETLIST)"
+	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_EQUIVALENCE_NETLIST),$(ASAP7_SS_LIBS),$(TILE_BUILD)/equivalence,$(TILE_SYNTH)/stages,scan_out,scan_en=0)
 
 # SIGN-OFF BEFORE ROUTING
 .PHONY: tile-early

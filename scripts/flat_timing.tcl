@@ -46,6 +46,19 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
+# A leaf cell without a Liberty cell is an empty box, and no path through it
+# is timed.
+set boxes {}
+foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [get_lib_cells -quiet -of_objects $cell] eq ""} {
+        lappend boxes [get_full_name $cell]
+    }
+}
+if {[llength $boxes]} {
+    verdict 0 "flat timing" "[llength $boxes] cells have no Liberty view, such as [lrange $boxes 0 2]"
+    finish
+}
+
 set tiles {}
 foreach cell [get_cells -filter "ref_name == $::env(FLAT_TILE)" *] {
     lappend tiles [get_full_name $cell]

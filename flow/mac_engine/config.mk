@@ -38,7 +38,7 @@ export SCAN_FLOP = SDFH
 # the south tile row, the 30 um spine, the north tile row and a band. The
 # width is rounded up to 0.432, the common step of the site and of the M3 and
 # M5 tracks, and the height to 2.16, that of the rows and the M4 tracks. With
-# tiles of 80.655 this gives 431.784 x 211.68.
+# tiles of 80.273 this gives 429.408 x 211.68.
 ENGINE_MARGIN = 1.08
 ENGINE_LOAD_CHANNEL = 14.04
 ENGINE_FEED_CHANNEL = 12.96

@@ -7,23 +7,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 with M5 and M6 straps for the standard cells, as in the
 # tile. M7 straps run over the tiles to their M6 supply pins, and an M8 and M9
-# mesh carries the supply from the bumps. The M8 and M9 straps repeat every
-# 10.8 um, so each 16 um bump pad lands on at least one strap of its rail.
-# The SRAM column lies 20 to 45 um from the nearest ground bumps, and with
-# one 1.6 um M8 and M9 strap per rail and M5 straps every 4.32 um its ground
-# dropped 3.5%. Each rail therefore has two M8 and M9 straps of the layers'
-# widest 2 um in every period, 0.7 um apart, and M5 straps every 2.16 um,
-# which doubles the via stacks down to the rails.
+# mesh carries the supply from the bump pads.
+# The M9 straps alternate between the rails every 2.5 um, 1.5 um wide with the
+# 1 um that the deck asks between long edges. Each rail repeats every 5 um, a
+# tenth of the bump pitch, and the straps are centred on the pad columns at
+# x = 25 + 50i, so every 16 um pad of either rail lands on three straps of
+# its own rail. M8 has the same pitch and width. With one 2 um strap per rail
+# every 10.8 um, pads fell on one or two straps, and the SRAM column's ground
+# dropped 2.56%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 4.7
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 4.7
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.17 -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.17 -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,7 +30,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Default M8 to M9 cut arrays break the cut spacing rule in the stream-out.
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_columns 8
 
 # TILES
 # The tile's supply pins are M6 straps, joined by the core's M7 straps above.
