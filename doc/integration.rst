@@ -1,7 +1,44 @@
 Integration notes
 =================
 
-The Nantwich-MAC engine is delivered as one hardened macro, ``mac_engine``, of 429.4 x 211.7 um. The NPU holds four copies. Inside it, eight copies of the hardened tile ``mac_tile`` sit beside ten buffer SRAMs. The chip sees only the engine's ports, which are specified in the Interface specification, and the physical views listed below.
+The Nantwich-MAC engine is delivered as one hardened macro, ``mac_engine``, of 429.408 x 211.680 um. The NPU holds four copies. Inside it, eight copies of the hardened tile ``mac_tile`` sit beside ten buffer SRAMs. The chip sees only the engine's ports, which are specified in the Interface specification, and the views listed under Hand-off views.
+
+Every figure below names the run it comes from. The tile is that of run R15 and the top that of run R24. Figures marked flat were measured across the hierarchy, with the top's routed netlist, the tile's routed netlist in its eight places and each level's SPEF (``make integration-figures``). Times are at SS (0.63 V, 100 C) or FF, with the constraints' 5% OCV derate unless a row says otherwise.
+
+Pins
+----
+
+All pins lie on the die edge, 0.288 um deep. The table lists them as the engine's LEF places them (R24), in order along each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Along the edge (um)
+   * - West
+     - M6
+     - ``wgt_tdata[127:0]``, ``wgt_tdest``, ``wgt_tlast``, ``wgt_tready``, ``wgt_tvalid``, ``cmd_data[63:0]``, ``cmd_ready``, ``cmd_valid``, ``rst_n``, ``act_tdest``, ``act_tlast``, ``act_tready``, ``act_tvalid``, ``act_tdata[127:0]`` (331 pins)
+     - y = 3.984 to 207.696, from south to north
+   * - East
+     - M4 and M6, alternating
+     - ``res_tdata[127:0]``, ``res_tvalid``, ``res_tlast``, ``res_tuser[1:0]``, ``res_tdata[255:128]`` (260 pins)
+     - y = 53.820 to 157.840, centred on the spine
+   * - South
+     - M3 and M5, alternating
+     - ``presetn``, ``pclk``, ``apb_*`` (85 pins), ``scan_en``, ``scan_mode``, ``scan_in[16:0]``, ``scan_out[16:0]`` (123 pins)
+     - x = 2.988 to 58.428, under the SRAM column
+   * - North
+     - M5
+     - ``clk``
+     - x = 422.412, 6.996 um from the northeast corner
+   * - Top
+     - M9
+     - ``VDD`` (39 straps), ``VSS`` (40 straps)
+     - see Supply
+
+The signal pins of the west edge use M6 alone, because the SRAMs behind them block M1 to M4. ``rst_n`` sits among the west edge's handshakes, because the synchronized reset gates every ready and valid output.
 
 Clocks
 ------
@@ -10,19 +47,129 @@ Clocks
 
 ``pclk`` is the APB clock. It is asynchronous to ``clk`` and needs no phase relation to it.
 
-The ``clk`` pin is at the northeast corner of the engine, where the cluster clock spine ends near the LPDDR PHY. The insertion delay from that pin to any flop inside the engine is held to at most 595 ps, so the cluster tree can balance the engine against the vector unit and the writeback buffer. The measured figure will be given in ``runs/`` once the top is routed.
+The ``clk`` pin is at the northeast corner of the engine, where the cluster clock spine ends near the LPDDR PHY. The cluster tree balances the engine against the vector unit and the writeback buffer with the insertion below, from the engine's pin to the clock pin of every flop, the tiles' flops included. The minimum takes early arrivals and the maximum late ones, and the mean is that of the midpoints between them. The pin is driven by an ideal edge, so the chip's own driver comes on top.
+
+.. list-table:: Clock insertion, flat, R24 with the R15 tile
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Minimum (ps)
+     - Mean (ps)
+     - Maximum (ps)
+     - SRAM clock pins (ps)
+   * - ``clk``
+     - SS
+     - 328.6
+     - 366.9
+     - 405.6
+     - 344.3 to 404.1
+   * - ``clk``
+     - FF
+     - 206.9
+     - 230.3
+     - 254.9
+     - 214.1 to 255.1
+   * - ``pclk``
+     - SS
+     - 57.5
+     - 63.4
+     - 69.7
+     - none
+   * - ``pclk``
+     - FF
+     - 34.9
+     - 38.7
+     - 42.6
+     - none
+
+The specification's limit is 595 ps from the pin to any flop at SS, so the engine leaves 189 ps of it. The skew across the ``clk`` domain is 31.2 ps (R23, same layout). The Liberty views carry the same insertion as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, without derate (345.9 and 386.8 ps at SS, 217.8 and 243.2 ps at FF, at zero input slew).
+
+Port budgets
+------------
+
+The constraints give each port group's outside logic a share of the period, counted from the mean clock arrival at the engine's flops. The engine's own paths must fit in the rest. The table gives those shares and the worst slack that the routed engine leaves of its own part, setup at SS and hold at FF.
+
+.. list-table:: Port budgets, flat, R24 with the R15 tile
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Outside, late / early (ps)
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - Load, inputs
+     - ``act_*``, ``wgt_*`` (262)
+     - 420 / 0 of 937.5
+     - +127.7 (``wgt_tvalid``)
+     - +14.3 (``act_tdata[78]``)
+   * - Load, outputs
+     - ``act_tready``, ``wgt_tready``
+     - 420 / 0 of 937.5
+     - +116.8 (``wgt_tready``)
+     - +48.6 (``wgt_tready``)
+   * - Command, inputs
+     - ``cmd_data``, ``cmd_valid`` (65)
+     - 375 / 0 of 937.5
+     - +218.9 (``cmd_valid``)
+     - +16.9 (``cmd_data[1]``)
+   * - Command, output
+     - ``cmd_ready``
+     - 375 / 0 of 937.5
+     - +191.1
+     - +65.5
+   * - Result, outputs
+     - ``res_*`` (260)
+     - 470 / 0 of 937.5
+     - +164.9 (``res_tvalid``)
+     - +20.9 (``res_tdata[83]``)
+   * - APB, inputs
+     - ``apb_*`` (51)
+     - 2500 / 0 of 5000
+     - +2074.7 (``apb_paddr[11]``)
+     - +12.9 (``apb_pwdata[3]``)
+   * - APB, outputs
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (34)
+     - 2500 / 0 of 5000
+     - +2314.4 (``apb_pready``)
+     - +35.2 (``apb_prdata[8]``)
+
+Note that the reference moves with the analysis. The constraints take the register clock pin nearest the mean arrival. Flat, that mean takes in the tiles' 30,616 flops (366.9 ps at SS) and the pin lies in a tile. Sign-off sees the tiles as abstracts and takes a pin among the top's own flops, and its output slacks read 23 to 26 ps more (``res_tvalid`` +187.9 ps, ``wgt_tready`` +142.4 ps in R24). The chip's budget for the engine should therefore be set from the Liberty views, which count from the ``clk`` pin.
+
+The ready and valid outputs are gated by the synchronized reset, so the reset synchronizer starts their worst setup paths.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous pins. Each is synchronized inside, in its own domain, and acts a fixed number of edges after the pin (Interface specification, section Clocks and resets). Both clocks must run while their reset is asserted, because the resets act synchronously.
+``rst_n`` and ``presetn`` are asynchronous pins, each synchronized inside by two flops in its own domain and then used as a synchronous reset (Interface specification, section Clocks and resets). Both clocks must run while their reset is asserted.
+
+.. list-table:: ``rst_n`` sequence, in ``clk`` edges
+   :header-rows: 1
+
+   * - Edge
+     - Pin
+     - Engine
+   * - n
+     - first sampled low
+     - A transfer completed at edge n or n+1 is accepted, then cleared with everything else.
+   * - n+2 onwards
+     - low, or high again
+     - The ``clk`` domain is in reset. ``cmd_ready``, ``act_tready``, ``wgt_tready`` and ``res_tvalid`` are low, and ``STATUS.ENGINE_RESET`` reads as set over APB.
+   * - m
+     - first sampled high again
+     - Still in reset.
+   * - m+2
+     - high
+     - The domain leaves reset. This is the first edge at which a port can complete a transfer.
+
+One edge at which the pin is sampled low is enough for a full reset. ``presetn`` acts the same way on ``pclk`` edges, and ``apb_pready`` is low while the ``pclk`` domain is in reset.
 
 Each reset can be used alone:
 
 * ``rst_n`` clears the whole ``clk`` domain. The activation and weight stream sources must share this reset, because a burst cut by it is lost and the sources must restart with whole bursts.
 * ``presetn`` clears only the APB side. Passes, loads and results continue.
 
-While the ``clk`` domain is in reset, ``STATUS.ENGINE_RESET`` reads as set, so software can poll it over APB.
+The constraints bound each reset from its pin to the synchronizer's first stage at 937.5 ps and check no hold there. The views therefore give ``rst_n`` and ``presetn`` a setup arc only, and the chip may drive them from any phase.
 
 Load and command traffic
 ------------------------
@@ -46,50 +193,132 @@ Every access completes without wait states except a write to ``FLAGS``, which ho
 Scan
 ----
 
-The engine has 17 scan chains on ``scan_in[16:0]`` and ``scan_out[16:0]``. Chains 0 to 15 hold the ``clk`` domain, two through each tile, and chain 16 holds the ``pclk`` domain. Both clocks shift at 10 ns.
+The engine has 17 scan chains on ``scan_in[16:0]`` and ``scan_out[16:0]``, 32,440 scan flops in all. Chains 0 to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. Chain 2t and chain 2t+1 enter tile t at its ``scan_in[0]`` and ``scan_in[1]``, run through that tile's segment, and then through the top's own ``clk`` flops, stitched by location, to ``scan_out``. Chain 16 holds all 84 ``pclk`` flops, those of the register file with its synchronizers and the ``presetn`` synchronizer.
 
-* The scan flops have only an inverting output, so a chain with an odd number of flops inverts. The pattern generator must take each chain's length and polarity from the routed netlist.
-* ``scan_en`` is also the test enable of every clock gate.
-* While ``scan_mode`` is high the SRAMs are neither read nor written, so scan never disturbs the buffers. The SRAMs are not covered by the chains.
+.. list-table:: Scan chains, R24 with the R15 tile
+   :header-rows: 1
+
+   * - Chains
+     - Tile segment
+     - Top's flops
+     - Length
+     - Polarity
+   * - 0, 2, 4, 6
+     - 1,913 (tile chain 0)
+     - 108
+     - 2,021
+     - inverting
+   * - 8, 10, 12, 14
+     - 1,913 (tile chain 0)
+     - 109
+     - 2,022
+     - not inverting
+   * - 1, 3, 5, ... 15
+     - 1,914 (tile chain 1)
+     - 109
+     - 2,023
+     - inverting
+   * - 16
+     - none
+     - 84
+     - 84
+     - not inverting
+
+The scan flops have only an inverting output, so a chain with an odd number of flops inverts. The pattern generator must take each chain's length, order and polarity from the routed netlists.
+
+Shift and capture:
+
+* ``scan_mode`` is held high for the whole test. While it is high the SRAMs are neither read nor written, so scan never disturbs the buffers. The SRAMs are not covered by the chains.
+* Shift runs with ``scan_en`` high on both clocks at 10 ns. The longest chain needs 2,023 shift cycles. ``scan_en`` is also the test enable of every clock gate, so every flop shifts.
+* Capture runs with ``scan_en`` low, so that each clock gate follows its functional enable. The two domains meet only through synchronizers, so the pattern generator should pulse ``clk`` and ``pclk`` in separate capture cycles or mask the synchronizers' first stages.
+* **Open:** the settling of ``scan_en`` between the last shift edge and the capture edge, and back, follows the scan-enable settling protocol, which is to be given here.
 * In functional operation the test controller must hold ``scan_en`` and ``scan_mode`` low.
+
+The shift through every chain was simulated on the routed netlists with the scan check (R23). No test pattern generation or capture simulation has been run.
+
+Supply
+------
+
+The engine has one supply, ``VDD`` and ``VSS``. The top's grid has rails on M1 and M2, M5 and M6 straps for its own cells, M5 straps over the SRAMs' M4 supply pins, M7 straps down to the tiles' M6 supply pins, and an M8 and M9 mesh. The supply pins are the M9 straps, vertical over the whole height (y = 1.071 to 210.609 um), 2 um wide, alternating between the rails every 5.4 um (R24).
+
+Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top's analysis places the VDD bumps at (25 + 50i, 25 + 50j) um from the engine's lower left corner and the VSS bumps 25 um north of them, so both rails have bumps over the SRAM column. The chip's bump map must match this, or the drop figures do not hold.
+
+The specification's static IR-drop limit of 3% per rail is divided between the levels, and both shares are measured from the bump pads inward.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - Tile
+     - 1.0%
+     - 0.22%
+     - R15
+   * - Top
+     - 2.0%
+     - VDD met, VSS 2.56%
+     - R25
+
+With this bump map the top's ground drop is 2.56%, above its 2.0% share, and the engine is not signed off on this item. Any drop in the package and bumps up to the pads is outside this budget and must be covered by the chip's own power analysis. The top's analysis takes each tile's current from the tile's own workload run and the SRAM power from the specification's estimates.
+
+Sign-off's power analysis gives 156.4 mW on the workload at TT (R24). That sum holds the eight tiles at 11.1 mW each from the tile's own workload run (88.8 mW, R15), the top's own cells (9.5 mW), the ten SRAMs at the specification's estimates (28.0 mW) and the SRAMs once more by their kit views (30.2 mW). With the SRAMs counted once, by the estimates, the engine draws 126.2 mW.
+
+Abstract
+--------
+
+The engine's LEF blocks M1 to M9 over the whole outline, with the Vt implant layers, so no chip-level wire and no chip-level cell can be placed over the engine. Chip-level routes reach the signal pins only from outside the die edge, on the pin's own layer. The M9 straps stay open as the ``VDD`` and ``VSS`` pins, so the bump pads land on them. The tiles are placed in the engine's own floorplan and are not seen in the abstract.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of them is committed.
+``make handoff`` gathers both levels' views under ``build/handoff``, one folder for each level, with a generated ``MANIFEST`` that lists each file's size, hash and source. It first writes the engine's views and checks them (``make engine-views-check``). None of the files is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Variants
+     - Files
+     - Made from
+     - Rests on
    * - GDS
-     - ``mac_tile``, ``mac_engine``
-     - 
+     - ``mac_tile.gds``, ``mac_engine.gds``
+     - The routed layouts, the engine's with the tile's GDS merged in
+     - The kit's SRAMs have no layout, so the engine's GDS holds them as empty cells. A chip-level DRC or LVS cannot cover them.
    * - LEF abstract
-     - ``mac_tile``, ``mac_engine``
-     - 
+     - ``mac_tile.lef``, ``mac_engine.lef``
+     - The routed layouts, with every layer in use blocked over the outline
+     - The engine's pins and blockages as above.
    * - Liberty timing model
-     - ``mac_tile``, ``mac_engine``
-     - one for each corner (SS and FF)
+     - ``mac_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``, and the same for ``mac_engine``
+     - The routed layout and its SPEF, timed in a session of its own for each corner with that corner's cells. The engine's views read the tile's view of the same corner. Both read the level's constraints without the inputs' driving cell.
+     - The SRAMs have a typical view only, so every path through an SRAM is an estimate. The views carry nominal delays, and the chip applies its own OCV derate. The SRAMs' extra derate in the constraints is not carried.
    * - Routed netlist
-     - ``mac_tile``, ``mac_engine``
-     - 
+     - ``mac_tile.v``, ``mac_engine.v``
+     - The routed layouts. The engine's holds the tiles and SRAMs as instances.
+     - Proved equal to the RTL with scan held off (R15, R24).
    * - SPEF
-     - ``mac_tile``, ``mac_engine``
-     - one for each corner
+     - ``_slow.spef`` and ``_fast.spef`` of each level
+     - The flow's extraction of each routed layout
+     - The kit has one set of extraction rules, so both corners hold the same wires. The engine's SPEF leaves out the tiles' insides.
    * - SDC
-     - ``mac_tile``, ``mac_engine``
-     - one for each mode (``func``, ``shift``)
+     - ``mac_tile.sdc``, ``mac_engine.sdc`` (function mode), ``_shift.sdc`` (shift mode)
+     - The project's constraints
+     - The port budgets source the sign-off command's helper for the mean clock arrival, which a chip flow must supply or replace by the figures above.
 
-The tile is a hardened macro inside the engine and is placed eight times from one GDS and one abstract. A chip flow that keeps the engine as a block needs only the engine's views. A flow that flattens the engine must also take the tile's views and place the tiles as the engine's floorplan does.
+The engine's views take the function-mode constraints as the flow reads them, with ``scan_en`` and ``scan_mode`` free, so they carry arcs for both enables. The views leave out exceptions with ``-to`` or ``-through``, so ``scan_en`` is timed there in one ``clk`` cycle and the chip's constraints must carry its four-cycle setup. The inputs that the Interface specification has the engine ignore (``cmd_data[63:14]``, ``wgt_tdata[127:112]``, ``apb_paddr[1:0]``, ``apb_pstrb[3:1]``, ``apb_pwdata[31:6]``) are read by no register and have no arcs.
 
-Physical integration
---------------------
+The checks of the engine's views found the LEF's pins on their edges and layers, the clock pin 7.0 um from the northeast corner, both supplies on M9 and M1 to M9 blocked. Each Liberty view loads into the timer with the LEF's 715 signal pins, times every pin but the unread inputs, and is faster than the corner before it. At SS, zero input slew and 4 fF, ``clk`` to ``res_tdata[0]`` is 488.8 ps in the view against 488.2 ps in the top's own timing without derate (512.6 ps with it), and 605.0 against 604.5 ps to ``res_tvalid``.
 
-The pins are grouped by edge: load and command ports on the west, result port on the east, APB, resets and scan on the south, and ``clk`` at the northeast corner. The Nantwich-MAC engine specification (section Floorplan) gives the details.
+A chip flow that keeps the engine as a block needs only the engine's views. A flow that flattens the engine must also take the tile's views and place the tiles as the engine's floorplan does.
 
-The engine routes signals on M1 to M7 and its power grid on M8 and M9, so chip-level signals cannot be routed across it. Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top's analysis places the VDD bumps at (25 + 50i, 25 + 50j) um from the engine's lower left corner and the VSS bumps 25 um north of them, so both rails have bumps over the SRAM column. The chip's bump map must match this, or the drop figures do not hold. With it the top's ground drop is 2.56%, above its 2.0% share, and the engine is not signed off on this item.
+What was not run
+----------------
 
-The specification's static IR-drop limit of 3% per rail is divided between the levels as 1.0% in the tile and 2.0% in the top, and both are measured from the bump pads inward. Any drop in the package and bumps up to the pads is outside this budget and must be covered by the chip's own power analysis. The top's analysis takes each tile's current from the tile's own workload run and the SRAM power from the specification's estimates.
+* No chip-level run has used the views: no placement, no routing to the pins through the full blockage and no timing of the NPU with them.
+* The whole hand-off has not been rebuilt from a clean checkout. The views above were written from the layouts of R24 and R15.
+* The top's ground drop stays open at 2.56% against its 2.0% share (R25).
+* No test pattern generation and no capture simulation. The scan-enable settling protocol is still to be given.
+* The flat figures use the flow's SPEF. With sign-off's parasitics they move by at most 6.4 ps (insertion at SS 334.9 to 409.3 ps).
+* Paths through the SRAMs rest on their typical-only views everywhere, in sign-off, in the flat figures and in the views.

@@ -1,43 +1,69 @@
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the tile to GDS and its sign-off, an ECO round and a
 # second sign-off when the first leaves violations, the tile's views, the top
-# to GDS on those views and its sign-off, then the project's own checks. Each
-# step runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed checks handoff
+# to GDS on those views and the same closure, then the equivalence of both
+# routed netlists, the project's own checks and their bad inputs, the
+# broadcast figures, the pictures and the hand-off views. Each step runs even when an earlier
+# one failed, and the last line counts them.
+SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed tile-equivalence \
+    engine-equivalence checks checks-selftest broadcast-report tile-picture engine-picture handoff
 
 .PHONY: signoff
 signoff:
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
-# The ECO stage reads the last sign-off run's parasitics, and a round that
-# changed the layout is judged again.
+# The ECO stage reads the last sign-off run's parasitics. A round that changed
+# the layout is judged again, and otherwise the first run's verdict stands.
+verdict = python3 -c "import json, sys; verdict = json.load(open('$(1)/report.json')).get('verdict'); \
+    print('verdict:', verdict); sys.exit(verdict != 'PASS')"
+
 .PHONY: tile-closed engine-closed
 tile-closed:
 	-$(MAKE) tile-signoff TILE_SIGNOFF_ARGS=--record
 	$(MAKE) tile-eco
-	if grep -q "^eco: after:" $(TILE_LOGS)/eco.log 2>/dev/null; then \
+	if grep -q "^after:" $(TILE_ECO)/eco.txt; then \
 		$(MAKE) tile-signoff TILE_SIGNOFF_ARGS=--record; \
 	else \
-		python3 -c "import json, sys; sys.exit(json.load(open('$(TILE_SIGNOFF)/report.json')).get('verdict') != 'PASS')"; \
+		$(call verdict,$(TILE_SIGNOFF)); \
 	fi
 
 engine-closed:
-	$(MAKE) engine-signoff ENGINE_SIGNOFF_ARGS=--record
+	-$(MAKE) engine-signoff ENGINE_SIGNOFF_ARGS=--record
+	$(MAKE) engine-eco
+	if grep -q "^after:" $(ENGINE_ECO)/eco.txt; then \
+		$(MAKE) engine-signoff ENGINE_SIGNOFF_ARGS=--record; \
+	else \
+		$(call verdict,$(ENGINE_SIGNOFF)); \
+	fi
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both
-# levels, gathered under fixed names.
-HANDOFF := build/handoff
+# levels, gathered under fixed names with a MANIFEST of their sources.
+HANDOFF ?= build/handoff
 
 .PHONY: handoff
-handoff:
+handoff: engine-views-check
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(ENGINE)
-	cp $(TILE_FINAL)/$(TILE).gds $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE)_slow.spef \
-		$(TILE_FINAL)/$(TILE)_fast.spef $(TILE_VIEW_FILES) constraints/$(TILE).sdc \
-		constraints/$(TILE)_shift.sdc $(HANDOFF)/$(TILE)
-	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/$(ENGINE)/$(ENGINE).gds
-	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/$(ENGINE)/$(ENGINE).v
-	for corner in slow fast; do cp $(ENGINE_RESULTS)/6_final_$$corner.spef $(HANDOFF)/$(ENGINE)/$(ENGINE)_$$corner.spef; done
-	cp constraints/$(ENGINE).sdc constraints/$(ENGINE)_shift.sdc $(HANDOFF)/$(ENGINE)
+	$(call handoff_file,$(TILE),$(TILE).gds,$(HANDOFF_TILE_FINAL)/$(TILE).gds,routed tile with the kit's cells merged in)
+	$(call handoff_file,$(TILE),$(TILE).lef,$(HANDOFF_TILE_VIEWS)/$(TILE).lef,abstract of final/$(TILE).odb)
+	$(call handoff_file,$(TILE),$(TILE)_ss.lib,$(HANDOFF_TILE_VIEWS)/$(TILE)_ss.lib,final/$(TILE).odb and $(TILE)_slow.spef timed with the SS cells under $(TILE)_views.sdc)
+	$(call handoff_file,$(TILE),$(TILE)_tt.lib,$(HANDOFF_TILE_VIEWS)/$(TILE)_tt.lib,final/$(TILE).odb and $(TILE)_slow.spef timed with the TT cells under $(TILE)_views.sdc)
+	$(call handoff_file,$(TILE),$(TILE)_ff.lib,$(HANDOFF_TILE_VIEWS)/$(TILE)_ff.lib,final/$(TILE).odb and $(TILE)_fast.spef timed with the FF cells under $(TILE)_views.sdc)
+	$(call handoff_file,$(TILE),$(TILE).v,$(HANDOFF_TILE_FINAL)/$(TILE).v,routed tile)
+	$(call handoff_file,$(TILE),$(TILE)_slow.spef,$(HANDOFF_TILE_FINAL)/$(TILE)_slow.spef,routed tile extracted for the slow corner)
+	$(call handoff_file,$(TILE),$(TILE)_fast.spef,$(HANDOFF_TILE_FINAL)/$(TILE)_fast.spef,routed tile extracted for the fast corner)
+	$(call handoff_file,$(TILE),$(TILE).sdc,constraints/$(TILE).sdc,function mode constraints which source the sign-off command's sdc.tcl)
+	$(call handoff_file,$(TILE),$(TILE)_shift.sdc,constraints/$(TILE)_shift.sdc,shift mode constraints which source the sign-off command's sdc.tcl)
+	$(call handoff_file,$(ENGINE),$(ENGINE).gds,$(HANDOFF_ENGINE_LAYOUT).gds,routed top with the tile's GDS merged in and the SRAMs as empty cells)
+	$(call handoff_file,$(ENGINE),$(ENGINE).lef,$(ENGINE_VIEWS)/$(ENGINE).lef,abstract of the routed top)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_ss.lib,$(ENGINE_VIEWS)/$(ENGINE)_ss.lib,the routed top and its slow SPEF timed with the SS cells and mac_tile_slow.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_tt.lib,$(ENGINE_VIEWS)/$(ENGINE)_tt.lib,the routed top and its slow SPEF timed with the TT cells and mac_tile_typical.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_ff.lib,$(ENGINE_VIEWS)/$(ENGINE)_ff.lib,the routed top and its fast SPEF timed with the FF cells and mac_tile_fast.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
+	$(call handoff_file,$(ENGINE),$(ENGINE).v,$(HANDOFF_ENGINE_LAYOUT).v,routed top with the tiles and SRAMs as instances)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_slow.spef,$(HANDOFF_ENGINE_LAYOUT)_slow.spef,routed top extracted for the slow corner without the tiles' insides)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_fast.spef,$(HANDOFF_ENGINE_LAYOUT)_fast.spef,routed top extracted for the fast corner without the tiles' insides)
+	$(call handoff_file,$(ENGINE),$(ENGINE).sdc,constraints/$(ENGINE).sdc,function mode constraints which source the sign-off command's sdc.tcl)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_shift.sdc,constraints/$(ENGINE)_shift.sdc,shift mode constraints which source the sign-off command's sdc.tcl)
+	python3 scripts/handoff_manifest.py $(HANDOFF)
 	ls -l $(HANDOFF)/*
