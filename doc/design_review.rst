@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Rows DR-1 to DR-12 are the faults that the first review showed, each fixed in the Nantwich-MAC engine specification and the Interface specification. Rows R2-1 to R2-3 are cases from a second reading of the plan that held for it. Their rules are now in the same two documents.
+The plan was reviewed against the requirements by working concrete cases through it. Rows DR-1 to DR-12 are the faults that the first review showed, each fixed in the Nantwich-MAC engine specification and the Interface specification. Rows R2-1 to R2-3 are cases from a second reading of the plan that held for it, and R2-4 is a change of the plan that the layout forced. Their rules are now in the same two documents.
 
 The last column names the bench run (``test=NAME``) or flow run that must cover the case. It records coverage, not a result. Results are recorded in ``runs/``.
 
@@ -52,7 +52,7 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
    * - DR-10. A clock split of 380 ps trunk and 180 ps tile tree reaches 588 ps with derate against 595 ps, and a realistic tile tree with gates breaks it.
      - high
      - A larger share for the tile tree (Nantwich-MAC engine specification, section Clock tree), with SRAM and top-flop trees matched to the tile trees.
-     - The project's insertion and skew script on the routed top (not written yet)
+     - The flat insertion and skew check of the routed netlists (``make check-clock-insertion``)
    * - DR-11. The stage budget assumed 60 ps clock-to-output, but SDFHx1 at SS gives 73 to 90 ps at real loads.
      - medium
      - About 730 ps of logic per stage in the budget table.
@@ -73,3 +73,7 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
      - medium
      - The ports follow each domain's synchronized reset. ``cmd_ready``, ``act_tready``, ``wgt_tready``, ``res_tvalid`` and ``apb_pready`` are gated combinationally with it, and the reset acts two edges after the pin (Interface specification, section Clocks and resets).
      - ``test=reset_engine``, ``test=reset_apb``
+   * - R2-4. The plan stitched each chain through the top's own flops ahead of its tile. The tile's ``scan_in`` pins are then driven by top flops, while the RTL drives them from the engine's ``scan_in`` ports. Sign-off's equivalence compares the tiles' input pins, and its list of inserted scan logic can name the top's ports and cells but not a macro's pins, so that chain order fails equivalence.
+     - medium
+     - Each chain now runs from the engine's ``scan_in`` port through its tile's segment, and the top's own ``clk`` flops follow the tile's ``scan_out`` (Nantwich-MAC engine specification, section Scan). Test patterns must follow the new order.
+     - The scan shift simulation through all 17 chains of the routed netlists (``make check-scan-shift-top``) and sign-off's equivalence of the routed top (R23, R24)

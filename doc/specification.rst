@@ -259,13 +259,13 @@ which at a = 78 um gives 428 x 206 um. The two activation SRAMs and each weight 
      - Ports
      - Notes
    * - West
-     - ``act_*``, ``wgt_*``, ``cmd_*`` (about 330 pins)
-     - On M6, because the SRAMs behind them block M1 to M4 (DR-12)
+     - ``act_*``, ``wgt_*``, ``cmd_*``, ``rst_n`` (about 330 pins)
+     - On M6, because the SRAMs behind them block M1 to M4 (DR-12). ``rst_n`` sits among the handshakes, because its synchronized reset gates every ready and valid output
    * - East
      - ``res_*``
      - Next to ``mac_result`` at the spine's east end
    * - South
-     - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``, ``scan_*``
+     - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
      - Beside ``mac_regs``
    * - North
      - ``clk``
