@@ -182,3 +182,25 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - n/a
      - n/a
      - r25_engine_bumps.rst
+   * - R26
+     - top
+     - 2e1040e
+     - M8 and M9 mesh at 5 um per rail, rebuilt to GDS, power and IR: VSS 1.11%, VDD 0.97%
+     - +86.5 (flow)
+     - 0
+     - +9.2 (flow)
+     - 1 track, routed clean
+     - 0
+     - n/a
+     - r26_engine_grid.rst
+   * - R30
+     - both
+     - layouts of R15 and R24
+     - broadcast record and gate-level latency
+     - +158.7 (weight broadcast)
+     - n/a
+     - +18.2 (weight broadcast)
+     - n/a
+     - n/a
+     - n/a
+     - r30_broadcast.rst
