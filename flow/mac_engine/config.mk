@@ -27,6 +27,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_PLAIN_FLOP = DFFHQN
 export SCAN_FLOP = SDFH
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # FLOORPLAN
 # Sizes in um. From west to east the die holds the SRAM column, four tiles with

@@ -178,25 +178,43 @@ foreach entry $entries {
 
 # PCLK CHAIN
 # scan_out[16] is tied low in the RTL. The chain's last output takes over the
-# port buffer's input, or the port itself, and the tie cell goes.
+# port buffer's input, and the tie cell goes. The floorplan does not always
+# buffer a port that a tie cell drives, so a buffer is added at the pin when
+# there is none: the last flop's output also drives logic, and no port may
+# meet logic without a buffer.
 set order [stitch_order $block $pclk_flops $band]
 set tail [stitch_chain $block $order [stitch_head $block "scan_in\[16\]"]]
 set port [$block findBTerm "scan_out\[16\]"]
 set driver [stitch_driver [$port getNet]]
-if {$driver ne "NULL" && [stitch_is_buffer [$driver getInst]]} {
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set sink $iterm
+if {$driver eq "NULL" || ![stitch_is_buffer [$driver getInst]]} {
+    set port_net [odb::dbNet_create $block "scan_out_16_port"]
+    set old_port_net [$port getNet]
+    if {$old_port_net eq "NULL"} {
+        set old_port_net [odb::dbNet_create $block "scan_out_16_tie"]
+    }
+    $port disconnect
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "scan_out_buffer16"]
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $port_net
+        } elseif {[$iterm isInputSignal]} {
+            $iterm connect $old_port_net
         }
     }
-    set old_net [$sink getNet]
-    $sink disconnect
-    $sink connect $tail
-} else {
-    set old_net [$port getNet]
-    $port disconnect
-    $port connect $tail
+    set driver [stitch_driver $port_net]
 }
+foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set sink $iterm
+    }
+}
+set old_net [$sink getNet]
+$sink disconnect
+$sink connect $tail
 set old_driver [stitch_driver $old_net]
 if {![llength [stitch_loads $old_net]] && ![llength [$old_net getBTerms]]} {
     if {$old_driver ne "NULL"} {
