@@ -276,6 +276,19 @@ module mac_cmd
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // From a random power-up state the checks wait for the first reset. A
+  // synchronizer can power up with a one-cycle reset pulse, and disable iff reads
+  // the values after that edge while the checks sample those before it, so the
+  // flag rises one edge after reset is first sampled high.
+  logic reset_sampled = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_seen <= reset_sampled;
+  end
+
   logic [IDLE_BITS:0]  since_last;
 
   always_ff @(posedge clk) begin
@@ -289,19 +302,19 @@ module mac_cmd
   end
 
   // Shadow copies of two passes must be at least LANES cycles apart.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) step_last |-> since_last >= (IDLE_BITS + 1)'(LANES - 1))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) step_last |-> since_last >= (IDLE_BITS + 1)'(LANES - 1))
     else $error("last steps closer than %0d cycles", LANES);
 
   for (genvar b = 0; b < 2; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) act_read[b] |-> act_loaded[b])
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) act_read[b] |-> act_loaded[b])
       else $error("activation bank %0d read while empty", b);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) wgt_read[b] |-> wgt_loaded[b])
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) wgt_read[b] |-> wgt_loaded[b])
       else $error("weight bank %0d read while empty", b);
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) step_valid |-> step_first == (read_address == 8'd0))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) step_valid |-> step_first == (read_address == 8'd0))
     else $error("first tag off address 0");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $rose(step_valid) |-> step_first)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $rose(step_valid) |-> step_first)
     else $error("pass did not begin with its first step");
 `endif
 

@@ -222,11 +222,15 @@ module mac_drain
   // LATENCY CHECKS
   // From a random power-up state the checks wait for the first reset.
 `ifndef SYNTHESIS
+  logic reset_seen_sampled = 1'b0;
+  logic reset_seen_early = 1'b0;
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
     if (reset === 1'b1)
-      reset_seen <= 1'b1;
+      reset_seen_sampled <= 1'b1;
+    reset_seen_early <= reset_seen_sampled;
+    reset_seen <= reset_seen_early;
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) result_valid |-> $past(beat_valid[11], 4));

@@ -534,21 +534,28 @@ module mac_engine
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // From a random power-up state the synchronizer can give a one-cycle reset
+  // pulse, so the checks are armed two edges after reset is first seen.
+  logic tiles_reset_seen_sampled = 1'b0;
+  logic tiles_reset_seen_early = 1'b0;
+  logic tiles_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (tile_reset === 1'b1)
+      tiles_reset_seen_sampled <= 1'b1;
+    tiles_reset_seen_early <= tiles_reset_seen_sampled;
+    tiles_reset_seen <= tiles_reset_seen_early;
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(act_read[bank] && act_write_enable[bank]))
+    assert property (@(posedge clk) disable iff (!tiles_reset_seen || reset !== 1'b0) !(act_read[bank] && act_write_enable[bank]))
       else $error("activation bank %0d read and written in one cycle", bank);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(wgt_read[bank] && wgt_write_enable[bank]))
+    assert property (@(posedge clk) disable iff (!tiles_reset_seen || reset !== 1'b0) !(wgt_read[bank] && wgt_write_enable[bank]))
       else $error("weight bank %0d read and written in one cycle", bank);
   end
 
   // Every tile sees the same broadcast, so their outputs move in lockstep once
   // the tiles have been reset. Their tags carry meaning only with a valid beat.
-  logic tiles_reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (tile_reset === 1'b1)
-      tiles_reset_seen <= 1'b1;
-  end
 
   assert property (@(posedge clk) disable iff (!tiles_reset_seen || tile_reset !== 1'b0) tile_valid == {TILES{tile_valid[0]}})
     else $error("tile outputs out of step");

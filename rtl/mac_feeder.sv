@@ -91,9 +91,22 @@ module mac_feeder
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !$past(reset, 1) && !$past(reset, 2) |-> feed_valid == $past(step_valid, 2))
+  // From a random power-up state the checks wait for the first reset. A
+  // synchronizer can power up with a one-cycle reset pulse, and disable iff reads
+  // the values after that edge while the checks sample those before it, so the
+  // flag rises one edge after reset is first sampled high.
+  logic reset_sampled = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_seen <= reset_sampled;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !$past(reset, 1) && !$past(reset, 2) |-> feed_valid == $past(step_valid, 2))
     else $error("feeder valid is not the step valid of two cycles before");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !$past(reset, 1) && !$past(reset, 2) |-> feed_last == $past(step_last, 2))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !$past(reset, 1) && !$past(reset, 2) |-> feed_last == $past(step_last, 2))
     else $error("feeder last is not the step last of two cycles before");
 `endif
 

@@ -198,16 +198,29 @@ module mac_load #(
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // From a random power-up state the checks wait for the first reset. A
+  // synchronizer can power up with a one-cycle reset pulse, and disable iff reads
+  // the values after that edge while the checks sample those before it, so the
+  // flag rises one edge after reset is first sampled high.
+  logic reset_sampled = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_seen <= reset_sampled;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) write_enable[b] |-> !loaded[b])
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) write_enable[b] |-> !loaded[b])
       else $error("bank %0d written while loaded", b);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) release_bank[b] |-> loaded[b])
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) release_bank[b] |-> loaded[b])
       else $error("bank %0d released while empty", b);
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> entry_valid[0])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) pop |-> entry_valid[0])
     else $error("pop from an empty FIFO");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) |write_enable |-> pop && entry_write[0])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) |write_enable |-> pop && entry_write[0])
     else $error("SRAM write without a head entry");
 `endif
 

@@ -216,9 +216,22 @@ module mac_regs
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  assert property (@(posedge pclk) disable iff (preset !== 1'b0) clear_request && $past(clear_request) |-> $stable(clear_mask))
+  // From a random power-up state the checks wait for the first reset. A
+  // synchronizer can power up with a one-cycle reset pulse, and disable iff reads
+  // the values after that edge while the checks sample those before it, so the
+  // flag rises one edge after preset is first sampled high.
+  logic preset_sampled = 1'b0;
+  logic preset_seen = 1'b0;
+
+  always @(posedge pclk) begin
+    if (preset === 1'b1)
+      preset_sampled <= 1'b1;
+    preset_seen <= preset_sampled;
+  end
+
+  assert property (@(posedge pclk) disable iff (!preset_seen || preset !== 1'b0) clear_request && $past(clear_request) |-> $stable(clear_mask))
     else $error("clear mask changed while the request is high");
-  assert property (@(posedge pclk) disable iff (preset !== 1'b0) psel && penable && pready && !pwrite |-> !(prdata != 32'd0 && pslverr))
+  assert property (@(posedge pclk) disable iff (!preset_seen || preset !== 1'b0) psel && penable && pready && !pwrite |-> !(prdata != 32'd0 && pslverr))
     else $error("error response with read data");
 `endif
 

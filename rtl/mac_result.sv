@@ -55,9 +55,22 @@ module mac_result (
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) valid_q |-> $past(result_valid))
+  // From a random power-up state the checks wait for the first reset. A
+  // synchronizer can power up with a one-cycle reset pulse, and disable iff reads
+  // the values after that edge while the checks sample those before it, so the
+  // flag rises one edge after reset is first sampled high.
+  logic reset_sampled = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_seen <= reset_sampled;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) valid_q |-> $past(result_valid))
     else $error("result valid without a tile beat");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) valid_q && res_tlast |=> !valid_q || res_tuser[0])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) valid_q && res_tlast |=> !valid_q || res_tuser[0])
     else $error("result beat after the last beat of a pass");
 `endif
 

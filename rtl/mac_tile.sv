@@ -143,11 +143,15 @@ module mac_tile
   // and 5 + LANES edges after the shadow copy.
   // From a random power-up state the checks wait for the first reset.
 `ifndef SYNTHESIS
+  logic reset_seen_sampled = 1'b0;
+  logic reset_seen_early = 1'b0;
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
     if (reset_in === 1'b1)
-      reset_seen <= 1'b1;
+      reset_seen_sampled <= 1'b1;
+    reset_seen_early <= reset_seen_sampled;
+    reset_seen <= reset_seen_early;
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || reset_in !== 1'b0) stage_valid[9] |-> $past(stage_valid[3], 6));
