@@ -6,6 +6,8 @@ module mac_tile_unit_tb;
   localparam logic signed [80:0] ACC_MIN = {2'b11, 79'b0};
   localparam logic signed [79:0] INT32_MAX = 80'sh7FFF_FFFF;
   localparam logic signed [79:0] INT32_MIN = -80'sh8000_0000;
+  localparam logic [79:0]        ACC_TOP = 80'h7FFF_FFFF_FFFF_FFFF_FFFF;
+  localparam logic [79:0]        ACC_BOTTOM = 80'h8000_0000_0000_0000_0000;
 
   // Cycles from driving a step to seeing its effect at the tile outputs
   localparam int NAN_DELAY = 3;
@@ -142,6 +144,7 @@ module mac_tile_unit_tb;
   int    passed = 0;
   int    failed = 0;
   int    last_step_cycle = -1000;
+  int    saturation_pulses = 0;
   string pass_name = "";
 
   task automatic fail(string message);
@@ -330,7 +333,102 @@ module mac_tile_unit_tb;
       fail($sformatf("cycle %0d: acc_saturated %b", cycle, acc_saturated));
     else if (acc_saturated)
       passed++;
+    if (acc_saturated === 1'b1)
+      saturation_pulses++;
   end
+
+  // ACCUMULATOR ACCESS
+  // INT16 products would need over 2^40 passes to reach the 80-bit bounds, so the
+  // bounds run writes the accumulators directly while the lanes are idle.
+  logic [79:0] deposit_value [LANES];
+  logic [79:0] lane_acc [LANES];
+  event        deposit;
+  bit          bound_watch = 1'b0;
+  bit          bound_reached [LANES];
+
+  function automatic logic [79:0] lane_bound(int lane);
+    return (lane % 2) ? ACC_BOTTOM : ACC_TOP;
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_acc
+    always @(deposit) begin
+      force dut.gen_lane[lane].u_lane.acc = deposit_value[lane];
+      @(negedge clk);
+      release dut.gen_lane[lane].u_lane.acc;
+    end
+
+    assign lane_acc[lane] = dut.gen_lane[lane].u_lane.acc;
+
+    // Once a lane reaches its bound it must stay there for the rest of the run.
+    always @(negedge clk) begin
+      if (!bound_watch) begin
+        bound_reached[lane] = 1'b0;
+      end else if (lane_acc[lane] === lane_bound(lane)) begin
+        bound_reached[lane] = 1'b1;
+      end else if (bound_reached[lane]) begin
+        fail($sformatf("cycle %0d: lane %0d accumulator left its bound for %h", cycle, lane, lane_acc[lane]));
+        bound_reached[lane] = 1'b0;
+      end
+    end
+  end
+
+  // INT16 BOUNDS
+  // Even lanes start two products below 2^79-1 and odd lanes two above -2^79. All
+  // cross at the third step and stay at the bound for three more.
+  task automatic int16_bounds();
+    localparam logic [79:0] UP = 80'd1 << 30;                  // 0x8000 x 0x8000
+    localparam logic [79:0] DOWN = (80'd1 << 30) - 80'd32768;  // -(0x8000 x 0x7FFF)
+    localparam int          CROSSING_STEP = 3;
+    localparam int          STEPS = 6;
+    logic [15:0]         acts[$];
+    logic [WGT_BITS-1:0] wgts[$];
+    beat_t               beat;
+
+    drain_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      deposit_value[lane] = (lane % 2) ? ACC_BOTTOM + 2 * DOWN + 80'd5 : ACC_TOP - 2 * UP - 80'd5;
+      model_acc[lane] = deposit_value[lane];
+      model_nan[lane] = 1'b0;
+    end
+    -> deposit;
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_acc[lane] !== deposit_value[lane])
+        fail($sformatf("int16 bounds: lane %0d holds %h after the deposit of %h", lane, lane_acc[lane],
+                       deposit_value[lane]));
+
+    for (int step = 0; step < STEPS; step++) begin
+      acts.push_back(16'h8000);
+      wgts.push_back(weight_row('{16'h8000, 16'h7FFF}));
+    end
+    saturation_pulses = 0;
+    bound_watch = 1'b1;
+    run_pass("int16 bounds", 1'b0, 1'b0, acts, wgts);
+
+    // The checker compares the drain with the bench model, so the model's beats
+    // are held to the INT32 bounds here, while they are still queued.
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat = expected_beats[expected_beats.size() - LANES + lane];
+      if (beat.data !== ((lane % 2) ? 32'h8000_0000 : 32'h7FFF_FFFF) || !beat.saturated)
+        fail($sformatf("int16 bounds: lane %0d drain expected as %h, saturated %b", lane, beat.data, beat.saturated));
+    end
+
+    idle(SATURATION_DELAY + 1);
+    bound_watch = 1'b0;
+
+    // Accumulators and flag pulses
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_acc[lane] !== lane_bound(lane))
+        fail($sformatf("int16 bounds: lane %0d ends at %h, expected %h", lane, lane_acc[lane], lane_bound(lane)));
+      else
+        passed++;
+    end
+    if (saturation_pulses != STEPS - CROSSING_STEP + 1)
+      fail($sformatf("int16 bounds: %0d acc_saturated pulses, expected %0d", saturation_pulses,
+                     STEPS - CROSSING_STEP + 1));
+    else
+      passed++;
+  endtask
 
   // DIRECTED AND RANDOM PASSES
   initial begin
@@ -353,6 +451,7 @@ module mac_tile_unit_tb;
              weight_row('{16'h0000, 16'h7FFF, 16'h0003, 16'hFFFF, 16'h0002, 16'h0003})};
     run_pass("int32 saturation", 1'b0, 1'b1, acts, wgts);
     random_pass("int16 chained", 1'b0, 1'b0, 7);
+    int16_bounds();
 
     // NaN and infinity, then a chained pass without clear
     acts = '{16'h3C00, 16'h0000, 16'h4000};
