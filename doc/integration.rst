@@ -231,10 +231,10 @@ Shift and capture:
 * ``scan_mode`` is held high for the whole test. While it is high the SRAMs are neither read nor written, so scan never disturbs the buffers. The SRAMs are not covered by the chains.
 * Shift runs with ``scan_en`` high on both clocks at 10 ns. The longest chain needs 2,023 shift cycles. ``scan_en`` is also the test enable of every clock gate, so every flop shifts.
 * Capture runs with ``scan_en`` low, so that each clock gate follows its functional enable. The two domains meet only through synchronizers, so the pattern generator should pulse ``clk`` and ``pclk`` in separate capture cycles or mask the synchronizers' first stages.
-* **Open:** the settling of ``scan_en`` between the last shift edge and the capture edge, and back, follows the scan-enable settling protocol, which is to be given here.
+* ``scan_en`` reaches every flop and tile through a large tree, so the constraints time it into ``clk`` with a setup of four cycles. Every change of ``scan_en`` must therefore come at least four ``clk`` periods (3.75 ns) before the next clock edge. It falls at least 3.75 ns before the capture edge and rises at least 3.75 ns before the first shift edge after the capture, which a pause of the test clock provides. The scan check runs this sequence on the routed netlists and fails on any clock edge that comes sooner.
 * In functional operation the test controller must hold ``scan_en`` and ``scan_mode`` low.
 
-The shift through every chain was simulated on the routed netlists with the scan check (R23). No test pattern generation or capture simulation has been run.
+The scan check shifts a pattern through every chain of the routed netlists, drops ``scan_en`` for one capture pulse of each clock, and shifts a second pattern in while the first is unloaded. It compares the shifted patterns only. The captured values are not predicted, and no test pattern generation has been run.
 
 Supply
 ------

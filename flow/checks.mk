@@ -148,6 +148,10 @@ check-scripts-selftest:
 	$(call expect_failure,scan_swapped,FAIL scan_shift,$(call scan_small,$(SELFTEST)/scan_swapped.v,swapped))
 	sed "/u_flop_4 /s/\.SE(scan_en)/.SE(1'b0)/" $(SCAN_SMALL) > $(SELFTEST)/scan_enable.v
 	$(call expect_failure,scan_enable,FAIL scan_shift,$(call scan_small,$(SELFTEST)/scan_enable.v,enable))
+	$(call expect_failure,scan_capture_early,clock edges within 3.75 ns of a scan_en change,\
+		$(call scan_small,$(SCAN_SMALL),capture_early) --capture-delay-ns 1)
+	$(call expect_failure,scan_shift_early,clock edges within 3.75 ns of a scan_en change,\
+		$(call scan_small,$(SCAN_SMALL),shift_early) --shift-delay-ns 1)
 
 # The tile's own routed netlist with one chain cut must fail as well.
 .PHONY: check-scan-shift-broken

@@ -13,6 +13,8 @@ INVERTERS = ("INV",)
 PLAIN_SEQUENTIAL = ("DFF", "DHL", "DLL", "ASYNC")
 CLOCK_PERIOD_NS = 10
 PATTERN = [index % 2 for index in range(16)] + [0] * 8 + [1] + [0] * 8   # alternating, then a walking one
+PATTERN_AFTER_CAPTURE = [1 - bit for bit in PATTERN]
+SCAN_EN_SETTLE_NS = 4 * 0.9375                                           # four functional clk periods
 
 
 class ChainError(Exception):
@@ -334,7 +336,7 @@ def build_models(libraries, work, cells):
 
 
 # TESTBENCH
-def write_testbench(path, top, chains, hold_high, clocks, scan_in, scan_out):
+def write_testbench(path, top, chains, hold_high, clocks, scan_in, scan_out, scan_enable, protocol):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     connections = []
     for port in top.ports:
@@ -346,7 +348,8 @@ def write_testbench(path, top, chains, hold_high, clocks, scan_in, scan_out):
             lines.append(f"  wire {width}{port};")
         elif port in clocks:
             lines.append(f"  reg {port} = 1'b0;")
-            lines.append(f"  always #{CLOCK_PERIOD_NS / 2:g} {port} = ~{port};")
+        elif port == scan_enable:
+            lines.append(f"  reg {port} = 1'b1;")
         elif port in hold_high:
             lines.append(f"  wire {width}{port} = '1;")
         elif port == scan_in:
@@ -356,38 +359,121 @@ def write_testbench(path, top, chains, hold_high, clocks, scan_in, scan_out):
         connections.append(f".{port}({port})")
     lines.append(f"  {top.name} dut ({', '.join(connections)});")
 
-    pattern = "".join(str(bit) for bit in PATTERN)
-    cycles = max(length for _, length, _, _ in chains) + len(PATTERN) + 1
+    # SETTLING PROTOCOL
+    # The scan enable is timed into clk with a four-cycle setup, so no clock edge
+    # may come within SETTLE_NS of one of its changes. Both sides of the capture
+    # are checked on every clock of the bench.
     lines += [
-        f"  localparam [{len(PATTERN) - 1}:0] PATTERN = {len(PATTERN)}'b{pattern[::-1]};",
-        "  function automatic logic stimulus(input integer cycle);",
-        f"    stimulus = (cycle >= 0 && cycle < {len(PATTERN)}) ? PATTERN[cycle] : 1'b0;",
+        "",
+        f"  localparam real SETTLE_NS = {protocol['settle']:g};",
+        f"  localparam real HALF_NS = {CLOCK_PERIOD_NS / 2:g};",
+        f"  localparam real CAPTURE_DELAY_NS = {protocol['capture']:g};   // {scan_enable} falling to the capture edge",
+        f"  localparam real SHIFT_DELAY_NS = {protocol['shift']:g};     // {scan_enable} rising to the first shift edge",
+        "  realtime scan_en_changed = -1.0e9;",
+        "  realtime last_edge = -1.0e9;",
+        "  integer violations = 0;",
+        "",
+        f"  always @({scan_enable}) begin",
+        "    scan_en_changed = $realtime;",
+        "    assert (last_edge != $realtime)",
+        "    else begin",
+        "      violations = violations + 1;",
+        f"      $display(\"protocol: {scan_enable} changed at %.3f ns, on a clock edge\", $realtime);",
+        "    end",
+        "  end",
+    ]
+    for clock in clocks:
+        lines += [
+            "",
+            f"  always @(posedge {clock}) begin",
+            "    last_edge = $realtime;",
+            "    assert ($realtime - scan_en_changed >= SETTLE_NS)",
+            "    else begin",
+            "      violations = violations + 1;",
+            f"      $display(\"protocol: {clock} edge at %.3f ns, %.3f ns after {scan_enable} changed\", $realtime,",
+            "               $realtime - scan_en_changed);",
+            "    end",
+            "  end",
+        ]
+
+    # SHIFT
+    length_max = max(length for _, length, _, _ in chains)
+    first = "".join(str(bit) for bit in PATTERN)
+    second = "".join(str(bit) for bit in PATTERN_AFTER_CAPTURE)
+    cycles = length_max + len(PATTERN) + 1
+    lines += [
+        "",
+        f"  localparam [{len(PATTERN) - 1}:0] PATTERN = {len(PATTERN)}'b{first[::-1]};",
+        f"  localparam [{len(PATTERN) - 1}:0] PATTERN_AFTER_CAPTURE = {len(PATTERN)}'b{second[::-1]};",
+        "",
+        "  function automatic logic stimulus(input integer phase, input integer cycle);",
+        f"    if (cycle < 0 || cycle >= {len(PATTERN)})",
+        "      stimulus = 1'b0;",
+        "    else",
+        "      stimulus = phase ? PATTERN_AFTER_CAPTURE[cycle] : PATTERN[cycle];",
         "  endfunction",
-        "  integer cycle;",
+        "",
+        "  task automatic shift_cycle(input real lead_ns);",
+        "    #(lead_ns);",
+        f"    {' '.join(f'{clock} = 1;' for clock in clocks)}",
+        "    #(HALF_NS);",
+        f"    {' '.join(f'{clock} = 0;' for clock in clocks)}",
+        "  endtask",
+        "",
     ]
     for index, _, _, _ in chains:
         lines.append(f"  integer errors_{index} = 0;")
-    lines += ["  initial begin", f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
-              f"      @(negedge {clocks[0]});"]
+    lines += [
+        "",
+        "  // Chain contents before the first shift and after the capture are unknown, so",
+        "  // each chain is compared from its length on.",
+        "  task automatic flush(input integer phase, input real lead_ns);",
+        "    integer cycle;",
+        f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
+        "      shift_cycle(cycle == 0 ? lead_ns : HALF_NS);",
+    ]
     for index, length, inversion, _ in chains:
         lines += [
             f"      if (cycle >= {length} && cycle < {length + len(PATTERN)} &&"
-            f" {scan_out}[{index}] !== (stimulus(cycle - {length}) ^ 1'b{inversion})) begin",
-            f"        if (errors_{index} < 5) $display(\"chain {index} cycle %0d: %b, expected %b\", cycle,"
-            f" {scan_out}[{index}], stimulus(cycle - {length}) ^ 1'b{inversion});",
+            f" {scan_out}[{index}] !== (stimulus(phase, cycle - {length}) ^ 1'b{inversion})) begin",
+            f"        if (errors_{index} < 5) $display(\"chain {index} phase %0d cycle %0d: %b, expected %b\", phase,"
+            f" cycle, {scan_out}[{index}], stimulus(phase, cycle - {length}) ^ 1'b{inversion});",
             f"        errors_{index} = errors_{index} + 1;",
             "      end",
-            f"      {scan_in}[{index}] = stimulus(cycle);",
+            f"      {scan_in}[{index}] = stimulus(phase, cycle);",
         ]
-    lines.append("    end")
+    lines += ["    end", "  endtask", ""]
+
+    # TEST SEQUENCE
+    # Shift, capture with the scan enable low (one pulse a clock, in separate
+    # cycles), then shift out the capture while a second pattern goes in and out.
+    lines += [
+        "  initial begin",
+        "    flush(0, HALF_NS);",
+        f"    #(HALF_NS) {scan_enable} = 1'b0;",
+    ]
+    for position, clock in enumerate(clocks):
+        lead = "CAPTURE_DELAY_NS" if position == 0 else "HALF_NS"
+        lines += [f"    #({lead}) {clock} = 1'b1;", f"    #(HALF_NS) {clock} = 1'b0;"]
+    lines += [
+        f"    #(HALF_NS) {scan_enable} = 1'b1;",
+        "    flush(1, SHIFT_DELAY_NS);",
+    ]
     for index, _, _, _ in chains:
         lines.append(f"    $display(\"RESULT chain {index} %0d mismatches\", errors_{index});")
-    lines += ["    $finish;", "  end", "endmodule", ""]
+    lines += [
+        "    $display(\"RESULT protocol %0d violations\", violations);",
+        "    $finish;",
+        "  end",
+        "endmodule",
+        "",
+    ]
     open(path, "w").write("\n".join(lines))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
+    parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist, "
+                                                 "before and after a capture under the scan enable protocol.")
     parser.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, then any block netlists")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True, help="expected number of chains")
@@ -397,10 +483,21 @@ def main():
     parser.add_argument("--hold-high", nargs="*", default=["scan_en", "scan_mode"])
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-enable", default="scan_en",
+                        help="driven low for the capture, also when listed under --hold-high")
+    parser.add_argument("--settle-ns", type=float, default=SCAN_EN_SETTLE_NS,
+                        help="least time from a scan enable change to any clock edge")
+    parser.add_argument("--capture-delay-ns", type=float, default=CLOCK_PERIOD_NS,
+                        help="time from the scan enable falling to the capture edge")
+    parser.add_argument("--shift-delay-ns", type=float, default=CLOCK_PERIOD_NS,
+                        help="time from the scan enable rising to the first shift edge")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--simulate", default="",
                         help="simulator command with {files} (a file list) and {top}; Icarus when empty")
     args = parser.parse_args()
+    for name in ("settle_ns", "capture_delay_ns", "shift_delay_ns"):
+        if getattr(args, name) <= 0:
+            parser.error(f"--{name.replace('_', '-')} must be positive")
     started = time.time()
     os.makedirs(args.work, exist_ok=True)
 
@@ -446,7 +543,11 @@ def main():
         clocks = [clock for clock in args.clocks if clock in top.ports]
         if not clocks:
             raise ChainError(f"{args.top} has none of the clocks {' '.join(args.clocks)}")
-        write_testbench(testbench, top, chains, args.hold_high, clocks, args.scan_in, args.scan_out)
+        if args.scan_enable not in top.ports:
+            raise ChainError(f"{args.top} has no scan enable port {args.scan_enable}")
+        protocol = {"settle": args.settle_ns, "capture": args.capture_delay_ns, "shift": args.shift_delay_ns}
+        write_testbench(testbench, top, chains, args.hold_high, clocks, args.scan_in, args.scan_out,
+                        args.scan_enable, protocol)
         sources = [testbench] + models + args.models + args.netlist
         if args.simulate:
             file_list = os.path.join(args.work, "scan_shift.f")
@@ -460,13 +561,14 @@ def main():
             if compiled.returncode != 0:
                 raise ChainError(f"compile failed: {compiled.stderr.strip()[-800:]}")
             simulated = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True)
+        open(os.path.join(args.work, "scan_shift.log"), "w").write(simulated.stdout + simulated.stderr)
         if simulated.returncode != 0:
             raise ChainError(f"simulation failed: {(simulated.stdout + simulated.stderr).strip()[-800:]}")
-        open(os.path.join(args.work, "scan_shift.log"), "w").write(simulated.stdout + simulated.stderr)
         results = dict(re.findall(r"^RESULT chain (\d+) (\d+) mismatches", simulated.stdout, re.M))
+        violations = re.findall(r"^RESULT protocol (\d+) violations", simulated.stdout, re.M)
         failed = False
         for line in simulated.stdout.splitlines():
-            if line.startswith("chain "):
+            if line.startswith(("chain ", "protocol: ")):
                 print(f"  {line}")
         for index, length, _, _ in chains:
             if str(index) not in results:
@@ -475,14 +577,21 @@ def main():
             elif results[str(index)] != "0":
                 print(f"chain {index}: {results[str(index)]} mismatches")
                 failed = True
+        if len(violations) != 1:
+            print("protocol: no result from the simulation")
+            failed = True
+        elif violations[0] != "0":
+            print(f"protocol: {violations[0]} clock edges within {args.settle_ns:g} ns of a {args.scan_enable} change")
+            failed = True
     except (ChainError, OSError) as error:
         print(f"FAIL scan_shift {args.top}: {error} ({time.time() - started:.0f} s)")
         return 1
 
     verdict = "FAIL" if failed else "PASS"
     print(f"{verdict} scan_shift {args.top}: {len(chains)} chains, {chained} flops, "
-          f"longest {max(length for _, length, _, _ in chains)}, pattern of {len(PATTERN)} bits "
-          f"({time.time() - started:.0f} s)")
+          f"longest {max(length for _, length, _, _ in chains)}, pattern of {len(PATTERN)} bits before and after "
+          f"a capture {args.capture_delay_ns:g} ns after {args.scan_enable} fell and {args.shift_delay_ns:g} ns "
+          f"before the next shift edge (settling {args.settle_ns:g} ns) ({time.time() - started:.0f} s)")
     return 1 if failed else 0
 
 
