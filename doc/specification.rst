@@ -301,14 +301,14 @@ This leaves 28 ps of margin. An earlier split of 380 ps for the trunk and 180 ps
 Power
 -----
 
-Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top grid runs on M8 and M9, with M7 straps down to the tiles' M6 supply pins and M5 straps over the SRAMs' M4 pins.
+Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top grid runs on M8 and M9, with M7 straps down to the tiles' M6 supply pins and M5 straps over the SRAMs' M4 pins. On M8 and M9 the straps are 1.5 um wide and alternate between the rails every 2.5 um, with the 1 um that the deck asks between long edges. Each rail therefore repeats every 5 um, a tenth of the bump pitch, and the M9 straps are centred on the bump columns, so every pad lands on three straps of its own rail (R26).
 
 The static IR drop of the tile adds to that of the top grid at the tile's pins, so the specification's 3% per rail is divided between the levels:
 
 * tile 1.0%
 * top 2.0%
 
-The top is analysed with the tiles as abstracts, which carry no current. The top's IR analysis therefore loads each tile instance with the power of the tile's own workload run, which is the sign-off command's default for a hardened block (R2-1). The SRAMs count at the specification's estimates of 6 mW per 256x128 and 2 mW per 256x32, 28 mW in all at L = 7 (two 256x128 and eight 256x32).
+The top is analysed with the tiles as abstracts, which carry no current. The top's IR analysis therefore loads each tile instance with the power of the tile's own workload run, which is the sign-off command's default for a hardened block (R2-1). The SRAMs count at the specification's estimates of 6 mW per 256x128 and 2 mW per 256x32, 28 mW in all at L = 7 (two 256x128 and eight 256x32). The sign-off command adds these estimates to the power of the SRAMs' kit views, so each SRAM counts twice and the drop figures are pessimistic.
 
 Flops, clock buffers and most logic use LVT cells. SLVT is used only on paths that need it, within the specification's 32% of cells per level.
 

@@ -193,6 +193,17 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - n/a
      - r26_engine_grid.rst
+   * - R27
+     - top
+     - 2e1040e
+     - ECO round on the routed top, forced with a 15 ps hold limit (trial, not kept)
+     - +86.3
+     - 0
+     - +16.8
+     - n/a
+     - 0
+     - n/a
+     - r27_engine_eco.rst
    * - R30
      - both
      - layouts of R15 and R24
@@ -204,3 +215,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - n/a
      - n/a
      - r30_broadcast.rst
+   * - R40
+     - both
+     - 4ab7bda
+     - one make signoff from a clean checkout: SIGNOFF PASS at both levels
+     - +24.1 tile, +89.6 top
+     - 0
+     - +8.0 tile, +6.7 top
+     - 0
+     - 0
+     - 6,443.75 tile die, 90,897 top die
+     - r40_release_signoff.rst

@@ -2,20 +2,20 @@ name,figure,value
 mac_engine,bench_lanes,7
 mac_engine,bench_latency_cycles,9
 mac_engine,bench_macs_per_cycle,56
-mac_engine,cell_area_um2,1853.47
+mac_engine,cell_area_um2,1859.23
 mac_engine,core_area_um2,89517
 mac_engine,die_area_um2,90897.1
 mac_engine,excepted_endpoints,112
 mac_engine,exceptions,19
-mac_engine,hold_slack_ns,0.007385
+mac_engine,hold_slack_ns,0.006683
 mac_engine,macs_per_lane_cycle,8
 mac_engine,max_delays_ns,0.9375
 mac_engine,period_ns,0.9375
-mac_engine,power_mw,156.412
-mac_engine,setup_slack_ns,0.115484
+mac_engine,power_mw,156.447
+mac_engine,setup_slack_ns,0.089601
 mac_engine,synth_cells,6530
 mac_engine,timed_endpoints,11250
-mac_engine,wire_length_um,238400
+mac_engine,wire_length_um,238523
 mac_tile,bench_lanes,7
 mac_tile,bench_latency_cycles,9
 mac_tile,bench_macs_per_cycle,56

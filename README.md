@@ -2,44 +2,65 @@
 
 The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C. Eight hardened tiles (`mac_tile`, seven lanes each) sit under a top (`mac_engine`) that holds ten buffer SRAMs, the load, command and result ports and an APB register file. Every lane shares one signed 17x17 multiplier between both modes and accumulates into 80 bits, with a fixed latency of 9 cycles from buffer read address to accumulator update in every tile and mode.
 
-![Routed top: SRAM column on the west, two rows of four tiles about the spine](doc/images/mac_engine.png)
+![Routed top: SRAM column on the west, two rows of four tiles about the spine, under the M8 and M9 supply mesh](doc/images/mac_engine.png)
 
-The tile is **signed off** (SIGNOFF PASS, run R15). The top is **not signed off**: its whole run (R24) passes every check but the static IR drop on VSS, 2.56% at best (R25) against the specification's 2.0% share, which stands open in `signoff/pending`.
+Both levels are **signed off**: one `make signoff` from a clean checkout of commit 4ab7bda gave SIGNOFF PASS for the tile and the top, and every project check passed (run R40, `runs/r40_release_signoff.rst`). This is release 1.0.
 
 ## Targets and measured results
 
+All figures are from run R40 on commit 4ab7bda unless the row says otherwise.
+
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 8 MACs per cycle per lane | 56 MACs per cycle at 7 lanes (8.0 per lane) | bench `test=workload` in R15, 5f6c6c9 |
-| Read-to-update latency | at most 11 cycles, same in every tile and mode | 9 in both modes, every tile in the same beat | bench `test=workload` in R15, 5f6c6c9 |
-| Lanes per tile | 5 to 7, nearest 26,000 cells | 7 (21,617 cells with scan flops; 26,000 is not reached at any allowed count) | R01 bb8ed0d, R15 5f6c6c9 |
-| Tile setup at SS, hold at FF (sign-off) | slack not negative | +24.1 ps, +8.0 ps | R15, 5f6c6c9 |
-| Tile placed WNS at SS | no worse than -47 ps | +49.3 ps | R02, 208c108 |
-| Top placed WNS at SS | no worse than -47 ps | +79.8 ps (placed tile views) | R03, d636b02 |
-| Top setup at SS, hold at FF (sign-off) | slack not negative | +115.5 ps, +7.4 ps | R24, 9d7dd69 |
-| Clock insertion, pin to any flop, SS with derate | at most 595 ps | 415.2 ps (flat, tiles' flops included) | R23, 9d7dd69 |
-| Clock skew, compute domain | at most 100 ps | 31.2 ps | R23, 9d7dd69 |
-| Flat timing across the hierarchy | slack not negative | setup +19.5 ps at SS, hold +7.0 ps at FF | R23, 9d7dd69 |
-| Static IR drop, tile | 1.0% (share of 3%) | 0.22% | R15, 5f6c6c9 |
-| Static IR drop, top | 2.0% (share of 3%) | VDD met, VSS 2.56% (open after three attempts) | R25, 9d7dd69 |
-| SLVT share per level | at most 32% | tile 2.2%, top 7.3% | R23, 9d7dd69 |
-| Tile utilization | 58% | 58.4% of the core at synthesis with scan flops | R23, 9d7dd69 |
-| Channels between tiles | at most 12 um | 10.45 um | R23, 9d7dd69 |
+| Compute clock, tile setup at SS / hold at FF (sign-off, 5% OCV) | slack not negative | +24.1 ps / +8.0 ps | R40, 4ab7bda |
+| Compute clock, top setup at SS / hold at FF (sign-off) | slack not negative | +89.6 ps / +6.7 ps | R40, 4ab7bda |
+| Flat timing across the hierarchy | slack not negative | setup +19.5 ps at SS, hold +7.0 ps at FF | R40, 4ab7bda |
+| APB clock 200 MHz, asynchronous | met, crossings proved | met at 5 ns, crossings pass | R40, 4ab7bda |
+| Modes: function and scan shift at 100 MHz | both timed | both pass at SS and FF | R40, 4ab7bda |
+| Full scan, clock gating on every lane stage | every flop on a chain | 2 tile chains (longest 1,914), 17 top chains (longest 2,023), shift and capture simulated | R40, 4ab7bda |
+| Port budgets (load 420 ps, command 375 ps, result 470 ps, APB 2.5 ns) | slack not negative | all met at SS and FF | R40, 4ab7bda |
+| Read-to-update latency | at most 11 cycles, same in every tile and mode | 9 cycles in all 8 tiles, both modes, on the routed netlists | R40, 4ab7bda |
+| Throughput | 8 MACs per cycle per lane | 56 MACs per cycle at 7 lanes | R40, 4ab7bda |
+| Clock insertion, pin to any flop, SS | at most 595 ps | 416.4 ps (flat, tiles' flops included) | R40, 4ab7bda |
+| Clock skew, compute domain | at most 100 ps | 33.2 ps | R40, 4ab7bda |
+| SLVT share per level | at most 32% | tile 2.2%, top 7.4% | R40, 4ab7bda |
+| Tile utilization | 58%, outline fixed at RTL freeze | 58.37%, die 80.273 um square (6,443.75 um2) | R40, 4ab7bda |
+| Channels between tiles | at most 12 um | 10.45 um | R40, 4ab7bda |
+| Static IR drop, tile | 1.0% (share of 3%) | 0.22% | R40, 4ab7bda |
+| Static IR drop, top | 2.0% (share of 3%) | 1.11% on VSS (7.8 mV), 0.97% on VDD (6.8 mV) | R40, 4ab7bda |
+| Layers | tile M1-M6, top M1-M7, power on M8-M9 | as limited, 0 DRC, 0 router violations | R40, 4ab7bda |
+| One copy of each broadcast and control register | no duplication in RTL | one copy at every stage, none added by the flow | R40, 4ab7bda (record R30) |
+
+## Size
+
+The requirements estimated about 26,000 cells per tile and 10,000 of the top's own, about 218,000 in all, for six lanes per tile. Trial synthesis gave fewer cells than planned at every allowed lane count, so `LANES` is 7, the count nearest the planned size (R01). At seven lanes each tile synthesizes to 21,617 cells (23,346 placed without taps and fill), and the top's own logic to 6,530 (16,048 placed), so the engine holds about 179,500 synthesized cells. Seven lanes also give 56 MACs per cycle in place of 48, and the weight buffer needs four 256x32 SRAMs per bank, so the top holds ten buffer SRAMs in place of eight.
 
 ## Status
 
 Closed:
 
-* Specification, interface specification and design-review table (`doc/`), reference model (`model/`).
-* RTL of both levels, frozen at commit 5f6c6c9.
-* Testbench of twelve runs, coverage and mutants (30 of 30 and 20 of 20 caught), passing in the sign-off command.
-* Tile: synthesis, floorplan, scan (two chains), clock tree, routing, GDS, LEF and one Liberty view per corner, ECO stage, SIGNOFF PASS (R15).
-* Top: floorplan, seventeen scan chains, clock trunk and local trees, routing with no overflow and no DRC, GDS, equivalence of the routed netlist with the RTL.
-* The project's own checks: four-state reset check, scan shift through every chain, flat timing, insertion and skew, SLVT share, utilization, channels.
+* Specification, interface specification, design-review table and integration notes (`doc/`), reference model (`model/`).
+* RTL of both levels, frozen at commit 5f6c6c9 but for assertion code, which is now armed after the first reset.
+* Testbench of twelve runs with coverage and every mutant caught, the tile's unit bench with INT16 saturation at both bounds, the four-state reset check.
+* Tile and top: synthesis, floorplan, scan, clock tree, routing, GDS, ECO stage, SIGNOFF PASS (R40).
+* The project's own checks: flat timing, insertion and skew, SLVT share, utilization, channels, scan shift and capture through every chain, gate-level latency in every tile, the broadcast registers. Each fails on its bad inputs.
+* Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, with a manifest.
 
-Open (see `signoff/pending`):
+Open and known limits (nothing stands in `signoff/pending`):
 
-* The top's static drop on VSS, 2.56% against its 2.0% share, at the SRAMs of the west column, after three attempts (R22, R24, R25).
+* The sticky flag `FLAGS.ACC_SATURATED` in INT16 mode is not reached by a test of the top. The tile's unit bench checks the saturation pulses that feed it.
+* Sign-off's power counts each SRAM twice, by its kit view and by the specification's estimate, so the power (156.4 mW) and the drops are pessimistic. The integration notes give the figure with the SRAMs counted once.
+* The engine's Liberty views carry no OCV derate, and every path through an SRAM rests on its typical-only view, so those figures are estimates.
+* No chip-level run with the views, no test pattern generation, and the scan check does not predict captured values.
+* Flat hold inside the tiles reads +7.0 ps against +8.0 ps for the tile alone.
+
+## Release 1.0
+
+| Version | Commit signed off | Tile | Top | Run |
+|---|---|---|---|---|
+| 1.0 (tag `v1.0`) | 4ab7bda | SIGNOFF PASS, 26 checks passed | SIGNOFF PASS, 28 checks passed | R40, 37 min 45 s from a clean checkout |
+
+The tag marks the commit that records this run. It differs from 4ab7bda only in `README.md`, `doc/`, `runs/` and the figures that the run recorded in `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -47,9 +68,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks, and both levels' flows through placement with equivalence, early sign-off and the floorplan check, in about 20 minutes. `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on both, an ECO round on the tile when its run leaves violations, and the project's own checks, and gathers the hand-off views under `build/handoff`. Each of its steps has been run on its own (runs R11 to R25), but not yet the whole chain as one command from a clean checkout.
+It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks, and both levels' flows through placement with equivalence, early sign-off and the floorplan check, in about 20 minutes. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each with an ECO round when a run leaves violations, proves both routed netlists equal to the RTL, runs the project's checks and their bad inputs, and gathers the hand-off views under `build/handoff` (about 40 minutes here). `make integration-figures` measures the figures of the integration notes.
 
-It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
+It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
 ## Layout of the repository
 
@@ -57,13 +78,13 @@ It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 pl
 |---|---|
 | `rtl/` | RTL, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | the top-level testbench and the tile's unit bench |
+| `tb/` | the top-level testbench, the tile's unit bench and the gate-level latency bench |
 | `model/` | the reference model and its test-vector generator |
 | `tests/` | test inputs written by the project (`tests/cases/`), the four-state reset check and the checks' bad inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, clock, routing and ECO scripts and the make targets |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and measurements |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, run records and the sign-off figures |
 | `tools/` | tool names, versions and invocations |
