@@ -301,7 +301,7 @@ This leaves 28 ps of margin. An earlier split of 380 ps for the trunk and 180 ps
 Power
 -----
 
-Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top grid runs on M8 and M9, with M7 straps down to the tiles' M6 supply pins and M5 straps over the SRAMs' M4 pins. On M8 and M9 the straps are 1.5 um wide and alternate between the rails every 2.5 um, with the 1 um that the deck asks between long edges. Each rail therefore repeats every 5 um, a tenth of the bump pitch, and the M9 straps are centred on the bump columns, so every pad lands on three straps of its own rail (R26).
+Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top grid runs on M8 and M9, with M7 straps down to the tiles' M6 supply pins and M5 straps over the SRAMs' M4 pins. On M8 and M9 the straps are 1.5 um wide and alternate between the rails every 2.5 um, with the 1 um that the deck asks between long edges. Each rail therefore repeats every 5 um, a tenth of the bump pitch, and the M9 straps are centred on the bump columns, so every pad over the die lands on three straps of its own rail, and the pads of the east column, which overhang the die edge, on two (R26).
 
 The static IR drop of the tile adds to that of the top grid at the tile's pins, so the specification's 3% per rail is divided between the levels:
 

@@ -3,7 +3,7 @@ R26: the top's ground drop at its cause
 
 R25 left the top's static drop on VSS at 2.56% against its 2.0% share, with every hot spot in the SRAM column. Reading the routed DEF showed why the earlier attempts moved it so little. The grid script asked for two M8 and M9 straps of each rail in every 10.8 um period, but only one set was drawn, so each rail had one 2 um strap every 10.8 um and R22's "two straps" attempt never reached the layout. That pitch is not a divisor of the 50 um bump pitch, so the 16 um pads fell on one or two straps of their rail, and the VSS pad over the column at x = 25 um fed a single strap (24.68 um). The drop map of R25 shows the result: even the cells right under that pad sat 12 to 13 mV above ground, so the drop was in the feed and the spreading from it, not in the SRAMs' own M5 taps (the hottest SRAM stood less than 1 mV above the cells beside it).
 
-The fix changes the M8 and M9 mesh alone. Both layers now alternate between the rails every 2.5 um, with 1.5 um straps and the 1 um that the deck asks between long edges (M8.S.8 and M9.S.8), so each rail repeats every 5 um, a tenth of the bump pitch. The M9 straps are centred on the pad columns, and every 16 um pad of either rail lands on three straps of its own rail. The M8 to M9 via arrays are capped at 8 by 8 cuts, which keeps the cut count near that of R24. The bump array, the share and the rest of the grid are unchanged. The sign-off sources are generated from the routed DEF by ``scripts/bump_sources.py``, a point on every strap of the net that lies wholly under one of its pads, 104 for each rail.
+The fix changes the M8 and M9 mesh alone. Both layers now alternate between the rails every 2.5 um, with 1.5 um straps and the 1 um that the deck asks between long edges (M8.S.8 and M9.S.8), so each rail repeats every 5 um, a tenth of the bump pitch. The M9 straps are centred on the pad columns, and every 16 um pad of either rail lands on three straps of its own rail, except those of the east column at x = 425 um, which overhang the die edge and land on two. The M8 to M9 via arrays are capped at 8 by 8 cuts, which keeps the cut count near that of R24. The bump array, the share and the rest of the grid are unchanged. The sign-off sources are generated from the routed DEF by ``scripts/bump_sources.py``, a point on every strap of the net that lies wholly under one of its pads, 104 for each rail.
 
 The top was rebuilt from the floorplan (the commit of this record) and judged with ``signoff run signoff/mac_engine.toml --only power,ir --out build/signoff/engine_ir4``. The routed netlist is unchanged in function: equivalence with the RTL passed.
 

@@ -66,9 +66,9 @@ Sign-off figures
    * - Bench throughput and latency
      - 56 MACs per cycle, 9 cycles
      - 56 MACs per cycle, 9 cycles
-   * - Mutants caught
-     - 100%
-     - 100%
+   * - Mutants caught, all and control
+     - 100%, 95% (19 of 20)
+     - 100%, 100%
 
 Project checks
 --------------
@@ -90,5 +90,7 @@ Project checks
    PASS broadcast registers mac_tile: as many flops as RTL register bits at every stage
 
 Both routed netlists were proved equivalent to the RTL (``tile-equivalence``, ``engine-equivalence``: EQUIVALENT, exit 0). The 25 bad inputs of the checks failed as they should, and the hand-off views passed their own checks. Flat hold inside the tiles (+7.0 ps, a scan path into tile 4) reads 1 ps under the tile's own +8.0 ps, as the specification's margin allows. The flat figures come from the flow's extraction, and the sign-off figures from the sign-off command's own.
+
+The tile's one surviving control mutant inverts the reset value of lane 0's NaN flag (``rtl/mac_lane.sv``, line 222). A lane restarts when a pass's mode differs from its last pass, and a reset sets the last mode to INT16, so the first FP16 pass after a reset always loads the flag afresh, and INT16 results do not read it. The mutant is therefore not observable at the ports, by that reasoning, though the sign-off command's prover did not settle it. A trial bench check, an FP16 pass without clear right after a reset with every lane compared, passed with the mutant in all lanes, which agrees, and was not kept.
 
 What this run did not cover: the tile unit bench and the four-state reset check, which CI runs, a chip-level run with the hand-off views, and test pattern generation.

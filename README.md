@@ -41,13 +41,14 @@ Closed:
 
 * Specification, interface specification, design-review table and integration notes (`doc/`), reference model (`model/`).
 * RTL of both levels, frozen at commit 5f6c6c9 but for assertion code, which is now armed after the first reset.
-* Testbench of twelve runs with coverage and every mutant caught, the tile's unit bench with INT16 saturation at both bounds, the four-state reset check.
+* Testbench of twelve runs with coverage, every mutant of the top caught and all but one of the tile's (see below), the tile's unit bench with INT16 saturation at both bounds, the four-state reset check.
 * Tile and top: synthesis, floorplan, scan, clock tree, routing, GDS, ECO stage, SIGNOFF PASS (R40).
 * The project's own checks: flat timing, insertion and skew, SLVT share, utilization, channels, scan shift and capture through every chain, gate-level latency in every tile, the broadcast registers. Each fails on its bad inputs.
 * Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, with a manifest.
 
 Open and known limits (nothing stands in `signoff/pending`):
 
+* One control mutant of the tile survives in R40 (19 of 20 caught, above the 70% bar): the reset value of a lane's NaN flag inverted (`rtl/mac_lane.sv`, line 222). After a reset the lane's last mode is INT16, so the next FP16 pass restarts and loads the flag afresh, and INT16 results ignore it. By that reasoning no test can observe the mutant, but the sign-off command's prover did not settle it, and an FP16 pass without clear right after a reset was seen not to kill it.
 * The sticky flag `FLAGS.ACC_SATURATED` in INT16 mode is not reached by a test of the top. The tile's unit bench checks the saturation pulses that feed it.
 * Sign-off's power counts each SRAM twice, by its kit view and by the specification's estimate, so the power (156.4 mW) and the drops are pessimistic. The integration notes give the figure with the SRAMs counted once.
 * The engine's Liberty views carry no OCV derate, and every path through an SRAM rests on its typical-only view, so those figures are estimates.
