@@ -12,26 +12,28 @@ SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed ti
 signoff:
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
-# The ECO stage reads the last sign-off run's parasitics. A round that changed
+# Both levels are judged with the release bars, so an open item fails. The
+# ECO stage reads the last sign-off run's parasitics. A round that changed
 # the layout is judged again, and otherwise the first run's verdict stands.
+SIGNOFF_RUN_ARGS := --record --release
 verdict = python3 -c "import json, sys; verdict = json.load(open('$(1)/report.json')).get('verdict'); \
     print('verdict:', verdict); sys.exit(verdict != 'PASS')"
 
 .PHONY: tile-closed engine-closed
 tile-closed:
-	-$(MAKE) tile-signoff TILE_SIGNOFF_ARGS=--record
+	-$(MAKE) tile-signoff TILE_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"
 	$(MAKE) tile-eco
 	if grep -q "^after:" $(TILE_ECO)/eco.txt; then \
-		$(MAKE) tile-signoff TILE_SIGNOFF_ARGS=--record; \
+		$(MAKE) tile-signoff TILE_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"; \
 	else \
 		$(call verdict,$(TILE_SIGNOFF)); \
 	fi
 
 engine-closed:
-	-$(MAKE) engine-signoff ENGINE_SIGNOFF_ARGS=--record
+	-$(MAKE) engine-signoff ENGINE_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"
 	$(MAKE) engine-eco
 	if grep -q "^after:" $(ENGINE_ECO)/eco.txt; then \
-		$(MAKE) engine-signoff ENGINE_SIGNOFF_ARGS=--record; \
+		$(MAKE) engine-signoff ENGINE_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"; \
 	else \
 		$(call verdict,$(ENGINE_SIGNOFF)); \
 	fi
