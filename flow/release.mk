@@ -12,10 +12,14 @@ SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed ti
 signoff:
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
-# Both levels are judged with the release bars, so an open item fails. The
-# ECO stage reads the last sign-off run's parasitics. A round that changed
-# the layout is judged again, and otherwise the first run's verdict stands.
-SIGNOFF_RUN_ARGS := --record --release
+# Both levels are judged with the release bars, so an open item fails, and
+# their figures are compared with runs/signoff.csv. The sign-off command
+# refuses to write that record in such a run: renew it with a run of its own
+# (make tile-signoff TILE_SIGNOFF_ARGS=--record, and the same for the
+# engine). The ECO stage reads the last sign-off run's parasitics. A round
+# that changed the layout is judged again, and otherwise the first run's
+# verdict stands.
+SIGNOFF_RUN_ARGS := --release
 verdict = python3 -c "import json, sys; verdict = json.load(open('$(1)/report.json')).get('verdict'); \
     print('verdict:', verdict); sys.exit(verdict != 'PASS')"
 
