@@ -226,3 +226,25 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,443.75 tile die, 90,897 top die
      - r40_release_signoff.rst
+   * - R41
+     - both
+     - cea686a
+     - make signoff with --record and --release: refused by the sign-off command
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r42_release_bars.rst
+   * - R42
+     - both
+     - 568c5d5
+     - one make signoff with the release bars from a clean checkout: SIGNOFF PASS at both levels, figures equal to R40
+     - +24.1 tile, +89.6 top
+     - 0
+     - +8.0 tile, +6.7 top
+     - 0
+     - 0
+     - 6,443.75 tile die, 90,897 top die
+     - r42_release_bars.rst

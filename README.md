@@ -4,11 +4,11 @@ The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 a
 
 ![Routed top: SRAM column on the west, two rows of four tiles about the spine, under the M8 and M9 supply mesh](doc/images/mac_engine.png)
 
-Both levels are **signed off**: one `make signoff` from a clean checkout of commit 4ab7bda gave SIGNOFF PASS for the tile and the top, and every project check passed (run R40, `runs/r40_release_signoff.rst`). This is release 1.0.
+Both levels are **signed off**: one `make signoff` from a clean checkout of commit 568c5d5 gave SIGNOFF PASS for the tile and the top under the sign-off command's release bars, and every project check passed (run R42, `runs/r42_release_bars.rst`). Its figures equal those that the earlier clean run R40 (commit 4ab7bda) recorded. This is release 1.0.
 
 ## Targets and measured results
 
-All figures are from run R40 on commit 4ab7bda unless the row says otherwise.
+All figures are from run R40 on commit 4ab7bda, which recorded them in `runs/signoff.csv`. The release run R42 on commit 568c5d5 compared its figures with that record and found them equal; the code of the two commits differs only in the release bars of `make signoff`.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Closed:
 * Specification, interface specification, design-review table and integration notes (`doc/`), reference model (`model/`).
 * RTL of both levels, frozen at commit 5f6c6c9 but for assertion code, which is now armed after the first reset.
 * Testbench of twelve runs with coverage, every mutant of the top caught and all but one of the tile's (see below), the tile's unit bench with INT16 saturation at both bounds, the four-state reset check.
-* Tile and top: synthesis, floorplan, scan, clock tree, routing, GDS, ECO stage, SIGNOFF PASS (R40).
+* Tile and top: synthesis, floorplan, scan, clock tree, routing, GDS, ECO stage, SIGNOFF PASS (R40, and R42 with the release bars).
 * The project's own checks: flat timing, insertion and skew, SLVT share, utilization, channels, scan shift and capture through every chain, gate-level latency in every tile, the broadcast registers. Each fails on its bad inputs.
 * Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, with a manifest.
 
@@ -59,9 +59,9 @@ Open and known limits (nothing stands in `signoff/pending`):
 
 | Version | Commit signed off | Tile | Top | Run |
 |---|---|---|---|---|
-| 1.0 (tag `v1.0`) | 4ab7bda | SIGNOFF PASS, 26 checks passed | SIGNOFF PASS, 28 checks passed | R40, 37 min 45 s from a clean checkout |
+| 1.0 (tag `v1.0`) | 568c5d5 | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed | R42, `make signoff` with the release bars from a clean checkout |
 
-The tag marks the commit that records this run. It differs from 4ab7bda only in `README.md`, `doc/`, `runs/` and the figures that the run recorded in `runs/signoff.csv`.
+The tag marks the commit that records this run. It differs from 568c5d5 only in `README.md` and `runs/`.
 
 ## Building and testing
 
@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks, and both levels' flows through placement with equivalence, early sign-off and the floorplan check, in about 20 minutes. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each with an ECO round when a run leaves violations, proves both routed netlists equal to the RTL, runs the project's checks and their bad inputs, and gathers the hand-off views under `build/handoff` (about 40 minutes here). `make integration-figures` measures the figures of the integration notes.
+It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks, and both levels' flows through placement with equivalence, early sign-off and the floorplan check, in about 20 minutes. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each with its release bars and an ECO round when a run leaves violations, proves both routed netlists equal to the RTL, runs the project's checks and their bad inputs, and gathers the hand-off views under `build/handoff` (about 40 minutes here). `make integration-figures` measures the figures of the integration notes.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
