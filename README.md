@@ -2,7 +2,7 @@
 
 The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C. Eight hardened tiles (`mac_tile`, seven lanes each) sit under a top (`mac_engine`) that holds ten buffer SRAMs, the load, command and result ports and an APB register file. Every lane shares one signed 17x17 multiplier between both modes and accumulates into 80 bits, with a fixed latency of 9 cycles from buffer read address to accumulator update in every tile and mode.
 
-![Routed top: SRAM column on the west, two rows of four tiles about the spine, under the M8 and M9 supply mesh](doc/images/mac_engine.png)
+![Routed top without its supply nets: SRAM column on the west, two rows of four tiles about the spine, pins on the west, east and south edges and the clock pin at the northeast corner](doc/images/mac_engine.png)
 
 Both levels are **signed off**: one `make signoff` from a clean checkout of commit 568c5d5 gave SIGNOFF PASS for the tile and the top under the sign-off command's release bars, and every project check passed (run R42, `runs/r42_release_bars.rst`). Its figures equal those that the earlier clean run R40 (commit 4ab7bda) recorded. This is release 1.0.
 
