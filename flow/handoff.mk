@@ -4,10 +4,12 @@
 HANDOFF_ENGINE_BUILD ?= $(ENGINE_BUILD)
 HANDOFF_TILE_BUILD ?= build/mac_tile
 
-# The top's layout is taken from its final folder when the flow has copied it
-# there, else from the flow's results. Both name their files alike.
-HANDOFF_ENGINE_LAYOUT ?= $(strip $(if $(wildcard $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE).odb), \
-    $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE),$(HANDOFF_ENGINE_BUILD)/flow/results/asap7/$(ENGINE)/base/6_final))
+# The top's layout is ECO 1's once it is built, else the top's final folder
+# when the flow has copied it there, else the flow's results. All name their
+# files alike.
+HANDOFF_ENGINE_LAYOUT ?= $(strip $(if $(wildcard $(ECO1_FINAL)/$(ENGINE).odb),$(ECO1_FINAL)/$(ENGINE), \
+    $(if $(wildcard $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE).odb), \
+    $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE),$(HANDOFF_ENGINE_BUILD)/flow/results/asap7/$(ENGINE)/base/6_final)))
 HANDOFF_ENGINE_TILE = $(HANDOFF_ENGINE_BUILD)/tile
 HANDOFF_TILE_FINAL = $(HANDOFF_TILE_BUILD)/final
 HANDOFF_TILE_VIEWS = $(HANDOFF_TILE_BUILD)/views
@@ -26,7 +28,9 @@ HANDOFF_LIBS_ff = $(subst _SS_,_FF_,$(HANDOFF_SS_LIBS)) $(ENGINE_SRAM_LIBS)
 # top's constraints without the inputs' driving cell. The tiles are read by
 # the views that the top was built with, and the SRAMs by their typical view,
 # so every arc through an SRAM is an estimate. The kit has one set of
-# extraction rules, so the typical view reads the slow corner's SPEF.
+# extraction rules, so the typical view reads the slow corner's SPEF. Unlike
+# the tile's, the LEF leaves M9 open over the supply pins, where the bump
+# pads land.
 ENGINE_VIEWS ?= $(ENGINE_BUILD)/views
 ENGINE_VIEWS_SDC = $(ENGINE_VIEWS)/$(ENGINE)_views.sdc
 ENGINE_VIEW_FILES = $(ENGINE_VIEWS)/$(ENGINE).lef $(foreach corner,ss tt ff,$(ENGINE_VIEWS)/$(ENGINE)_$(corner).lib)
@@ -37,7 +41,7 @@ engine-views: $(ENGINE_VIEWS)/$(ENGINE).lef
 
 $(ENGINE_VIEWS)/$(ENGINE).lef: $(addprefix $(HANDOFF_ENGINE_LAYOUT),.odb _slow.spef _fast.spef) \
     $(addprefix $(HANDOFF_ENGINE_TILE)/mac_tile_,slow.lib typical.lib fast.lib) $(ENGINE_SDC) \
-    flow/common/abstract.tcl flow/common/timing_view.tcl
+    flow/mac_engine/abstract.tcl flow/common/timing_view.tcl
 	rm -rf $(ENGINE_VIEWS)
 	mkdir -p $(ENGINE_VIEWS)
 	grep -v '^ *set_driving_cell' $(ENGINE_SDC) > $(ENGINE_VIEWS_SDC)
@@ -46,7 +50,7 @@ $(ENGINE_VIEWS)/$(ENGINE).lef: $(addprefix $(HANDOFF_ENGINE_LAYOUT),.odb _slow.s
 	$(call engine_view,tt,typical,slow)
 	$(call engine_view,ff,fast,fast)
 	VIEW_DB=$(HANDOFF_ENGINE_LAYOUT).odb VIEW_LEF=$@.tmp \
-	$(LAYOUT_RUN) flow/common/abstract.tcl > $(ENGINE_VIEWS)/lef.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/lef.log; exit 1; }
+	$(LAYOUT_RUN) flow/mac_engine/abstract.tcl > $(ENGINE_VIEWS)/lef.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/lef.log; exit 1; }
 	mv $@.tmp $@
 
 # $(call engine_view,CORNER,TILE_CORNER,SPEF_CORNER)
@@ -60,15 +64,15 @@ endef
 
 # VIEW CHECKS
 # The engine's pins by edge and layer as the floorplan places them, the
-# clock pin at the northeast corner, the supply pins on M9 and every layer
-# blocked over the outline. Each Liberty view is loaded into the timer with
-# the LEF's pins, every pin must be timed, and each corner must be faster than
-# the one before it. The inputs that the Interface specification has the
-# engine ignore are read by no register and have no arcs.
+# clock pin at the northeast corner, the supply pins on M9 under no
+# obstruction and M1 to M8 blocked over the outline. Each Liberty view is
+# loaded into the timer with the LEF's pins, every pin must be timed, and each
+# corner must be faster than the one before it. The inputs that the Interface
+# specification has the engine ignore are read by no register and have no arcs.
 VIEWS_CHECK = python3 scripts/check_views.py --macro $(ENGINE) \
     --edge west:M6 'act_*' 'wgt_*' 'cmd_*' rst_n --edge east:M4,M6 'res_*' \
     --edge south:M3,M5 'apb_*' pclk presetn 'scan_*' --edge north:M5 clk --corner clk:northeast:15 \
-    --supply VDD:M9 VSS:M9 --blocked M1 M2 M3 M4 M5 M6 M7 M8 M9 --clock clk:937.5 pclk:5000 \
+    --supply VDD:M9 VSS:M9 --open-supply M9 --blocked M1 M2 M3 M4 M5 M6 M7 M8 --clock clk:937.5 pclk:5000 \
     --group load 'act_*' 'wgt_*' --group command 'cmd_*' --group result 'res_*' --group apb 'apb_*' \
     --group test 'scan_*' --group reset rst_n presetn \
     --unread 'cmd_data[63:14]' 'wgt_tdata[127:112]' 'apb_paddr[1:0]' 'apb_pstrb[3:1]' 'apb_pwdata[31:6]' \
@@ -80,8 +84,9 @@ engine-views-check: $(ENGINE_VIEWS)/$(ENGINE).lef
 		--work $(ENGINE_VIEWS)/check
 
 # A LEF with one result pin moved to the west edge, a LEF without its M7
-# obstruction, and a fast view that is a copy of the slow one must each fail.
-engine-views-check-fails: $(ENGINE_VIEWS)/$(ENGINE).lef
+# obstruction, a LEF with M9 blocked over the whole outline and a fast view
+# that is a copy of the slow one must each fail.
+engine-views-check-fails: $(ENGINE_VIEWS)/$(ENGINE).lef $(SELFTEST)/views/blocked.lef
 	mkdir -p $(SELFTEST)/views
 	awk '/PIN res_tdata\[0\]/ { inside = 1 } inside && /^ *RECT/ { sub(/RECT +[0-9.]+/, "RECT 0"); inside = 0 } { print }' \
 		$< > $(SELFTEST)/views/moved.lef
@@ -91,9 +96,41 @@ engine-views-check-fails: $(ENGINE_VIEWS)/$(ENGINE).lef
 		$< > $(SELFTEST)/views/open.lef
 	$(call expect_failure,views_open_layer,FAIL lef obstructions,$(VIEWS_CHECK) --lef $(SELFTEST)/views/open.lef \
 		--work $(SELFTEST)/views/open)
+	$(call expect_failure,views_blocked_supply,FAIL lef supply open,$(VIEWS_CHECK) --lef $(SELFTEST)/views/blocked.lef \
+		--work $(SELFTEST)/views/blocked)
 	$(call expect_failure,views_slow_fast,FAIL liberty order,$(VIEWS_CHECK) --lef $< \
 		--liberty ss=$(ENGINE_VIEWS)/$(ENGINE)_ss.lib ff=$(ENGINE_VIEWS)/$(ENGINE)_ss.lib \
 		--work $(SELFTEST)/views/order)
+
+$(SELFTEST)/views/blocked.lef: $(ENGINE_VIEWS)/$(ENGINE).lef
+	mkdir -p $(dir $@)
+	awk '/^ *SIZE/ { width = $$2; height = $$4 } /^ *OBS/ { inside = 1 } \
+		inside && /^ *END *$$/ { print "    LAYER M9 ;"; print "     RECT  0 0 " width " " height " ;"; inside = 0 } \
+		{ print }' $< > $@
+
+# BUMP TRIAL
+# The router reads the engine's LEF and draws a pad on the Pad layer at every
+# bump site of both rails. The M9 straps of the two rails alternate every
+# 2.5 um, so each pad lies over straps of both rails, and its V9 cuts land on
+# its own rail's straps alone. Each pad must meet no obstruction on M9 or the
+# Pad layer and lie over straps of its own rail. The sites are those of the
+# top's supply analysis, VDD at (25 + 50i, 25 + 50j) um and VSS 25 um north of
+# them.
+BUMP_PAD_UM := 16
+BUMP_PITCH_UM := 50
+BUMP_ORIGINS := VDD 25 25 VSS 25 50
+bump_trial = BUMP_LEFS="$(firstword $(ASAP7_LEFS)) $(1)" BUMP_MACRO=$(ENGINE) BUMP_LAYER=M9 BUMP_PAD_LAYER=Pad BUMP_PAD=$(BUMP_PAD_UM) \
+    BUMP_PITCH=$(BUMP_PITCH_UM) BUMP_ORIGINS="$(BUMP_ORIGINS)" $(LAYOUT_RUN) flow/mac_engine/bump_trial.tcl
+
+.PHONY: engine-bump-trial engine-bump-trial-fails
+engine-bump-trial: $(ENGINE_VIEWS)/$(ENGINE).lef
+	$(call bump_trial,$<) > $(ENGINE_VIEWS)/bump_trial.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|bump)' $(ENGINE_VIEWS)/bump_trial.log || tail -20 $(ENGINE_VIEWS)/bump_trial.log; \
+	exit $$status
+
+# The LEF with M9 blocked over the whole outline must fail.
+engine-bump-trial-fails: $(SELFTEST)/views/blocked.lef
+	$(call expect_failure,bump_blocked,FAIL bump VDD obstructions,$(call bump_trial,$<))
 
 # HAND-OFF FOLDER
 # $(call handoff_file,LEVEL,NAME,SOURCE,MADE_FROM) copies one view and notes
@@ -161,4 +198,4 @@ integration-figures-fails:
 
 # SELF-TESTS
 .PHONY: handoff-selftest
-handoff-selftest: engine-views-check-fails integration-figures-fails handoff-manifest-fails
+handoff-selftest: engine-views-check-fails engine-bump-trial-fails integration-figures-fails handoff-manifest-fails

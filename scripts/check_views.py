@@ -52,6 +52,11 @@ def shapes(text):
     return found
 
 
+def overlaps(shape, other):
+    return (shape[0] == other[0] and min(shape[3], other[3]) - max(shape[1], other[1]) > TOLERANCE_UM
+            and min(shape[4], other[4]) - max(shape[2], other[2]) > TOLERANCE_UM)
+
+
 def edge_of(shape, width, height):
     layer, x0, y0, x1, y1 = shape
     if x0 <= TOLERANCE_UM:
@@ -125,6 +130,17 @@ def check_lef(args, report):
         layers = {shape[0] for shape in pin["shapes"]} if pin else set()
         report(pin is not None and pin["use"] in ("POWER", "GROUND") and layers == {layer}, f"lef supply {name}",
                f"{len(pin['shapes'])} shapes on {','.join(sorted(layers))}" if pin else "no such pin")
+
+    # SUPPLY PINS CLEAR OF OBSTRUCTIONS
+    # The bump pads land on the supply pins, so no obstruction may overlap them.
+    for layer in args.open_supply:
+        supply = [shape for pin in pins.values() if pin["use"] in ("POWER", "GROUND")
+                  for shape in pin["shapes"] if shape[0] == layer]
+        covered = [shape for shape in supply if any(overlaps(shape, other) for other in blocked)]
+        report(bool(supply) and not covered, f"lef supply open {layer}",
+               f"{len(supply)} supply shapes, none under an obstruction" if supply and not covered
+               else f"{len(covered)} of {len(supply)} supply shapes under an obstruction" if supply
+               else "no supply shapes")
 
     # OBSTRUCTIONS
     open_layers = []
@@ -345,6 +361,7 @@ def main():
     parser.add_argument("--corner", nargs="*", default=[], help="PIN:CORNER:REACH_UM, such as clk:northeast:15")
     parser.add_argument("--supply", nargs="*", default=[], help="PIN:LAYER")
     parser.add_argument("--blocked", nargs="*", default=[], help="layers blocked over the whole outline")
+    parser.add_argument("--open-supply", nargs="*", default=[], help="layers on which no obstruction overlaps a supply pin")
     parser.add_argument("--liberty", nargs="*", default=[], help="CORNER=FILE, slowest first")
     parser.add_argument("--clock", nargs="*", default=[], help="NAME:PERIOD in the Liberty's time unit")
     parser.add_argument("--group", nargs="+", action="append", default=[], help="NAME then pin patterns")
