@@ -5,10 +5,14 @@ CHECK_TIMER ?= $(LAYOUT_RUN)
 # The newest result of a level: the hand-off or routed one, else the placed one.
 check_newest = $(firstword $(wildcard $(1)) $(2))
 
+# The top that the checks read: ECO 1's layout once it is built, else the
+# routed 1.0 top.
+CHECK_TOP_FINAL ?= $(if $(wildcard $(ECO1_FINAL_DEF)),$(ECO1_FINAL),$(ENGINE_FINAL))
+
 CHECK_TILE_NETLIST = $(call check_newest,$(TILE_FINAL)/$(TILE).v,$(TILE_PLACED_NETLIST))
 CHECK_TILE_DEF = $(call check_newest,$(TILE_FINAL_DEF),$(TILE_PLACED_DEF))
-CHECK_TOP_NETLIST = $(call check_newest,$(ENGINE_FINAL)/$(ENGINE).v,$(ENGINE_RESULTS)/3_place.v)
-CHECK_TOP_DEF = $(call check_newest,$(ENGINE_FINAL_DEF),$(ENGINE_PLACED_DEF))
+CHECK_TOP_NETLIST = $(call check_newest,$(CHECK_TOP_FINAL)/$(ENGINE).v,$(ENGINE_RESULTS)/3_place.v)
+CHECK_TOP_DEF = $(call check_newest,$(CHECK_TOP_FINAL)/$(ENGINE).def,$(ENGINE_PLACED_DEF))
 
 .PHONY: checks
 checks: check-flat-timing check-clock-insertion check-vt-mix check-utilization check-channels \
@@ -16,17 +20,18 @@ checks: check-flat-timing check-clock-insertion check-vt-mix check-utilization c
 
 # Each check's bad inputs, which must fail.
 .PHONY: checks-selftest
-checks-selftest: check-scripts-selftest check-latency-gates-broken broadcast-report-broken handoff-selftest
+checks-selftest: check-scripts-selftest check-latency-gates-broken broadcast-report-broken handoff-selftest \
+    worst-paths-selftest
 
 # FLAT TIMING
 # Routed netlists and each corner's SPEF of both levels. The tiles are linked
 # in from their own netlist, with their SPEF read under each instance.
 FLAT_TILE_NETLIST ?= $(TILE_FINAL)/$(TILE).v
-FLAT_TOP_NETLIST ?= $(ENGINE_FINAL)/$(ENGINE).v
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_FINAL)/$(ENGINE).v
 FLAT_TILE_SPEF_slow ?= $(TILE_FINAL)/$(TILE)_slow.spef
 FLAT_TILE_SPEF_fast ?= $(TILE_FINAL)/$(TILE)_fast.spef
-FLAT_TOP_SPEF_slow ?= $(ENGINE_FINAL)/$(ENGINE)_slow.spef
-FLAT_TOP_SPEF_fast ?= $(ENGINE_FINAL)/$(ENGINE)_fast.spef
+FLAT_TOP_SPEF_slow ?= $(CHECK_TOP_FINAL)/$(ENGINE)_slow.spef
+FLAT_TOP_SPEF_fast ?= $(CHECK_TOP_FINAL)/$(ENGINE)_fast.spef
 # Repair may pick SLVT flops, so their library is read too.
 FLAT_LIBS_slow = $(ASAP7_SS_LIBS) $(subst _LVT_,_SLVT_,$(firstword $(ASAP7_SS_LIBS))) $(ENGINE_SRAM_LIBS)
 FLAT_LIBS_fast = $(ENGINE_FF_LIBS) $(subst _LVT_,_SLVT_,$(firstword $(ENGINE_FF_LIBS))) $(ENGINE_SRAM_LIBS)
@@ -81,6 +86,17 @@ check-utilization:
 
 check-channels:
 	python3 scripts/channels.py --def $(CHECK_TOP_DEF) --lef $(ENGINE_TILE_LEF)
+
+# WORST PATHS
+# The sign-off run folders of both levels and the flat logs of function mode.
+WORST_PATHS_TILE ?= $(TILE_SIGNOFF)
+WORST_PATHS_TOP ?= $(ENGINE_SIGNOFF)-eco
+WORST_PATHS_FLAT ?= $(CHECKS_BUILD)/flat/func-slow.log $(CHECKS_BUILD)/flat/func-fast.log
+
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py --tile-cell $(TILE) tile=$(WORST_PATHS_TILE) top=$(WORST_PATHS_TOP) \
+		--flat $(WORST_PATHS_FLAT)
 
 # SCAN SHIFT
 # SCAN_SIMULATE names a simulator command with {files} and {top} in it. When
@@ -162,3 +178,29 @@ check-scan-shift-broken:
 	$(call expect_failure,scan_tile_cut,FAIL scan_shift,python3 scripts/scan_shift.py \
 		--netlist $(SELFTEST)/tile_cut.v --top $(TILE) --chains 2 --lib $(ASAP7_SS_LIBS) \
 		--hold-high scan_en --work $(SELFTEST)/scan_tile_cut)
+
+# A cut or garbled report, a missing one and a flat log without the path in
+# full must each fail. The tile's own reports must pass.
+WORST_PATHS_BAD := $(SELFTEST)/worst_paths
+worst_paths_tile = python3 scripts/worst_paths.py --tile-cell $(TILE) tile=$(WORST_PATHS_BAD)/$(1)
+
+.PHONY: worst-paths-selftest
+worst-paths-selftest:
+	rm -rf $(WORST_PATHS_BAD)
+	for case in good cut garbled missing; do \
+		mkdir -p $(WORST_PATHS_BAD)/$$case/timing/func/SS $(WORST_PATHS_BAD)/$$case/timing/func/FF; \
+		cp $(WORST_PATHS_TILE)/timing/func/SS/setup.rpt $(WORST_PATHS_BAD)/$$case/timing/func/SS/ || exit 1; \
+		cp $(WORST_PATHS_TILE)/timing/func/FF/hold.rpt $(WORST_PATHS_BAD)/$$case/timing/func/FF/ || exit 1; \
+	done
+	@$(call worst_paths_tile,good) > $(SELFTEST)/worst_paths_good.log 2>&1; status=$$?; \
+		echo "self-test worst_paths_good: the tile's reports must pass:"; \
+		grep -E '^(Slack|FAIL)' $(SELFTEST)/worst_paths_good.log | sed 's/^/    /'; exit $$status
+	head -n -3 $(WORST_PATHS_TILE)/timing/func/SS/setup.rpt > $(WORST_PATHS_BAD)/cut/timing/func/SS/setup.rpt
+	$(call expect_failure,worst_paths_cut,FAIL worst_paths tile: .* without a slack line,$(call worst_paths_tile,cut))
+	sed '0,/ \^ /s// ? /' $(WORST_PATHS_TILE)/timing/func/SS/setup.rpt > $(WORST_PATHS_BAD)/garbled/timing/func/SS/setup.rpt
+	$(call expect_failure,worst_paths_garbled,FAIL worst_paths tile: .* cannot parse,$(call worst_paths_tile,garbled))
+	rm $(WORST_PATHS_BAD)/missing/timing/func/FF/hold.rpt
+	$(call expect_failure,worst_paths_missing,FAIL worst_paths tile: no report,$(call worst_paths_tile,missing))
+	echo "PASS setup func slow: WNS 19.5 ps, TNS 0.0 ps, worst path a -> b" > $(WORST_PATHS_BAD)/func-slow.log
+	$(call expect_failure,worst_paths_flat,FAIL worst_paths flat: .* 0 sections,python3 scripts/worst_paths.py \
+		--flat $(WORST_PATHS_BAD)/func-slow.log $(WORST_PATHS_BAD)/func-slow.log)

@@ -139,6 +139,13 @@ if {"timing" in $reports} {
     set to [get_full_name [get_property $path endpoint]]
     verdict [expr {$worst >= 0}] "$check $mode $corner" \
         [format "WNS %.1f ps, TNS %.1f ps, worst path %s -> %s" $worst $total $from $to]
+
+    # Worst path in full
+    # Input pins are listed so that each wire's delay shows apart from its cell's.
+    puts "worst $check path $mode $corner, times in [sta::unit_scaled_suffix time]"
+    report_checks -path_delay $delay -from [get_property $path startpoint] -to [get_property $path endpoint] \
+        -format full_clock_expanded -fields {input_pins slew capacitance fanout} -digits 4
+    puts "end of worst $check path"
 }
 
 # CLOCK INSERTION AND SKEW
