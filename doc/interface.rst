@@ -5,6 +5,27 @@ The MAC engine (``mac_engine``) computes blocks of dot products for the NPU. Act
 
 ``LANES`` (L) is the number of lanes per tile, set in ``rtl/mac_pkg.sv`` (7). There are eight tiles, so the engine performs 8 x L multiply-accumulates per cycle while a pass runs.
 
+Revisions
+---------
+
+The version field of ``ID`` gives the revision. Everything below holds for both revisions unless a register says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``ID``
+     - Change
+   * - 1
+     - 1.0
+     - 0x4D43_0701
+     - First release.
+   * - 2
+     - 1.1 (ECO 1)
+     - 0x4D43_0702
+     - ``STATUS.QUEUE_COUNT`` crosses into ``pclk`` in a code in which one bit changes per step, so a read never returns a count that the queue did not hold. Nothing else changes at the ports or in the registers.
+
 Clocks and resets
 -----------------
 
@@ -298,8 +319,8 @@ Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` are ignored. Re
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D43_0701
-     - Bits 31:16 0x4D43, bits 15:8 LANES (7), bits 7:0 version 1.
+     - 0x4D43_0702
+     - Bits 31:16 0x4D43, bits 15:8 LANES (7), bits 7:0 the revision (2; 1 in revision 1, which resets to 0x4D43_0701).
    * - 0x004
      - ``STATUS``
      - RO
@@ -316,7 +337,12 @@ An access to any other offset, and a write to ``ID`` or ``STATUS``, completes wi
 STATUS
 ~~~~~~
 
-Each bit is synchronized into ``pclk`` on its own through two flops, so a read shows the ``clk``-domain state of two to three ``pclk`` cycles before the read data is registered. Bits read together may come from different ``clk`` cycles, and a field of two bits (``QUEUE_COUNT``) can read a mix of its old and new value while it changes. ``FLAGS`` reaches the register file the same way.
+Each bit is synchronized into ``pclk`` on its own through two flops, so a read shows the ``clk``-domain state of two to three ``pclk`` cycles before the read data is registered. Bits read together may come from different ``clk`` cycles. ``FLAGS`` reaches the register file the same way.
+
+``QUEUE_COUNT`` differs between the revisions while it changes:
+
+- In revision 2 the ``clk`` side sends the count as the queue's valid bits (00, 01 and 11 for 0, 1 and 2), in which one bit changes per step, and the ``pclk`` side turns them into the binary count after the second flop. A read therefore returns a count that the queue held in one of the two ``clk`` cycles around the sample. A reset of the ``clk`` domain empties a full queue in one cycle, so the code is then stepped from 11 through 10, which also reads as 2, to 00, one bit per cycle. In the two cycles after such a reset a read can thus return the count of one cycle earlier than at other times.
+- In revision 1 both bits of the binary count cross as they are. From 1 to 2 or back both bits flip, so a read taken while the count changes can return 3, which the queue never holds, or 0 for a queue that held 1 or 2 on both sides of the sample.
 
 .. list-table::
    :header-rows: 1

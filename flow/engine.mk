@@ -268,16 +268,34 @@ $(ENGINE_ECO)/eco.txt: $(ENGINE_STAMPS)/eco
 	fi
 	mv $(ENGINE_ECO)/report.txt $@
 
-# PICTURE
-.PHONY: engine-picture
-engine-picture: $(ENGINE_BUILD)/engine.png
+# PICTURES
+# The router draws no pictures, so OpenROAD renders the DEF that the checks
+# read (ECO 1's once it is built) without a display. The README's picture leaves out the supply nets, whose straps and
+# M8 and M9 mesh cover the SRAM column, the tiles and the spine. The mesh
+# picture shows every layer.
+ENGINE_PICTURES ?= $(ENGINE_BUILD)
+ENGINE_PICTURE_HIDE := Layers/M8 Layers/M9 Nets/Power Nets/Ground
+ENGINE_PICTURE_DEF = $(CHECK_TOP_FINAL)/$(ENGINE).def
 
-$(ENGINE_BUILD)/engine.png: $(ENGINE_FINAL_DEF) flow/common/picture.tcl
+.PHONY: engine-picture engine-picture-mesh
+engine-picture: $(ENGINE_PICTURES)/engine.png
+engine-picture-mesh: $(ENGINE_PICTURES)/engine_mesh.png
+
+$(ENGINE_PICTURES)/engine.png: $(ENGINE_PICTURE_DEF) flow/common/picture.tcl
+	$(call engine_picture,$(ENGINE_PICTURE_HIDE),picture)
+
+$(ENGINE_PICTURES)/engine_mesh.png: $(ENGINE_PICTURE_DEF) flow/common/picture.tcl
+	$(call engine_picture,,picture_mesh)
+
+# $(call engine_picture,HIDDEN_CONTROLS,LOG)
+define engine_picture
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_CHECK_LEFS)" PICTURE_DEF=$(ENGINE_FINAL_DEF) \
+	mkdir -p $(dir $@) $(ENGINE_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_CHECK_LEFS)" PICTURE_DEF=$(ENGINE_PICTURE_DEF) PICTURE_HIDE="$(1)" \
 	PICTURE_WIDTH=1200 PICTURE_FILE=$@ openroad -no_init -threads 2 flow/common/picture.tcl \
-		> $(ENGINE_LOGS)/picture.log 2>&1 || { tail -20 $(ENGINE_LOGS)/picture.log; exit 1; }
+		> $(ENGINE_LOGS)/$(2).log 2>&1 || { tail -20 $(ENGINE_LOGS)/$(2).log; exit 1; }
 	test -s $@
+endef
 
 # EQUIVALENCE
 # The newest netlist of the top, routed or placed, against the RTL, with the

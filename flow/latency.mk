@@ -4,7 +4,7 @@
 # lane must update its accumulator exactly LATENCY_CYCLES edges after the
 # read address of each marked word is registered.
 LATENCY_BUILD ?= $(CHECKS_BUILD)/latency
-LATENCY_TOP_NETLIST ?= $(call check_newest,$(ENGINE_FINAL)/$(ENGINE).v,$(ENGINE_RESULTS)/6_final.v)
+LATENCY_TOP_NETLIST ?= $(call check_newest,$(CHECK_TOP_FINAL)/$(ENGINE).v,$(ENGINE_RESULTS)/6_final.v)
 LATENCY_TILE_NETLIST ?= $(TILE_FINAL)/$(TILE).v
 LATENCY_CYCLES := 9
 LATENCY_CELLS = $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
@@ -43,16 +43,16 @@ check-latency-gates-broken:
 # copies in the RTL and both netlists, the buffer trees of the routed
 # layouts, and flat slack at both corners.
 BROADCAST_BUILD ?= $(CHECKS_BUILD)/broadcast
-BROADCAST_TOP_REFERENCE ?= $(ENGINE_BUILD)/equivalence/in/reference.v
+BROADCAST_TOP_REFERENCE ?= $(if $(wildcard $(ECO1_FINAL_DEF)),$(ECO1_BUILD),$(ENGINE_BUILD))/equivalence/in/reference.v
 BROADCAST_TILE_REFERENCE ?= $(TILE_BUILD)/equivalence/in/reference.v
-BROADCAST_TOP_SYNTH ?= $(ENGINE_NETLIST)
+BROADCAST_TOP_SYNTH ?= $(if $(wildcard $(ECO1_FINAL_DEF)),$(ECO1_NETLIST),$(ENGINE_NETLIST))
 BROADCAST_TILE_SYNTH ?= $(TILE_NETLIST)
 BROADCAST_TOP_NETLIST ?= $(LATENCY_TOP_NETLIST)
 BROADCAST_TILE_NETLIST ?= $(LATENCY_TILE_NETLIST)
-BROADCAST_TOP_DB ?= $(call check_newest,$(ENGINE_FINAL)/$(ENGINE).odb,$(ENGINE_RESULTS)/6_final.odb)
+BROADCAST_TOP_DB ?= $(call check_newest,$(CHECK_TOP_FINAL)/$(ENGINE).odb,$(ENGINE_RESULTS)/6_final.odb)
 BROADCAST_TILE_DB ?= $(TILE_FINAL)/$(TILE).odb
-BROADCAST_TOP_SPEF_slow ?= $(call check_newest,$(ENGINE_FINAL)/$(ENGINE)_slow.spef,$(ENGINE_RESULTS)/6_final_slow.spef)
-BROADCAST_TOP_SPEF_fast ?= $(call check_newest,$(ENGINE_FINAL)/$(ENGINE)_fast.spef,$(ENGINE_RESULTS)/6_final_fast.spef)
+BROADCAST_TOP_SPEF_slow ?= $(call check_newest,$(CHECK_TOP_FINAL)/$(ENGINE)_slow.spef,$(ENGINE_RESULTS)/6_final_slow.spef)
+BROADCAST_TOP_SPEF_fast ?= $(call check_newest,$(CHECK_TOP_FINAL)/$(ENGINE)_fast.spef,$(ENGINE_RESULTS)/6_final_fast.spef)
 BROADCAST_TILE_SPEF_slow ?= $(TILE_FINAL)/$(TILE)_slow.spef
 BROADCAST_TILE_SPEF_fast ?= $(TILE_FINAL)/$(TILE)_fast.spef
 BROADCAST_TILE_LIB ?= $(ENGINE_TILE_LIB_SLOW)

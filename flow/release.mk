@@ -1,12 +1,16 @@
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the tile to GDS and its sign-off, an ECO round and a
-# second sign-off when the first leaves violations, the tile's views, the top
-# to GDS on those views and the same closure, then the equivalence of both
-# routed netlists, the project's own checks and their bad inputs, the
-# broadcast figures, the pictures and the hand-off views. Each step runs even when an earlier
-# one failed, and the last line counts them.
-SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed tile-equivalence \
-    engine-equivalence checks checks-selftest broadcast-report tile-picture engine-picture handoff
+# second sign-off when the first leaves violations, the tile's views, the
+# release 1.0 top to GDS on those views, ECO 1 on it and the ECO'd top's
+# sign-off, then the equivalence of the routed netlists, the project's own
+# checks and their bad inputs, the crossing check on both revisions, the
+# broadcast figures, the worst paths, the pictures and the hand-off views.
+# Each step runs even when an earlier one failed, and the last line counts
+# them.
+SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final eco1-layout eco1-closed tile-equivalence \
+    engine-equivalence eco1-equivalence eco1-equivalence-fails checks checks-selftest crossing-check crossing-check-fails \
+    crossing-check-gates broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff \
+    engine-bump-trial
 
 .PHONY: signoff
 signoff:
@@ -23,7 +27,7 @@ SIGNOFF_RUN_ARGS := --release
 verdict = python3 -c "import json, sys; verdict = json.load(open('$(1)/report.json')).get('verdict'); \
     print('verdict:', verdict); sys.exit(verdict != 'PASS')"
 
-.PHONY: tile-closed engine-closed
+.PHONY: tile-closed engine-closed eco1-closed
 tile-closed:
 	-$(MAKE) tile-signoff TILE_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"
 	$(MAKE) tile-eco
@@ -42,10 +46,16 @@ engine-closed:
 		$(call verdict,$(ENGINE_SIGNOFF)); \
 	fi
 
+# The ECO'd top has no repair round: its goals allow no other change.
+eco1-closed:
+	-$(MAKE) eco1-signoff ECO1_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"
+	$(call verdict,$(ECO1_SIGNOFF))
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both
 # levels, gathered under fixed names with a MANIFEST of their sources.
 HANDOFF ?= build/handoff
+HANDOFF_ENGINE_WHAT = $(if $(findstring $(ECO1_FINAL),$(HANDOFF_ENGINE_LAYOUT)),routed top after ECO 1,routed top)
 
 .PHONY: handoff
 handoff: engine-views-check
@@ -61,14 +71,14 @@ handoff: engine-views-check
 	$(call handoff_file,$(TILE),$(TILE)_fast.spef,$(HANDOFF_TILE_FINAL)/$(TILE)_fast.spef,routed tile extracted for the fast corner)
 	$(call handoff_file,$(TILE),$(TILE).sdc,constraints/$(TILE).sdc,function mode constraints which source the sign-off command's sdc.tcl)
 	$(call handoff_file,$(TILE),$(TILE)_shift.sdc,constraints/$(TILE)_shift.sdc,shift mode constraints which source the sign-off command's sdc.tcl)
-	$(call handoff_file,$(ENGINE),$(ENGINE).gds,$(HANDOFF_ENGINE_LAYOUT).gds,routed top with the tile's GDS merged in and the SRAMs as empty cells)
-	$(call handoff_file,$(ENGINE),$(ENGINE).lef,$(ENGINE_VIEWS)/$(ENGINE).lef,abstract of the routed top)
-	$(call handoff_file,$(ENGINE),$(ENGINE)_ss.lib,$(ENGINE_VIEWS)/$(ENGINE)_ss.lib,the routed top and its slow SPEF timed with the SS cells and mac_tile_slow.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
-	$(call handoff_file,$(ENGINE),$(ENGINE)_tt.lib,$(ENGINE_VIEWS)/$(ENGINE)_tt.lib,the routed top and its slow SPEF timed with the TT cells and mac_tile_typical.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
-	$(call handoff_file,$(ENGINE),$(ENGINE)_ff.lib,$(ENGINE_VIEWS)/$(ENGINE)_ff.lib,the routed top and its fast SPEF timed with the FF cells and mac_tile_fast.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
-	$(call handoff_file,$(ENGINE),$(ENGINE).v,$(HANDOFF_ENGINE_LAYOUT).v,routed top with the tiles and SRAMs as instances)
-	$(call handoff_file,$(ENGINE),$(ENGINE)_slow.spef,$(HANDOFF_ENGINE_LAYOUT)_slow.spef,routed top extracted for the slow corner without the tiles' insides)
-	$(call handoff_file,$(ENGINE),$(ENGINE)_fast.spef,$(HANDOFF_ENGINE_LAYOUT)_fast.spef,routed top extracted for the fast corner without the tiles' insides)
+	$(call handoff_file,$(ENGINE),$(ENGINE).gds,$(HANDOFF_ENGINE_LAYOUT).gds,$(HANDOFF_ENGINE_WHAT) with the tile's GDS merged in and the SRAMs as empty cells)
+	$(call handoff_file,$(ENGINE),$(ENGINE).lef,$(ENGINE_VIEWS)/$(ENGINE).lef,abstract of the $(HANDOFF_ENGINE_WHAT))
+	$(call handoff_file,$(ENGINE),$(ENGINE)_ss.lib,$(ENGINE_VIEWS)/$(ENGINE)_ss.lib,the $(HANDOFF_ENGINE_WHAT) and its slow SPEF timed with the SS cells and mac_tile_slow.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_tt.lib,$(ENGINE_VIEWS)/$(ENGINE)_tt.lib,the $(HANDOFF_ENGINE_WHAT) and its slow SPEF timed with the TT cells and mac_tile_typical.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_ff.lib,$(ENGINE_VIEWS)/$(ENGINE)_ff.lib,the $(HANDOFF_ENGINE_WHAT) and its fast SPEF timed with the FF cells and mac_tile_fast.lib and the SRAMs' typical view under $(ENGINE)_views.sdc)
+	$(call handoff_file,$(ENGINE),$(ENGINE).v,$(HANDOFF_ENGINE_LAYOUT).v,$(HANDOFF_ENGINE_WHAT) with the tiles and SRAMs as instances)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_slow.spef,$(HANDOFF_ENGINE_LAYOUT)_slow.spef,$(HANDOFF_ENGINE_WHAT) extracted for the slow corner without the tiles' insides)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_fast.spef,$(HANDOFF_ENGINE_LAYOUT)_fast.spef,$(HANDOFF_ENGINE_WHAT) extracted for the fast corner without the tiles' insides)
 	$(call handoff_file,$(ENGINE),$(ENGINE).sdc,constraints/$(ENGINE).sdc,function mode constraints which source the sign-off command's sdc.tcl)
 	$(call handoff_file,$(ENGINE),$(ENGINE)_shift.sdc,constraints/$(ENGINE)_shift.sdc,shift mode constraints which source the sign-off command's sdc.tcl)
 	python3 scripts/handoff_manifest.py $(HANDOFF)

@@ -1,0 +1,88 @@
+diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
+--- a/tb/mac_engine_tb.sv
++++ b/tb/mac_engine_tb.sv
+@@ -1266,6 +1266,51 @@
+     gap_percent = 0;
+   endtask
+ 
++  // Commands wait at the head for empty banks, so the queue holds still at each count.
++  task automatic check_queue_count(input int count, input string where);
++    logic [31:0] status;
++    wait_stable();
++    if (model.queue.size() != count)
++      fail($sformatf("%s: %0d commands in the model, expected %0d", where, model.queue.size(), count));
++    apb_read(STATUS_ADDR, status);
++    if (status[3:2] !== 2'(count))
++      fail($sformatf("%s: STATUS.QUEUE_COUNT %b, expected %b", where, status[3:2], 2'(count)));
++    if (!status_matches(status))
++      fail($sformatf("%s: STATUS %h, expected %h", where, status, model.status()));
++  endtask
++
++  task automatic test_revision();
++    logic [31:0] id;
++
++    apb_read(ID_ADDR, id);
++    if (id[7:0] !== 8'h02) fail($sformatf("ID version %h, expected 02", id[7:0]));
++    if (id[31:16] !== 16'h4D43 || id[15:8] !== 8'(LANES))
++      fail($sformatf("ID %h, expected %h", id, ID_VALUE));
++
++    // counts up to a full queue
++    check_queue_count(0, "empty queue");
++    issue(encode(4, 0, 1, 0, 0, 1, 1));
++    check_queue_count(1, "one command waits for bank 0");
++    issue(encode(4, 1, 1, 1, 1, 1, 1));
++    check_queue_count(2, "two commands wait");
++    issue(encode(4, 0, 1, 0, 0, 1, 1));
++    check_queue_count(2, "third command held at the port");
++    if (cmd_q.size() != 1) fail($sformatf("%0d commands held at the port, expected 1", cmd_q.size()));
++
++    // counts back down as the banks arrive
++    load(ACT, 0, 4, INT_SMALL);
++    load(WGT, 0, 4, INT_SMALL);
++    check_queue_count(2, "first pass done, third command queued");
++    load(ACT, 1, 4, INT_SMALL);
++    load(WGT, 1, 4, INT_SMALL);
++    check_queue_count(1, "second pass done");
++    load(ACT, 0, 4, INT_SMALL);
++    load(WGT, 0, 4, INT_SMALL);
++    check_queue_count(0, "third pass done");
++    wait_idle();
++    check_registers("revision");
++  endtask
++
+   // VECTORS FROM THE PYTHON MODEL
+ 
+   function automatic int open_case(string name);
+@@ -1437,6 +1482,7 @@
+       "errors": test_errors();
+       "random": test_random();
+       "vectors": test_vectors();
++      "revision": test_revision();
+       default: fail({"unknown test ", test});
+     endcase
+ 
+diff -ru a/tb/mac_tb_pkg.sv b/tb/mac_tb_pkg.sv
+--- a/tb/mac_tb_pkg.sv
++++ b/tb/mac_tb_pkg.sv
+@@ -30,7 +30,7 @@
+   localparam int HEAD_ACT_BANK = 10;
+   localparam int HEAD_WGT_BANK = 11;
+ 
+-  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'(LANES), 8'h01};
++  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'(LANES), 8'h02};
+ 
+   localparam int ACT = 0;
+   localparam int WGT = 1;
+diff -ru a/tb/run.sh b/tb/run.sh
+--- a/tb/run.sh
++++ b/tb/run.sh
+@@ -22,7 +22,8 @@
+ +test=apb
+ +test=errors
+ +test=random +seed=1
+-+test=vectors"
+++test=vectors
+++test=revision"
+ 
+ if [ $# -gt 0 ]; then
+   selected=""
