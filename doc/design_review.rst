@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Rows DR-1 to DR-12 are the faults that the first review showed, each fixed in the Nantwich-MAC engine specification and the Interface specification. Rows R2-1 to R2-3 are cases from a second reading of the plan that held for it, and R2-4 is a change of the plan that the layout forced. Their rules are now in the same two documents.
 
+Rows E1-0 to E1-4 belong to ECO 1 (revision 2 of the register interface). E1-0 is the fault that the change removes. E1-1 to E1-4 are the faults that a review of the ECO's plan showed, working queue transitions, each reset alone and in mid-traffic, the first read after each reset, scan and equivalence through the plan with the requirements and the Interface specification in hand. Cases that the review worked without a fault are listed in run R51.
+
 The last column names the bench run (``test=NAME``) or flow run that must cover the case. It records coverage, not a result. Results are recorded in ``runs/``.
 
 .. list-table::
@@ -77,3 +79,23 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
      - medium
      - Each chain now runs from the engine's ``scan_in`` port through its tile's segment, and the top's own ``clk`` flops follow the tile's ``scan_out`` (Nantwich-MAC engine specification, section Scan). Test patterns must follow the new order.
      - The scan shift simulation through all 17 chains of the routed netlists (``make check-scan-shift-top``) and sign-off's equivalence of the routed top (R23, R24)
+   * - E1-0. ``STATUS.QUEUE_COUNT`` crosses into ``pclk`` as a binary count, each bit through its own synchronizer. From 1 to 2 or back both bits flip, so a read whose first stage resolves one bit late returns 3, or 0 for a queue that held 1 or 2 on both sides of the sample (release 1.0: 346 of 4,000 reads, first ``QUEUE_COUNT read 3, allowed 2 or 1``).
+     - medium
+     - ECO 1: the ``clk`` side sends the queue's valid bits, in which one bit changes per step, and the ``pclk`` side decodes them after the second flop; ``ID`` reads version 2 (Interface specification, sections Revisions and STATUS).
+     - The crossing check, which fails on release 1.0 and passes on revision 2 at RTL and on the ECO'd routed netlist (R50, R51)
+   * - E1-1. In the plan's revision 2, a reset of the ``clk`` domain empties a full queue in one cycle, so both valid bits fall at once (11 to 00). With a late first stage a read returned 1, which the queue never held, in 25 of 400 one-cycle resets.
+     - medium
+     - The status register steps the code one bit per cycle, from 11 through 10 (read as 2) to 00, and takes any other jump of two bits in two steps. An assertion checks that the code changes by one bit at most per ``clk`` cycle. The Interface specification states that reads can lag the queue by one more cycle in the two cycles after such a reset.
+     - The crossing check with short ``rst_n`` pulses while the queue is full and pushes in the first cycle after them (R50, R51)
+   * - E1-2. The plan's assertion that at most one valid bit changes per cycle fires on every legal one-cycle reset of a full queue, since the reset is already released when the check samples.
+     - low
+     - The assertion skips the cycle after a reset.
+     - The crossing check's resets at RTL (R50)
+   * - E1-3. The plan described the old input of ``status_q[2]`` with the wrong polarity of ``queue_valid[1]``.
+     - low
+     - Plan corrected. The ECO script finds the registers, their buffers and the inverters by query and does not rely on the old gates' function.
+     - The ECO script's log and the equivalence of the ECO'd netlist with revision 2 (R51)
+   * - E1-4. Revision 2 and release 1.0 behave alike cycle by cycle at ``STATUS``, and differ only when a first stage resolves late, so no equivalence check can show that the status register and read decode were edited. An ECO'd netlist with only the ``ID`` edit left the proof undecided after 411 s rather than failing it.
+     - low
+     - The gate-level crossing check runs on the ECO'd routed netlist, with its first-stage flops forced late, and on the routed 1.0 netlist, where it must fail. Both are steps of ``make signoff``.
+     - ``make crossing-check-gates`` and ``make crossing-check-gates-fails`` (R51, R52)

@@ -5,6 +5,23 @@ The Nantwich-MAC engine is delivered as one hardened macro, ``mac_engine``, of 4
 
 Every figure below names the run it comes from. Both levels are those of run R40, one ``make signoff`` from a clean checkout of commit 4ab7bda, which gave SIGNOFF PASS for the tile and the top. Figures marked flat were measured across the hierarchy, with the top's routed netlist, the tile's routed netlist in its eight places and each level's SPEF (``make integration-figures``). Times are at SS (0.63 V, 100 C) or FF, with the constraints' 5% OCV derate unless a row says otherwise.
 
+Revision 2 (release 1.1)
+------------------------
+
+Release 1.1 is ECO 1 on the routed top of release 1.0. It changes how ``STATUS.QUEUE_COUNT`` crosses into ``pclk`` and the version field of ``ID`` (Interface specification, section Revisions). The tile, the pins, the outline, the clock tree and the placement of every other cell are those of release 1.0.
+
+For software:
+
+* ``ID`` reads 0x4D43_0702. Software that must tell the revisions apart reads bits 7:0.
+* ``QUEUE_COUNT`` never reads 3, and never reads 0 for a queue that held 1 or 2 on both sides of the sample, so ``2 - QUEUE_COUNT`` free slots is never negative. Right after a reset of the ``clk`` domain that empties a full queue, the field can read 2 for one cycle after the queue has emptied, and then 0 for one cycle after a first command has arrived.
+* Nothing else changes at the ports or in the registers.
+
+For integration:
+
+* The GDS, netlist, SPEF and timing views are those of the ECO'd top (run R52). The ECO adds 19 cells beside the register file and the command queue, removes one gate that had lost its load, and routes 45 nets again. The pin shapes, the LEF's pin positions and the outline are unchanged, so a chip floorplan made for release 1.0 holds.
+* The new cells are combinational and lie between existing flops, so the scan chains, their order and their lengths are unchanged, and no new flop needs scan. Test patterns made for release 1.0 shift the same way, but the values captured from the status register, the read data and the ID decode differ.
+* The engine's LEF now leaves M9 open over the supply straps, where the bump pads land (see Abstract).
+
 Pins
 ----
 
@@ -270,7 +287,7 @@ Sign-off's power analysis gives 156.4 mW on the workload at TT (R40). That sum h
 Abstract
 --------
 
-The engine's LEF blocks M1 to M9 over the whole outline, with the Vt implant layers, so no chip-level wire and no chip-level cell can be placed over the engine. Chip-level routes reach the signal pins only from outside the die edge, on the pin's own layer. The M9 straps stay open as the ``VDD`` and ``VSS`` pins, so the bump pads land on them. The tiles are placed in the engine's own floorplan and are not seen in the abstract.
+The engine's LEF blocks M1 to M8 over the whole outline, with the Vt implant layers, so no chip-level wire and no chip-level cell can be placed over the engine below M9. Chip-level routes reach the signal pins only from outside the die edge, on the pin's own layer. On M9 the engine holds nothing but its supply straps, which are the ``VDD`` and ``VSS`` pins, and the LEF blocks nothing else there, so the bump pads land on the straps. The straps of the two rails alternate every 2.5 um, so a 16 um pad lies over straps of both rails: it must be drawn on the Pad layer and reach its own rail's straps through V9 cuts alone. The bump trial (``make engine-bump-trial``) reads the LEF into the router's database and checks a pad at each of the 36 bump sites of each rail against it: none meets an obstruction on M9 or the Pad layer, and each lies over three straps of its own rail. M9 between the straps leaves no room for a chip-level wire, because of the 1 um spacing. The tiles are placed in the engine's own floorplan and are not seen in the abstract.
 
 Hand-off views
 --------------

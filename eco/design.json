@@ -42,8 +42,7 @@
       "+test=apb",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=vectors",
-      "+test=revision"
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -153,7 +153,7 @@ diff -ru a/rtl/mac_regs.sv b/rtl/mac_regs.sv
  
 +  // The queue's code crosses into pclk with one bit changing per clk cycle.
 +  assert property (@(posedge clk) !$isunknown($past(status_q[3:2])) |-> $countones(status_q[3:2] ^ $past(status_q[3:2])) <= 1)
-+    else $error("queue code changed by two bits: %b to %b", $past(status_q[3:2]), status_q[3:2]);
++    else $error("queue code changed by two bits in one clk cycle");
    assert property (@(posedge pclk) disable iff (!preset_seen || preset !== 1'b0) clear_request && $past(clear_request) |-> $stable(clear_mask))
      else $error("clear mask changed while the request is high");
    assert property (@(posedge pclk) disable iff (!preset_seen || preset !== 1'b0) psel && penable && pready && !pwrite |-> !(prdata != 32'd0 && pslverr))

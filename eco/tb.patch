@@ -1,7 +1,7 @@
 diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
 --- a/tb/mac_engine_tb.sv
 +++ b/tb/mac_engine_tb.sv
-@@ -1266,6 +1266,51 @@
+@@ -1266,6 +1266,53 @@
      gap_percent = 0;
    endtask
  
@@ -18,9 +18,11 @@ diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
 +      fail($sformatf("%s: STATUS %h, expected %h", where, status, model.status()));
 +  endtask
 +
++  // Revision 2: ID version 2 and QUEUE_COUNT at each count, from an empty engine.
 +  task automatic test_revision();
 +    logic [31:0] id;
 +
++    engine_reset();
 +    apb_read(ID_ADDR, id);
 +    if (id[7:0] !== 8'h02) fail($sformatf("ID version %h, expected 02", id[7:0]));
 +    if (id[31:16] !== 16'h4D43 || id[15:8] !== 8'(LANES))
@@ -53,14 +55,18 @@ diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
    // VECTORS FROM THE PYTHON MODEL
  
    function automatic int open_case(string name);
-@@ -1437,6 +1482,7 @@
+@@ -1433,7 +1480,10 @@
+       "buffers": test_buffers();
+       "reset_engine": test_reset_engine();
+       "reset_apb": test_reset_apb();
+-      "apb": test_apb();
++      "apb": begin
++        test_apb();
++        test_revision();
++      end
        "errors": test_errors();
        "random": test_random();
        "vectors": test_vectors();
-+      "revision": test_revision();
-       default: fail({"unknown test ", test});
-     endcase
- 
 diff -ru a/tb/mac_tb_pkg.sv b/tb/mac_tb_pkg.sv
 --- a/tb/mac_tb_pkg.sv
 +++ b/tb/mac_tb_pkg.sv
@@ -73,16 +79,3 @@ diff -ru a/tb/mac_tb_pkg.sv b/tb/mac_tb_pkg.sv
  
    localparam int ACT = 0;
    localparam int WGT = 1;
-diff -ru a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh
-+++ b/tb/run.sh
-@@ -22,7 +22,8 @@
- +test=apb
- +test=errors
- +test=random +seed=1
--+test=vectors"
-++test=vectors
-++test=revision"
- 
- if [ $# -gt 0 ]; then
-   selected=""

@@ -1,0 +1,67 @@
+# STATUS CLOCK CROSSING
+# STATUS is read back to back while the command queue count steps between 0,
+# 1 and 2, and the first stage of each status synchronizer takes a changing
+# bit one pclk cycle late at random. Every QUEUE_COUNT read must be a count
+# that the queue held in the clk cycles around its sample. Short rst_n pulses
+# now and then empty a full queue, and from revision 2 the code at the
+# synchronizer input must change by one bit per clk cycle through them too.
+# Revision 2 must pass, and release 1.0, which crosses the count in binary,
+# must fail.
+CROSSING_BUILD := $(CHECKS_BUILD)/crossing
+CROSSING_BENCH := mac_engine_crossing_tb
+CROSSING_READS ?= 4000
+CROSSING_SEED ?= 1
+
+# $(call crossing_run,FILE_LIST,REVISION,LOG)
+crossing_run = $(call simulate,$(1),$(CROSSING_BENCH),$(CROSSING_SEED),+revision=$(2) +reads=$(CROSSING_READS)) > $(3) 2>&1
+
+# A pass needs a clean exit and the summary line with no failed read.
+# $(call crossing_pass,FILE_LIST,REVISION,LOG)
+define crossing_pass
+	@mkdir -p $(dir $(3))
+	@$(call crossing_run,$(1),$(2),$(3)); status=$$?; \
+	grep '^crossing:' $(3) || tail -20 $(3); \
+	test $$status -eq 0 && grep -q '^crossing: [1-9][0-9]* reads, 0 failed$$' $(3)
+endef
+
+# A bad input must end with an error and print its own FAIL crossing line.
+# $(call crossing_failure,FILE_LIST,REVISION,LOG)
+define crossing_failure
+	@mkdir -p $(dir $(3))
+	@if $(call crossing_run,$(1),$(2),$(3)); then \
+		tail -5 $(3); echo "$@: the bad input passed"; exit 1; fi
+	@grep -q '^FAIL crossing' $(3) || { tail -20 $(3); echo "$@: no 'FAIL crossing' line"; exit 1; }
+	@echo "$@: failed as it should:"; grep -m 1 '^FAIL crossing' $(3) | sed 's/^/    /'; \
+	grep '^crossing: [0-9]* reads' $(3) | sed 's/^/    /'
+endef
+
+.PHONY: crossing-check crossing-check-fails
+# Revision 2 takes the patched copy's RTL in place of rtl/.
+crossing-check: eco1-sources
+	@mkdir -p $(CROSSING_BUILD)
+	sed 's,^rtl/,$(ECO1_SOURCES)/rtl/,' tests/crossing/files.f > $(CROSSING_BUILD)/revision2.f
+	$(call crossing_pass,$(CROSSING_BUILD)/revision2.f,2,$(CROSSING_BUILD)/revision2.log)
+
+crossing-check-fails:
+	$(call crossing_failure,tests/crossing/files.f,1,$(CROSSING_BUILD)/release.log)
+
+# GATE LEVEL
+# The routed top with the routed tile, the kit's cell models and our SRAM
+# models. The netlist has no synchronizer module to replace, so the bench
+# forces the output of each first-stage flop instead.
+CROSSING_TOP_NETLIST ?= $(ECO1_BUILD)/final/$(ENGINE).v
+CROSSING_RELEASE_NETLIST ?= $(ENGINE_FINAL)/$(ENGINE).v
+CROSSING_TILE_NETLIST ?= $(TILE_FINAL)/$(TILE).v
+
+# $(call crossing_gates,TOP_NETLIST,FOLDER)
+crossing_gates = python3 tests/crossing/gate_probes.py --netlist $(1) $(CROSSING_TILE_NETLIST) --top $(ENGINE) \
+    --cells $(LATENCY_CELLS) --models $(LATENCY_SRAM_MODELS) --work $(2)
+
+.PHONY: crossing-check-gates crossing-check-gates-fails
+crossing-check-gates:
+	$(call crossing_gates,$(CROSSING_TOP_NETLIST),$(CROSSING_BUILD)/gates)
+	$(call crossing_pass,$(CROSSING_BUILD)/gates/files.f,2,$(CROSSING_BUILD)/gates/crossing.log)
+
+crossing-check-gates-fails:
+	$(call crossing_gates,$(CROSSING_RELEASE_NETLIST),$(CROSSING_BUILD)/gates_release)
+	$(call crossing_failure,$(CROSSING_BUILD)/gates_release/files.f,1,$(CROSSING_BUILD)/gates_release/crossing.log)
