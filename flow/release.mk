@@ -9,7 +9,7 @@
 # them.
 SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final eco1-layout eco1-closed tile-equivalence \
     engine-equivalence eco1-equivalence eco1-equivalence-fails checks checks-selftest crossing-check crossing-check-fails \
-    crossing-check-gates broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff \
+    crossing-check-gates crossing-check-gates-fails broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff \
     engine-bump-trial
 
 .PHONY: signoff

@@ -16,6 +16,23 @@ mac_engine,setup_slack_ns,0.089601
 mac_engine,synth_cells,6530
 mac_engine,timed_endpoints,11250
 mac_engine,wire_length_um,238523
+mac_engine-eco,bench_lanes,7
+mac_engine-eco,bench_latency_cycles,9
+mac_engine-eco,bench_macs_per_cycle,56
+mac_engine-eco,cell_area_um2,1860.89
+mac_engine-eco,core_area_um2,89517
+mac_engine-eco,die_area_um2,90897.1
+mac_engine-eco,excepted_endpoints,112
+mac_engine-eco,exceptions,19
+mac_engine-eco,hold_slack_ns,0.00669
+mac_engine-eco,macs_per_lane_cycle,8
+mac_engine-eco,max_delays_ns,0.9375
+mac_engine-eco,period_ns,0.9375
+mac_engine-eco,power_mw,156.448
+mac_engine-eco,setup_slack_ns,0.089601
+mac_engine-eco,synth_cells,6489
+mac_engine-eco,timed_endpoints,11250
+mac_engine-eco,wire_length_um,238902
 mac_tile,bench_lanes,7
 mac_tile,bench_latency_cycles,9
 mac_tile,bench_macs_per_cycle,56
