@@ -1,7 +1,7 @@
 diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
 --- a/tb/mac_engine_tb.sv
 +++ b/tb/mac_engine_tb.sv
-@@ -1266,6 +1266,53 @@
+@@ -1266,6 +1266,72 @@
      gap_percent = 0;
    endtask
  
@@ -50,12 +50,31 @@ diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
 +    check_queue_count(0, "third pass done");
 +    wait_idle();
 +    check_registers("revision");
++
++    // a reset of one cycle empties a full queue, and two commands held at
++    // the port land in the first two cycles after it
++    issue(encode(4, 0, 1, 0, 0, 1, 1));
++    issue(encode(4, 1, 1, 1, 1, 1, 1));
++    check_queue_count(2, "full queue before a short reset");
++    issue(encode(4, 0, 1, 0, 0, 1, 1));
++    issue(encode(4, 1, 1, 1, 1, 1, 1));
++    @(posedge clk);
++    set_rst_n(0);
++    @(posedge clk);
++    set_rst_n(1);
++    check_queue_count(2, "two commands accepted right after a short reset");
++    load(ACT, 0, 4, INT_SMALL);
++    load(WGT, 0, 4, INT_SMALL);
++    load(ACT, 1, 4, INT_SMALL);
++    load(WGT, 1, 4, INT_SMALL);
++    wait_idle();
++    check_registers("after a short reset of a full queue");
 +  endtask
 +
    // VECTORS FROM THE PYTHON MODEL
  
    function automatic int open_case(string name);
-@@ -1433,7 +1480,10 @@
+@@ -1433,7 +1499,10 @@
        "buffers": test_buffers();
        "reset_engine": test_reset_engine();
        "reset_apb": test_reset_apb();
