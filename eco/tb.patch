@@ -1,7 +1,7 @@
 diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
 --- a/tb/mac_engine_tb.sv
 +++ b/tb/mac_engine_tb.sv
-@@ -1266,6 +1266,72 @@
+@@ -1266,6 +1266,88 @@
      gap_percent = 0;
    endtask
  
@@ -21,6 +21,8 @@ diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
 +  // Revision 2: ID version 2 and QUEUE_COUNT at each count, from an empty engine.
 +  task automatic test_revision();
 +    logic [31:0] id;
++    logic [31:0] status;
++    bit          seen_one;
 +
 +    engine_reset();
 +    apb_read(ID_ADDR, id);
@@ -51,30 +53,44 @@ diff -ru a/tb/mac_engine_tb.sv b/tb/mac_engine_tb.sv
 +    wait_idle();
 +    check_registers("revision");
 +
-+    // a reset of one cycle empties a full queue, and two commands held at
-+    // the port land in the first two cycles after it
-+    issue(encode(4, 0, 1, 0, 0, 1, 1));
-+    issue(encode(4, 1, 1, 1, 1, 1, 1));
-+    check_queue_count(2, "full queue before a short reset");
-+    issue(encode(4, 0, 1, 0, 0, 1, 1));
-+    issue(encode(4, 1, 1, 1, 1, 1, 1));
-+    @(posedge clk);
-+    set_rst_n(0);
-+    @(posedge clk);
-+    set_rst_n(1);
-+    check_queue_count(2, "two commands accepted right after a short reset");
-+    load(ACT, 0, 4, INT_SMALL);
-+    load(WGT, 0, 4, INT_SMALL);
-+    load(ACT, 1, 4, INT_SMALL);
-+    load(WGT, 1, 4, INT_SMALL);
-+    wait_idle();
-+    check_registers("after a short reset of a full queue");
++    // A reset of one cycle empties a full queue, and two commands held at
++    // the port land in the first two cycles after it. The count then reads
++    // 2, 0, 1 and 2, with 1 held for one clk cycle. Reads back to back, with
++    // the reset one clk cycle later against pclk each time, must see the 1.
++    seen_one = 0;
++    for (int offset = 0; offset < 32 && !seen_one; offset++) begin
++      engine_reset();
++      issue(encode(4, 0, 1, 0, 0, 1, 1));
++      issue(encode(4, 1, 1, 1, 1, 1, 1));
++      check_queue_count(2, "full queue before a short reset");
++      issue(encode(4, 0, 1, 0, 0, 1, 1));
++      issue(encode(4, 1, 1, 1, 1, 1, 1));
++      @(posedge pclk);
++      repeat (offset) @(posedge clk);
++      fork
++        begin
++          @(posedge clk);
++          set_rst_n(0);
++          @(posedge clk);
++          set_rst_n(1);
++        end
++        repeat (12) begin
++          apb_read(STATUS_ADDR, status);
++          if (status[3:2] === 2'b01) seen_one = 1;
++          if (status[3:2] === 2'b11) fail("QUEUE_COUNT read 3 after a short reset");
++        end
++      join
++      check_queue_count(2, "two commands accepted right after a short reset");
++    end
++    if (!seen_one) fail("QUEUE_COUNT never read 1 between a short reset of a full queue and the refill");
++    engine_reset();
++    check_registers("after short resets of a full queue");
 +  endtask
 +
    // VECTORS FROM THE PYTHON MODEL
  
    function automatic int open_case(string name);
-@@ -1433,7 +1499,10 @@
+@@ -1433,7 +1515,10 @@
        "buffers": test_buffers();
        "reset_engine": test_reset_engine();
        "reset_apb": test_reset_apb();
