@@ -3,7 +3,7 @@ Integration notes
 
 The Nantwich-MAC engine is delivered as one hardened macro, ``mac_engine``, of 429.408 x 211.680 um. The NPU holds four copies. Inside it, eight copies of the hardened tile ``mac_tile`` sit beside ten buffer SRAMs. The chip sees only the engine's ports, which are specified in the Interface specification, and the views listed under Hand-off views.
 
-Every figure below names the run it comes from. Both levels are those of run R40, one ``make signoff`` from a clean checkout of commit 4ab7bda, which gave SIGNOFF PASS for the tile and the top. Figures marked flat were measured across the hierarchy, with the top's routed netlist, the tile's routed netlist in its eight places and each level's SPEF (``make integration-figures``). Times are at SS (0.63 V, 100 C) or FF, with the constraints' 5% OCV derate unless a row says otherwise.
+Every figure below names the run it comes from. The delivered engine is that of release 1.1, ECO 1 on the routed top of release 1.0, built and signed off in run R52, one ``make signoff`` from a clean checkout of commit d760846. The tile of R52 is that of release 1.0 (R40) rebuilt. ECO 1 touches neither the tile, the pins, the clock tree nor the grid, so figures of those measured on release 1.0 in R40 still hold, and R52's checks found them unchanged where a check covers them. Figures marked flat were measured across the hierarchy, with the top's routed netlist, the tile's routed netlist in its eight places and each level's SPEF (``make integration-figures``). Times are at SS (0.63 V, 100 C) or FF, with the constraints' 5% OCV derate unless a row says otherwise.
 
 Revision 2 (release 1.1)
 ------------------------
@@ -25,7 +25,7 @@ For integration:
 Pins
 ----
 
-All pins lie on the die edge, 0.288 um deep. The table lists them as the engine's LEF places them (R40), in order along each edge.
+All pins lie on the die edge, 0.288 um deep. The table lists them as the engine's LEF places them (R40), in order along each edge. ECO 1 moved no pin: sign-off's frozen check of R52 found the pin shapes and their order unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ Clocks
 
 The ``clk`` pin is at the northeast corner of the engine, where the cluster clock spine ends near the LPDDR PHY. The cluster tree balances the engine against the vector unit and the writeback buffer with the insertion below, from the engine's pin to the clock pin of every flop, the tiles' flops included. The minimum takes early arrivals and the maximum late ones, and the mean is that of the midpoints between them. The pin is driven by an ideal edge, so the chip's own driver comes on top.
 
-.. list-table:: Clock insertion, flat, R40
+.. list-table:: Clock insertion, flat, R40 and R52
    :header-rows: 1
 
    * - Clock
@@ -100,14 +100,14 @@ The ``clk`` pin is at the northeast corner of the engine, where the cluster cloc
      - 42.8
      - none
 
-The specification's limit is 595 ps from the pin to any flop at SS. The project's flat check keeps the constraints' driving cell on the pin and counts the SRAMs' clock pins, and it measures at most 416.4 ps (R40), so the engine leaves 178.6 ps of the limit. The skew across the ``clk`` domain is 33.2 ps in the same check. The Liberty views carry the insertion as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, without derate (344.8 and 387.9 ps at SS, 215.9 and 245.3 ps at FF, for a rising edge at zero input slew).
+The specification's limit is 595 ps from the pin to any flop at SS. The project's flat check keeps the constraints' driving cell on the pin and counts the SRAMs' clock pins, and it measures at most 416.4 ps (R40 and R52), so the engine leaves 178.6 ps of the limit. The skew across the ``clk`` domain is 33.2 ps in the same check. The Liberty views carry the insertion as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``, without derate (344.8 and 387.9 ps at SS, 215.9 and 245.3 ps at FF, for a rising edge at zero input slew).
 
 Port budgets
 ------------
 
 The constraints give each port group's outside logic a share of the period, counted from the mean clock arrival at the engine's flops. The engine's own paths must fit in the rest. The table gives those shares and the worst slack that the routed engine leaves of its own part, setup at SS and hold at FF.
 
-.. list-table:: Port budgets, flat, R40
+.. list-table:: Port budgets, flat, R52
    :header-rows: 1
 
    * - Group
@@ -118,38 +118,38 @@ The constraints give each port group's outside logic a share of the period, coun
    * - Load, inputs
      - ``act_*``, ``wgt_*`` (262)
      - 420 / 0 of 937.5
-     - +134.0 (``wgt_tvalid``)
+     - +133.4 (``wgt_tvalid``)
      - +9.1 (``wgt_tlast``)
    * - Load, outputs
      - ``act_tready``, ``wgt_tready``
      - 420 / 0 of 937.5
-     - +75.1 (``wgt_tready``)
+     - +74.0 (``wgt_tready``)
      - +46.3 (``wgt_tready``)
    * - Command, inputs
      - ``cmd_data``, ``cmd_valid`` (65)
      - 375 / 0 of 937.5
-     - +178.4 (``cmd_valid``)
+     - +177.8 (``cmd_valid``)
      - +9.8 (``cmd_data[9]``)
    * - Command, output
      - ``cmd_ready``
      - 375 / 0 of 937.5
-     - +159.5
+     - +158.8
      - +59.5
    * - Result, outputs
      - ``res_*`` (260)
      - 470 / 0 of 937.5
-     - +136.4 (``res_tvalid``)
+     - +135.8 (``res_tvalid``)
      - +30.9 (``res_tdata[132]``)
    * - APB, inputs
      - ``apb_*`` (51)
      - 2500 / 0 of 5000
-     - +2073.2 (``apb_paddr[11]``)
+     - +2065.9 (``apb_paddr[10]``)
      - +10.9 (``apb_pwdata[1]``)
    * - APB, outputs
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (34)
      - 2500 / 0 of 5000
-     - +2313.7 (``apb_pready``)
-     - +35.0 (``apb_prdata[8]``)
+     - +2313.5 (``apb_pready``)
+     - +35.2 (``apb_prdata[8]``)
 
 Note that the reference moves with the analysis. The constraints take the register clock pin nearest the mean arrival. Flat, that mean takes in the tiles' 30,616 flops (367.5 ps at SS) and the pin lies in a tile. Sign-off sees the tiles as abstracts and takes a pin among the top's own flops, and its output slacks at SS read 26 to 31 ps more (``res_tvalid`` +162.8 ps, ``cmd_ready`` +188.8 ps, ``wgt_tready`` +106.0 ps in R40). The chip's budget for the engine should therefore be set from the Liberty views, which count from the ``clk`` pin.
 
@@ -212,7 +212,7 @@ Scan
 
 The engine has 17 scan chains on ``scan_in[16:0]`` and ``scan_out[16:0]``, 32,440 scan flops in all. Chains 0 to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. Chain 2t and chain 2t+1 enter tile t at its ``scan_in[0]`` and ``scan_in[1]``, run through that tile's segment, and then through the top's own ``clk`` flops, stitched by location, to ``scan_out``. Chain 16 holds all 84 ``pclk`` flops, those of the register file with its synchronizers and the ``presetn`` synchronizer.
 
-.. list-table:: Scan chains, R40
+.. list-table:: Scan chains, R40 (unchanged in R52)
    :header-rows: 1
 
    * - Chains
@@ -272,17 +272,17 @@ The specification's static IR-drop limit of 3% per rail is divided between the l
    * - Tile
      - 1.0%
      - VDD 0.22% (1.6 mV), VSS 0.22% (1.5 mV)
-     - R40
+     - R40, R52
    * - Top
      - 2.0%
      - VDD 0.97% (6.8 mV), VSS 1.11% (7.8 mV)
-     - R40
+     - R40, R52
 
 Both levels meet their shares, with the drops taken at the TT supply of 0.7 V. The top's worst drops lie at weight SRAMs of bank 1 (``g_wgt_bank[1].g_sram[3]`` on VSS, ``g_wgt_bank[1].g_sram[1]`` on VDD), and the ground drop leaves 6.2 mV of the top's 14 mV. Any drop in the package and bumps up to the pads is outside this budget and must be covered by the chip's own power analysis.
 
 The top's analysis loads each tile with the 11.1 mW of the tile's own workload run. Each SRAM carries the power of its kit view and the specification's estimate on top of it, the same double count as in the power figure below, so the top's drops are pessimistic.
 
-Sign-off's power analysis gives 156.4 mW on the workload at TT (R40). That sum holds the eight tiles at 11.1 mW each from the tile's own workload run (88.8 mW), the top's own cells (9.5 mW), the ten SRAMs at the specification's estimates (28.0 mW) and the SRAMs once more by their kit views (30.2 mW). With the SRAMs counted once, by the estimates, the engine draws 126.3 mW.
+Sign-off's power analysis gives 156.4 mW on the workload at TT (R40, and 156.4 mW for the ECO'd top in R52). That sum holds the eight tiles at 11.1 mW each from the tile's own workload run (88.8 mW), the top's own cells (9.5 mW), the ten SRAMs at the specification's estimates (28.0 mW) and the SRAMs once more by their kit views (30.2 mW). With the SRAMs counted once, by the estimates, the engine draws 126.3 mW.
 
 Abstract
 --------
@@ -292,7 +292,7 @@ The engine's LEF blocks M1 to M8 over the whole outline, with the Vt implant lay
 Hand-off views
 --------------
 
-``make handoff`` gathers both levels' views under ``build/handoff``, one folder for each level, with a generated ``MANIFEST`` that lists each file's size, hash and source. It first writes the engine's views and checks them (``make engine-views-check``). None of the files is committed. The manifest of R40 names commit 4ab7bda with uncommitted changes, which are the sign-off records (``runs/signoff.csv``) that the run itself rewrites.
+``make handoff`` gathers both levels' views under ``build/handoff``, one folder for each level, with a generated ``MANIFEST`` that lists each file's size, hash and source. It first writes the engine's views and checks them (``make engine-views-check``). None of the files is committed. The manifest of R52 names commit d760846 and lists the ECO'd top's files.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ Hand-off views
    * - Routed netlist
      - ``mac_tile.v``, ``mac_engine.v``
      - The routed layouts. The engine's holds the tiles and SRAMs as instances.
-     - Proved equal to the RTL with scan held off (R40).
+     - Proved equal to the RTL with scan held off: the tile's in R40 and R52, the ECO'd top's to the RTL of revision 2 in R52.
    * - SPEF
      - ``_slow.spef`` and ``_fast.spef`` of each level
      - The flow's extraction of each routed layout
@@ -328,7 +328,7 @@ Hand-off views
 
 The engine's views take the function-mode constraints as the flow reads them, with ``scan_en`` and ``scan_mode`` free, so they carry arcs for both enables. The views leave out exceptions with ``-to`` or ``-through``, so ``scan_en`` is timed there in one ``clk`` cycle and the chip's constraints must carry its four-cycle setup. The inputs that the Interface specification has the engine ignore (``cmd_data[63:14]``, ``wgt_tdata[127:112]``, ``apb_paddr[1:0]``, ``apb_pstrb[3:1]``, ``apb_pwdata[31:6]``) are read by no register and have no arcs.
 
-The checks of the engine's views (R40) found the LEF's 715 signal pins on their edges and layers, the clock pin 7.0 um from the northeast corner, both supplies on M9 (84 ``VDD`` and 85 ``VSS`` shapes) and M1 to M9 blocked. Each Liberty view loads into the timer with the LEF's 715 signal pins, times every pin but the 97 unread inputs, and is faster than the corner before it. At SS, with zero input slew and 4 fF on every output, the view gives 481.0 ps (early) and 499.4 ps (late) from ``clk`` to ``res_tdata[0]``, and at most 627.6 ps to any result output.
+The checks of the engine's views (R52) found the LEF's 715 signal pins on their edges and layers, the clock pin 7.0 um from the northeast corner, both supplies on M9 (84 ``VDD`` and 85 ``VSS`` shapes) under no obstruction, and M1 to M8 blocked. Each Liberty view loads into the timer with the LEF's 715 signal pins, times every pin but the 97 unread inputs, and is faster than the corner before it. At SS, with zero input slew and 4 fF on every output, the view gives 481.0 ps (early) and 499.4 ps (late) from ``clk`` to ``res_tdata[0]``, and at most 627.6 ps to any result output.
 
 A chip flow that keeps the engine as a block needs only the engine's views. A flow that flattens the engine must also take the tile's views and place the tiles as the engine's floorplan does.
 
@@ -336,9 +336,10 @@ What was not run
 ----------------
 
 * No chip-level run has used the views: no placement, no routing to the pins through the full blockage and no timing of the NPU with them.
-* The whole ``make signoff``, hand-off included, has run from a clean checkout only once (R40, 37 minutes 45 seconds of wall clock on this machine).
+* The whole ``make signoff``, hand-off included, has run from a clean checkout three times: R40 and R42 for release 1.0, and R52 for release 1.1 (51 minutes 30 seconds of wall clock on this machine).
 * No test pattern generation. The scan check captures once on each clock but does not predict the captured values.
 * Sign-off's power and IR analyses count every SRAM twice (see Supply). No analysis with the SRAMs counted once was run, and 126.3 mW is derived from the sign-off figures.
-* The flat figures use the flow's SPEF. For R40 they were not repeated with sign-off's parasitics.
-* For R40 the views' delays were checked against the corners' order but not against the top's own timing.
+* The flat figures use the flow's SPEF. For R40 and R52 they were not repeated with sign-off's parasitics.
+* For R40 and R52 the views' delays were checked against the corners' order but not against the top's own timing.
+* No chip-level tool has drawn a bump pad over the engine's LEF. The bump trial checks pad boxes against the LEF's shapes in the router's database.
 * Paths through the SRAMs rest on their typical-only views everywhere, in sign-off, in the flat figures and in the views.

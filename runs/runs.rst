@@ -248,3 +248,36 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,443.75 tile die, 90,897 top die
      - r42_release_bars.rst
+   * - R50
+     - top
+     - 2c61209
+     - crossing check of STATUS.QUEUE_COUNT: fails on release 1.0 (257 of 4,000 reads at RTL, 207 on the routed netlist), passes on revision 2 at RTL and on the ECO'd netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r50_eco1_crossing.rst
+   * - R51
+     - top
+     - 335078c
+     - ECO 1 on the routed 1.0 top (19 cells added, 1 removed, 72 nets rerouted) and its whole sign-off with --record: SIGNOFF PASS
+     - +89.6
+     - 0
+     - +6.7
+     - n/a (incremental route)
+     - 0
+     - 90,897 die, 1,860.9 cells
+     - r51_eco1.rst
+   * - R52
+     - both
+     - d760846
+     - release 1.1: one make signoff with the release bars from a clean checkout, ECO 1 included: SIGNOFF PASS for the tile and the ECO'd top, 23 of 23 steps
+     - +24.1 tile, +89.6 top
+     - 0
+     - +8.0 tile, +6.7 top
+     - 0
+     - 0
+     - 6,443.75 tile die, 90,897 top die
+     - r52_release_1_1.rst
