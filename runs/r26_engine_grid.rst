@@ -56,3 +56,8 @@ The drop maps (``scripts/drop_map.py``, worst drop on VSS in mV per 50 um bin, n
      x            0    50   100   150   200   250   300   350   400
 
 The column still holds the hottest points, now at the weight SRAMs of bank 1, but at 7.8 mV it is well inside the 14 mV of the share. The item is removed from ``signoff/pending``. Global routing of the rebuilt top ends with one track of overflow on M6 at the pin edge of the weight SRAM beside the spine (R24 showed the same gcell at 105% of its capacity), and the detailed route resolves it with no violation, so the flow's gate on global routing now allows a few tracks. Power still counts each SRAM twice, with its Liberty view's 3 mW and the specification's estimate on top (the locked ``power.macro_mw`` adds to the view), so both drops are pessimistic.
+
+The routed top of release 1.0 with every layer drawn, the M8 and M9 mesh over the SRAM column and the tiles (``make engine-picture-mesh``):
+
+.. image:: images/r26_engine_mesh.png
+   :width: 100%
