@@ -5,9 +5,8 @@ CHECK_TIMER ?= $(LAYOUT_RUN)
 # The newest result of a level: the hand-off or routed one, else the placed one.
 check_newest = $(firstword $(wildcard $(1)) $(2))
 
-# The top that the checks read: ECO 1's layout once it is built, else the
-# routed 1.0 top.
-CHECK_TOP_FINAL ?= $(if $(wildcard $(ECO1_FINAL_DEF)),$(ECO1_FINAL),$(ENGINE_FINAL))
+# The top that the checks read: the hand-off layout.
+CHECK_TOP_FINAL ?= $(ENGINE_FINAL)
 
 CHECK_TILE_NETLIST = $(call check_newest,$(TILE_FINAL)/$(TILE).v,$(TILE_PLACED_NETLIST))
 CHECK_TILE_DEF = $(call check_newest,$(TILE_FINAL_DEF),$(TILE_PLACED_DEF))
@@ -90,7 +89,7 @@ check-channels:
 # WORST PATHS
 # The sign-off run folders of both levels and the flat logs of function mode.
 WORST_PATHS_TILE ?= $(TILE_SIGNOFF)
-WORST_PATHS_TOP ?= $(ENGINE_SIGNOFF)-eco
+WORST_PATHS_TOP ?= $(ENGINE_SIGNOFF)
 WORST_PATHS_FLAT ?= $(CHECKS_BUILD)/flat/func-slow.log $(CHECKS_BUILD)/flat/func-fast.log
 
 .PHONY: worst-paths

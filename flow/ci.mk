@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step is a make target. scripts/ci_steps.sh runs them in order, keeps
 # each log under build/ci and ends with the count of passed and failed steps.
-CI_STEPS := model-test tile-unit xcheck xcheck-fails engine-function tile-function eco1-function crossing-check \
+CI_STEPS := model-test tile-unit xcheck xcheck-fails engine-function tile-function crossing-check \
     crossing-check-fails ci-tile ci-engine
 
 .PHONY: ci

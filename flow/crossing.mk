@@ -5,7 +5,7 @@
 # that the queue held in the clk cycles around its sample. Short rst_n pulses
 # now and then empty a full queue, and from revision 2 the code at the
 # synchronizer input must change by one bit per clk cycle through them too.
-# Revision 2 must pass, and release 1.0, which crosses the count in binary,
+# Revision 2 must pass, and release 1.0, which crossed the count in binary,
 # must fail.
 CROSSING_BUILD := $(CHECKS_BUILD)/crossing
 CROSSING_BENCH := mac_engine_crossing_tb
@@ -35,22 +35,47 @@ define crossing_failure
 	grep '^crossing: [0-9]* reads' $(3) | sed 's/^/    /'
 endef
 
-.PHONY: crossing-check crossing-check-fails
-# Revision 2 takes the patched copy's RTL in place of rtl/.
-crossing-check: eco1-sources
-	@mkdir -p $(CROSSING_BUILD)
-	sed 's,^rtl/,$(ECO1_SOURCES)/rtl/,' tests/crossing/files.f > $(CROSSING_BUILD)/revision2.f
-	$(call crossing_pass,$(CROSSING_BUILD)/revision2.f,2,$(CROSSING_BUILD)/revision2.log)
+# RELEASE 1.0
+# The bad input is release 1.0's encoding, a binary count, which a patch in
+# tests/crossing brings back into a copy of rtl/. The patch must apply without
+# offsets or fuzz. The copy is also synthesized, for the gate-level run
+# (flow/release_1_0.mk, read after the top's variables).
+CROSSING_RELEASE := $(CROSSING_BUILD)/release_1_0
+CROSSING_RELEASE_PATCH := tests/crossing/release_1_0.patch
+CROSSING_RELEASE_RTL = $(addprefix $(CROSSING_RELEASE)/,$(ENGINE_RTL))
+CROSSING_RELEASE_SYNTH := $(CROSSING_RELEASE)/synth
+CROSSING_RELEASE_NETLIST := $(CROSSING_RELEASE_SYNTH)/$(ENGINE).v
 
-crossing-check-fails:
-	$(call crossing_failure,tests/crossing/files.f,1,$(CROSSING_BUILD)/release.log)
+.PHONY: crossing-release-sources crossing-release-synth
+crossing-release-sources: $(CROSSING_RELEASE)/applied
+crossing-release-synth: $(CROSSING_RELEASE_NETLIST)
+
+$(CROSSING_RELEASE)/stamps/sources: engine-check-inputs
+	mkdir -p $(dir $@)
+	$(STAMP) $@ rtl $(CROSSING_RELEASE_PATCH) flow/crossing.mk
+
+$(CROSSING_RELEASE)/applied: $(CROSSING_RELEASE)/stamps/sources
+	rm -rf $(CROSSING_RELEASE)/rtl
+	cp -r rtl $(CROSSING_RELEASE)/
+	patch -d $(CROSSING_RELEASE) -p1 -F0 --no-backup-if-mismatch < $(CROSSING_RELEASE_PATCH) > $(CROSSING_RELEASE)/patch.log \
+		|| { cat $(CROSSING_RELEASE)/patch.log; exit 1; }
+	! grep -q "offset\|fuzz" $(CROSSING_RELEASE)/patch.log || { cat $(CROSSING_RELEASE)/patch.log; exit 1; }
+	sed 's,^rtl/,$(CROSSING_RELEASE)/rtl/,' tests/crossing/files.f > $(CROSSING_RELEASE)/files.f
+	touch $@
+
+.PHONY: crossing-check crossing-check-fails
+crossing-check:
+	$(call crossing_pass,tests/crossing/files.f,2,$(CROSSING_BUILD)/revision2.log)
+
+crossing-check-fails: crossing-release-sources
+	$(call crossing_failure,$(CROSSING_RELEASE)/files.f,1,$(CROSSING_BUILD)/release.log)
 
 # GATE LEVEL
 # The routed top with the routed tile, the kit's cell models and our SRAM
 # models. The netlist has no synchronizer module to replace, so the bench
-# forces the output of each first-stage flop instead.
-CROSSING_TOP_NETLIST ?= $(ECO1_BUILD)/final/$(ENGINE).v
-CROSSING_RELEASE_NETLIST ?= $(ENGINE_FINAL)/$(ENGINE).v
+# forces the output of each first-stage flop instead. The bad input is the
+# synthesized release 1.0 copy.
+CROSSING_TOP_NETLIST ?= $(ENGINE_FINAL)/$(ENGINE).v
 CROSSING_TILE_NETLIST ?= $(TILE_FINAL)/$(TILE).v
 
 # $(call crossing_gates,TOP_NETLIST,FOLDER)
@@ -62,6 +87,6 @@ crossing-check-gates:
 	$(call crossing_gates,$(CROSSING_TOP_NETLIST),$(CROSSING_BUILD)/gates)
 	$(call crossing_pass,$(CROSSING_BUILD)/gates/files.f,2,$(CROSSING_BUILD)/gates/crossing.log)
 
-crossing-check-gates-fails:
+crossing-check-gates-fails: $(CROSSING_RELEASE_NETLIST)
 	$(call crossing_gates,$(CROSSING_RELEASE_NETLIST),$(CROSSING_BUILD)/gates_release)
 	$(call crossing_failure,$(CROSSING_BUILD)/gates_release/files.f,1,$(CROSSING_BUILD)/gates_release/crossing.log)

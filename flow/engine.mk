@@ -270,8 +270,9 @@ $(ENGINE_ECO)/eco.txt: $(ENGINE_STAMPS)/eco
 
 # PICTURES
 # The router draws no pictures, so OpenROAD renders the DEF that the checks
-# read (ECO 1's once it is built) without a display. The README's picture leaves out the supply nets, whose straps and
-# M8 and M9 mesh cover the SRAM column, the tiles and the spine. The mesh
+# read without a display. The README's picture leaves out the supply nets,
+# whose straps and M8 and M9 mesh cover the SRAM column, the tiles and the
+# spine. The mesh
 # picture shows every layer.
 ENGINE_PICTURES ?= $(ENGINE_BUILD)
 ENGINE_PICTURE_HIDE := Layers/M8 Layers/M9 Nets/Power Nets/Ground

@@ -4,12 +4,10 @@
 HANDOFF_ENGINE_BUILD ?= $(ENGINE_BUILD)
 HANDOFF_TILE_BUILD ?= build/mac_tile
 
-# The top's layout is ECO 1's once it is built, else the top's final folder
-# when the flow has copied it there, else the flow's results. All name their
-# files alike.
-HANDOFF_ENGINE_LAYOUT ?= $(strip $(if $(wildcard $(ECO1_FINAL)/$(ENGINE).odb),$(ECO1_FINAL)/$(ENGINE), \
-    $(if $(wildcard $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE).odb), \
-    $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE),$(HANDOFF_ENGINE_BUILD)/flow/results/asap7/$(ENGINE)/base/6_final)))
+# The top's layout is its final folder when the flow has copied it there,
+# else the flow's results. Both name their files alike.
+HANDOFF_ENGINE_LAYOUT ?= $(strip $(if $(wildcard $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE).odb), \
+    $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE),$(HANDOFF_ENGINE_BUILD)/flow/results/asap7/$(ENGINE)/base/6_final))
 HANDOFF_ENGINE_TILE = $(HANDOFF_ENGINE_BUILD)/tile
 HANDOFF_TILE_FINAL = $(HANDOFF_TILE_BUILD)/final
 HANDOFF_TILE_VIEWS = $(HANDOFF_TILE_BUILD)/views

@@ -43,9 +43,9 @@ check-latency-gates-broken:
 # copies in the RTL and both netlists, the buffer trees of the routed
 # layouts, and flat slack at both corners.
 BROADCAST_BUILD ?= $(CHECKS_BUILD)/broadcast
-BROADCAST_TOP_REFERENCE ?= $(if $(wildcard $(ECO1_FINAL_DEF)),$(ECO1_BUILD),$(ENGINE_BUILD))/equivalence/in/reference.v
+BROADCAST_TOP_REFERENCE ?= $(ENGINE_BUILD)/equivalence/in/reference.v
 BROADCAST_TILE_REFERENCE ?= $(TILE_BUILD)/equivalence/in/reference.v
-BROADCAST_TOP_SYNTH ?= $(if $(wildcard $(ECO1_FINAL_DEF)),$(ECO1_NETLIST),$(ENGINE_NETLIST))
+BROADCAST_TOP_SYNTH ?= $(ENGINE_NETLIST)
 BROADCAST_TILE_SYNTH ?= $(TILE_NETLIST)
 BROADCAST_TOP_NETLIST ?= $(LATENCY_TOP_NETLIST)
 BROADCAST_TILE_NETLIST ?= $(LATENCY_TILE_NETLIST)

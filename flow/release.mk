@@ -1,14 +1,14 @@
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the tile to GDS and its sign-off, an ECO round and a
 # second sign-off when the first leaves violations, the tile's views, the
-# release 1.0 top to GDS on those views, ECO 1 on it and the ECO'd top's
-# sign-off, then the equivalence of the routed netlists, the project's own
+# top to GDS on those views and its sign-off with an ECO round in the same
+# way, then the equivalence of the routed netlists, the project's own
 # checks and their bad inputs, the crossing check on both revisions, the
 # broadcast figures, the worst paths, the pictures and the hand-off views.
 # Each step runs even when an earlier one failed, and the last line counts
 # them.
-SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final eco1-layout eco1-closed tile-equivalence \
-    engine-equivalence eco1-equivalence eco1-equivalence-fails checks checks-selftest crossing-check crossing-check-fails \
+SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed tile-equivalence \
+    engine-equivalence checks checks-selftest crossing-check crossing-check-fails \
     crossing-check-gates crossing-check-gates-fails broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff \
     engine-bump-trial
 
@@ -27,7 +27,7 @@ SIGNOFF_RUN_ARGS := --release
 verdict = python3 -c "import json, sys; verdict = json.load(open('$(1)/report.json')).get('verdict'); \
     print('verdict:', verdict); sys.exit(verdict != 'PASS')"
 
-.PHONY: tile-closed engine-closed eco1-closed
+.PHONY: tile-closed engine-closed
 tile-closed:
 	-$(MAKE) tile-signoff TILE_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"
 	$(MAKE) tile-eco
@@ -46,16 +46,11 @@ engine-closed:
 		$(call verdict,$(ENGINE_SIGNOFF)); \
 	fi
 
-# The ECO'd top has no repair round: its goals allow no other change.
-eco1-closed:
-	-$(MAKE) eco1-signoff ECO1_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"
-	$(call verdict,$(ECO1_SIGNOFF))
-
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both
 # levels, gathered under fixed names with a MANIFEST of their sources.
 HANDOFF ?= build/handoff
-HANDOFF_ENGINE_WHAT = $(if $(findstring $(ECO1_FINAL),$(HANDOFF_ENGINE_LAYOUT)),routed top after ECO 1,routed top)
+HANDOFF_ENGINE_WHAT = routed top
 
 .PHONY: handoff
 handoff: engine-views-check

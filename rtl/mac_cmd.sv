@@ -36,7 +36,7 @@ module mac_cmd
 
   // STATUS AND EVENTS
   output logic             busy,
-  output logic [1:0]       queue_count,
+  output logic [1:0]       queue_valid,         // thermometer code of the queue's count
   output logic             wait_act,
   output logic             wait_wgt,
   output logic             status_act_bank,     // head pass, zero without one
@@ -50,7 +50,6 @@ module mac_cmd
   localparam int CMD_BITS = CMD_WGT_RELEASE + 1;
 
   // COMMAND QUEUE
-  logic [1:0]                queue_valid;
   logic [1:0][CMD_BITS-1:0]  queue_entry;
   logic                      ready_q;
   logic                      push;
@@ -61,6 +60,8 @@ module mac_cmd
 
   assign push = cmd_valid & ready_q;
   assign shift_valid = start ? {1'b0, queue_valid[1]} : queue_valid;
+  // Entries fill in order, so the valid bits step 00, 01, 11 and one bit
+  // changes per step.
   assign fill[0] = push & ~shift_valid[0];
   assign fill[1] = push & shift_valid[0] & ~shift_valid[1];
   assign next_queue_valid = shift_valid | fill;
@@ -262,7 +263,6 @@ module mac_cmd
   end
 
   assign busy = queue_valid[0] | issuing | (drain_count != '0);
-  assign queue_count = {queue_valid[1], queue_valid[0] & ~queue_valid[1]};
   assign wait_act = queue_valid[0] & ~act_ready;
   assign wait_wgt = queue_valid[0] & ~wgt_ready;
   assign status_act_bank = queue_valid[0] & head_act_bank;
@@ -316,6 +316,13 @@ module mac_cmd
     else $error("first tag off address 0");
   assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $rose(step_valid) |-> step_first)
     else $error("pass did not begin with its first step");
+
+  // STATUS.QUEUE_COUNT relies on this code to cross one bit per step. A reset
+  // may clear both bits at once.
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) queue_valid[1] |-> queue_valid[0])
+    else $error("queue valid bits out of order: %b", queue_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !$past(reset) |-> $countones(queue_valid ^ $past(queue_valid)) <= 1)
+    else $error("queue valid bits changed by two in one cycle");
 `endif
 
 endmodule

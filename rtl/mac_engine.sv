@@ -147,7 +147,7 @@ module mac_engine
   logic        step_act_zero;
   logic        step_wgt_zero;
   logic        busy;
-  logic [1:0]  queue_count;
+  logic [1:0]  queue_valid;
   logic        wait_act;
   logic        wait_wgt;
   logic        head_act_bank;
@@ -181,7 +181,7 @@ module mac_engine
     .step_act_zero    (step_act_zero),
     .step_wgt_zero    (step_wgt_zero),
     .busy             (busy),
-    .queue_count      (queue_count),
+    .queue_valid      (queue_valid),
     .wait_act         (wait_act),
     .wait_wgt         (wait_wgt),
     .status_act_bank  (head_act_bank),
@@ -488,7 +488,7 @@ module mac_engine
   logic [5:0]   flag_set;
 
   assign status[1] = busy;
-  assign status[3:2] = queue_count;
+  assign status[3:2] = queue_valid;
   assign status[5:4] = act_loaded;
   assign status[7:6] = wgt_loaded;
   assign status[8] = wait_act;

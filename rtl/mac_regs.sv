@@ -5,7 +5,7 @@ module mac_regs
   // COMPUTE CLOCK DOMAIN
   input  logic         clk,
   input  logic         reset,
-  input  logic [11:1]  status,             // STATUS bits 11:1, combinational
+  input  logic [11:1]  status,             // STATUS bits 11:1, queue count as valid bits
   input  logic [5:0]   flag_set,           // FLAGS events
 
   // APB CLOCK DOMAIN
@@ -22,13 +22,29 @@ module mac_regs
   output logic         pslverr
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h4d43, 8'(LANES), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h4d43, 8'(LANES), 8'h02};
 
   // CLK SIDE STATUS
+  // Bits 3:2 carry the queue's count as its valid bits (00, 01, 11) and change
+  // by one bit per cycle. A reset empties a full queue in one cycle, so the
+  // code then steps through 10, which reads as two, to 00. Another jump of
+  // two bits cannot occur, and is taken one step at a time as well.
   logic [11:0]  status_q;
+  logic [1:0]   queue_code;
+
+  always_comb begin
+    queue_code = status[3:2];
+    if (status_q[3:2] == 2'b11 && status[3:2] == 2'b00) begin
+      queue_code = 2'b10;
+    end else if (status_q[3:2] == 2'b10 && status[3:2] == 2'b01) begin
+      queue_code = 2'b00;
+    end else if (status_q[3:2] == 2'b00 && status[3:2] == 2'b11) begin
+      queue_code = 2'b01;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    status_q <= {status, reset};
+    status_q <= {status[11:4], queue_code, status[1], reset};
   end
 
   // CLK SIDE FLAGS AND CLEAR
@@ -87,6 +103,14 @@ module mac_regs
     .data_out (ack_sync)
   );
 
+  // QUEUE COUNT DECODE
+  // One bit of the queue's code changes per step, so a read taken while the
+  // count changes returns the old or the new count. The code becomes the
+  // binary count after the second stage, and 10 reads as two.
+  logic [11:0]  status_read;
+
+  assign status_read = {status_sync[11:4], status_sync[3], status_sync[2] & ~status_sync[3], status_sync[1:0]};
+
   // APB DECODE
   localparam logic [9:0] ADDR_ID = 10'd0;
   localparam logic [9:0] ADDR_STATUS = 10'd1;
@@ -117,7 +141,7 @@ module mac_regs
         access_error = pwrite;
       end
       ADDR_STATUS: begin
-        read_value = {20'd0, status_sync};
+        read_value = {20'd0, status_read};
         access_error = pwrite;
       end
       ADDR_FLAGS: begin
@@ -229,6 +253,9 @@ module mac_regs
     preset_seen <= preset_sampled;
   end
 
+  // The queue's code crosses into pclk with one bit changing per clk cycle.
+  assert property (@(posedge clk) !$isunknown($past(status_q[3:2])) |-> $countones(status_q[3:2] ^ $past(status_q[3:2])) <= 1)
+    else $error("queue code changed by two bits in one clk cycle");
   assert property (@(posedge pclk) disable iff (!preset_seen || preset !== 1'b0) clear_request && $past(clear_request) |-> $stable(clear_mask))
     else $error("clear mask changed while the request is high");
   assert property (@(posedge pclk) disable iff (!preset_seen || preset !== 1'b0) psel && penable && pready && !pwrite |-> !(prdata != 32'd0 && pslverr))

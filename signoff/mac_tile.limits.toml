@@ -21,10 +21,3 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
-
-# Outline fixed at RTL freeze: 58% utilization of the frozen tile's
-# synthesized cell area with scan flops gives an 80.27 um square.
-[[goal]]
-figure = "die_area_um2"
-min = 6443.0
-max = 6444.5

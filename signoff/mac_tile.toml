@@ -50,3 +50,11 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+# OUTLINE
+# Release 1.1's outline, 58% of its synthesized cell area with scan flops,
+# until the RTL freeze of release 2.0 fixes the outline anew.
+[[goal]]
+figure = "die_area_um2"
+min = 6443.0
+max = 6444.5

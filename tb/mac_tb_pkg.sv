@@ -30,7 +30,7 @@ package mac_tb_pkg;
   localparam int HEAD_ACT_BANK = 10;
   localparam int HEAD_WGT_BANK = 11;
 
-  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'(LANES), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'(LANES), 8'h02};
 
   localparam int ACT = 0;
   localparam int WGT = 1;

@@ -4,7 +4,9 @@ The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 a
 
 ![Routed top without its supply nets: SRAM column on the west, two rows of four tiles about the spine, pins on the west, east and south edges and the clock pin at the northeast corner](doc/images/mac_engine.png)
 
-Release 1.1 is **signed off**: one `make signoff` from a clean checkout of commit d760846 gave SIGNOFF PASS for the tile and for the top after ECO 1 under the sign-off command's release bars, and every project check passed (run R52, `runs/r52_release_1_1.rst`). It is revision 2 of the register interface, in which `STATUS.QUEUE_COUNT` crosses into the APB clock coherently and `ID` reads version 2 (Interface specification, section Revisions). ECO 1 is a change to the routed top of release 1.0: the RTL and testbench of release 1.0 stay in `rtl/` and `tb/`, and `eco/` holds the patches and the ECO script.
+Release 1.1 is the **signed-off** design: one `make signoff` from a clean checkout of commit d760846 gave SIGNOFF PASS for the tile and for the top after ECO 1 under the sign-off command's release bars, and every project check passed (run R52, `runs/r52_release_1_1.rst`). It is revision 2 of the register interface, in which `STATUS.QUEUE_COUNT` crosses into the APB clock coherently and `ID` reads version 2 (Interface specification, section Revisions).
+
+The main line is now release 2.0 in progress: revision 2 folded into `rtl/` and `tb/`, to be closed at 833.3 ps (1.2 GHz) as a second speed grade on the same layouts. Nothing of 2.0 is signed off yet, and the figures below are release 1.1's.
 
 ## Targets and measured results
 
@@ -41,14 +43,14 @@ The requirements estimated about 26,000 cells per tile and 10,000 of the top's o
 Closed:
 
 * Specification, interface specification with its revision table, design-review table and integration notes (`doc/`), reference model (`model/`).
-* RTL of both levels, frozen at commit 5f6c6c9 but for assertion code, and release 1.0's RTL locked. Revision 2 is a patch to a copy (`eco/rtl.patch`), reviewed before the layout was touched (design review, rows E1-0 to E1-4).
-* Testbench of twelve runs with coverage, every mutant of the top caught and all but one of the tile's (see below), the tile's unit bench with INT16 saturation at both bounds, the four-state reset check. Revision 2's bench is a patch (`eco/tb.patch`) whose apb run checks `ID` and `QUEUE_COUNT`, also through a short reset of a full queue.
-* The crossing check of `QUEUE_COUNT` with a synchronizer that resolves late at random: it fails on release 1.0 and passes on revision 2, at RTL and on the routed netlists (R50).
+* RTL of both levels: revision 2 in `rtl/`, ECO 1's RTL change folded in, reviewed before the ECO (design review, rows E1-0 to E1-4).
+* Testbench of twelve runs with coverage, every mutant of the top caught and all but one of the tile's (see below), the tile's unit bench with INT16 saturation at both bounds, the four-state reset check. The apb run checks `ID` version 2 and `QUEUE_COUNT`, also through a short reset of a full queue. The testbench of revision 2 is locked for release 2.0, and open items stand in `tb/pending`.
+* The crossing check of `QUEUE_COUNT` with a synchronizer that resolves late at random: it passes on revision 2 at RTL and on the routed netlists, and fails on release 1.0's encoding, which `tests/crossing/release_1_0.patch` brings back into a copy of `rtl/` (R50).
 * Tile and top: synthesis, floorplan, scan, clock tree, routing, GDS, ECO stage, SIGNOFF PASS (release 1.0: R40, R42). ECO 1 on the routed 1.0 top with its own sign-off configuration and goals (R51), SIGNOFF PASS in R52.
 * The project's own checks on the ECO'd top: flat timing, insertion and skew, SLVT share, utilization, channels, scan shift and capture through every chain, gate-level latency in every tile, the broadcast registers, the crossing check, the worst paths. Each fails on its bad inputs.
 * Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, with a manifest. The engine's LEF leaves M9 open over the supply straps, and a bump trial lands a pad on each rail's straps at every bump site.
 
-Open and known limits (nothing stands in `signoff/pending`):
+Open and known limits (`tb/pending` lists the open items of the sign-off configurations):
 
 * One control mutant of the tile survives in R40 (19 of 20 caught, above the 70% bar): the reset value of a lane's NaN flag inverted (`rtl/mac_lane.sv`, line 222). After a reset the lane's last mode is INT16, so the next FP16 pass restarts and loads the flag afresh, and INT16 results ignore it. By that reasoning no test can observe the mutant, but the sign-off command's prover did not settle it, and an FP16 pass without clear right after a reset was seen not to kill it.
 * The sticky flag `FLAGS.ACC_SATURATED` in INT16 mode is not reached by a test of the top. The tile's unit bench checks the saturation pulses that feed it.
@@ -68,7 +70,7 @@ The repository carries no tags: a release is named by the commit that was signed
 | 1.0 (revision 1) | 568c5d5 | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed | R42, `make signoff` with the release bars from a clean checkout |
 | 1.1 (revision 2, ECO 1) | d760846 | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 30 checks passed (`mac_engine-eco`) | R52, `make signoff` with the release bars from a clean checkout |
 
-Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/`.
+Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/`. A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42 and R52 were. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.0; in a clean clone the lock check has nothing to compare and passes as not applicable.
 
 ## Building and testing
 
@@ -76,7 +78,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of release 1.0's top, its lock, design and bench checks of the tile and of the ECO'd top (with the patches applied), the crossing check on both revisions, and both levels' flows through placement with equivalence, early sign-off and the floorplan check, in about 16 minutes. `make signoff` rebuilds from a clean checkout the tile and the release 1.0 top to GDS, applies ECO 1, runs the sign-off command on the tile and on the ECO'd top with their release bars, proves the routed netlists equal to their RTL, runs the project's checks and their bad inputs, and gathers the hand-off views of the tile and the ECO'd top under `build/handoff` (about 52 minutes here). `make integration-figures` measures the figures of the integration notes.
+It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of the top, its lock, design and bench checks of the tile, the crossing check on revision 2 and on release 1.0's encoding, and both levels' flows through placement with equivalence, early sign-off and the floorplan check, in about 16 minutes. `make signoff` rebuilds from a clean checkout the tile and the top to GDS, runs the sign-off command on both with their release bars, proves the routed netlists equal to their RTL, runs the project's checks and their bad inputs, and gathers the hand-off views of both levels under `build/handoff` (about 52 minutes here for release 1.1). `make integration-figures` measures the figures of the integration notes.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, `patch` and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
@@ -84,15 +86,14 @@ It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 pl
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | RTL of release 1.0, one module per file |
-| `eco/` | ECO 1: the RTL and testbench patches of revision 2 and the ECO script |
+| `rtl/` | RTL of revision 2, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | the top-level testbench of release 1.0, the tile's unit bench and the gate-level latency bench |
+| `tb/` | the top-level testbench of revision 2, the tile's unit bench, the gate-level latency bench and the open items |
 | `model/` | the reference model and its test-vector generator |
 | `tests/` | test inputs written by the project (`tests/cases/`), the four-state reset check, the crossing check and the checks' bad inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, clock, routing and ECO scripts and the make targets |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | the project's own checks and measurements |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, run records and the sign-off figures |
