@@ -1,7 +1,15 @@
 # Times in ps, capacitance in fF.
 
 # CLOCKS
-create_clock -name clk -period 937.5 [get_ports clk]
+# One layout serves both speed grades: the specification's 937.5 ps and the
+# 1.2 GHz grade's 833.3 ps. CLOCK_PERIOD_PS picks the grade, and the
+# specification's period stands when it is not set.
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set clock_period $::env(CLOCK_PERIOD_PS)
+} else {
+    set clock_period 937.5
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -83,7 +91,7 @@ if {!$signoff} {
     # The enables are static while pclk runs in function mode, and change only
     # under the slow test clocks, so they get a bound into pclk instead of the
     # clk to pclk edge relation.
-    set_max_delay 937.5 -ignore_clock_latency -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
+    set_max_delay $clock_period -ignore_clock_latency -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
     # Static enables have no hold relation to pclk.
     set_false_path -hold -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
     # scan_en reaches every flop and tile, and it settles over several clk
@@ -100,28 +108,30 @@ if {!$signoff} {
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports presetn]
 # The synchronizer's first stage needs only a bounded delay from the pin.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # A reset pin has no launching clock to hold against.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
 # Status bits, sticky flags and the clear acknowledge enter pclk only through
 # two-flop synchronizers, so their first stage needs a bounded delay instead of
-# a check against an unrelated clock.
+# a check against an unrelated clock. The bound is one clk period of the grade,
+# because QUEUE_COUNT changes one bit per clk cycle and stays coherent only
+# while its two bits reach the first stage within one period of each other.
 set pclk_sync_first [get_cells -hierarchical {*u_status_sync*stage1* *u_flags_sync*stage1* *u_ack_sync*stage1*}]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to $pclk_sync_first
+set_max_delay $clock_period -ignore_clock_latency -from [get_clocks clk] -to $pclk_sync_first
 # A synchronizer's first stage may go metastable, so hold is not checked there.
 set_false_path -hold -from [get_clocks clk] -to $pclk_sync_first
 
 # The flag clear request enters clk through a synchronizer of its own.
 set clk_sync_first [get_cells -hierarchical *u_request_sync*stage1*]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks pclk] -to $clk_sync_first
+set_max_delay $clock_period -ignore_clock_latency -from [get_clocks pclk] -to $clk_sync_first
 # As above, hold is not checked into a synchronizer's first stage.
 set_false_path -hold -from [get_clocks pclk] -to $clk_sync_first
 
 # The clear mask is held stable while the request is high and is sampled only
 # on the synchronized request's rising edge, two or more clk cycles later.
 set clear_mask [get_cells -hierarchical *u_regs*clear_mask*]
-set_max_delay 937.5 -ignore_clock_latency -from $clear_mask -to [get_clocks clk]
+set_max_delay $clock_period -ignore_clock_latency -from $clear_mask -to [get_clocks clk]
 # The mask is stable long before it is sampled, so hold does not apply.
 set_false_path -hold -from $clear_mask -to [get_clocks clk]

@@ -12,9 +12,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Scan shift holds the scan enable high, which selects SI on every scan flop
-# and opens every lane clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift and capture at the 10 ns test period. scan_en is left free, so
+# both the shift paths through SI and the capture paths are timed, and so is
+# the enable's own tree to every scan flop and lane clock gate. Function mode
+# holds it low.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -30,3 +31,9 @@ set_input_delay {*}$outside -max 5000 $shift_inputs
 set_input_delay {*}$outside -min 40 $shift_inputs
 set_output_delay {*}$outside -max 5000 $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs
+
+# The scan protocol changes scan_en at least 1 ns after a test clock edge and
+# at least 3.75 ns ahead of the next one, so its tree must settle within
+# 3.75 ns, the top's tree included.
+set_input_delay {*}$outside -max 6250 [get_ports scan_en]
+set_input_delay {*}$outside -min 1000 [get_ports scan_en]

@@ -6,14 +6,17 @@
 # now and then empty a full queue, and from revision 2 the code at the
 # synchronizer input must change by one bit per clk cycle through them too.
 # Revision 2 must pass, and release 1.0, which crossed the count in binary,
-# must fail.
+# must fail. The clk period, and with it the window in which a bit resolves
+# late, is the speed grade's.
 CROSSING_BUILD := $(CHECKS_BUILD)/crossing
 CROSSING_BENCH := mac_engine_crossing_tb
 CROSSING_READS ?= 4000
 CROSSING_SEED ?= 1
 
 # $(call crossing_run,FILE_LIST,REVISION,LOG)
-crossing_run = $(call simulate,$(1),$(CROSSING_BENCH),$(CROSSING_SEED),+revision=$(2) +reads=$(CROSSING_READS)) > $(3) 2>&1
+CROSSING_PERIOD_NS = $(shell awk 'BEGIN { printf "%.4f", $(CLOCK_PERIOD_PS) / 1000 }')
+crossing_run = $(call simulate,$(1),$(CROSSING_BENCH),$(CROSSING_SEED),+revision=$(2) +reads=$(CROSSING_READS) \
+    +period_ns=$(CROSSING_PERIOD_NS)) > $(3) 2>&1
 
 # A pass needs a clean exit and the summary line with no failed read.
 # $(call crossing_pass,FILE_LIST,REVISION,LOG)

@@ -44,10 +44,11 @@ ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 # Each stamp is checked on every call and rewritten only when the hash of its
 # inputs differs, and each stage's result depends on its stamp alone. The
 # results of the stage before are among the inputs, so a rebuild that gives
-# the same database stops there.
+# the same database stops there. The grade's clock period counts as an input
+# of every stage.
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_STAGES := synth place cts grt route final
-STAMP := python3 flow/common/stamp.py
+STAMP := python3 flow/common/stamp.py --text "clock period $(CLOCK_PERIOD_PS) ps"
 
 .PHONY: tile-check-inputs
 tile-check-inputs:
@@ -218,15 +219,23 @@ define tile_view
 endef
 
 # SIGN-OFF
-# A whole run takes about ten minutes and most of the machine's cores, so it
-# runs alone. TILE_SIGNOFF_ARGS=--record renews the tile's rows of
-# runs/signoff.csv.
-TILE_SIGNOFF := build/signoff/$(TILE)
+# The one layout is judged by the 1.2 GHz grade's configuration and by the
+# specification's, side by side, in about fifteen minutes. The grade's run is
+# the stricter, so the ECO round reads its report and parasitics.
+# TILE_SIGNOFF_ARGS=--record renews the tile's rows of runs/signoff.csv.
+TILE_SIGNOFF := build/signoff/$(TILE)-1200
+TILE_SIGNOFF_SPEC := build/signoff/$(TILE)
 TILE_SIGNOFF_ARGS ?=
+TILE_SIGNOFF_CORES ?= 6
 
 .PHONY: tile-signoff
 tile-signoff: $(TILE_FINAL_DEF)
-	signoff run signoff/$(TILE).toml $(TILE_SIGNOFF_ARGS)
+	signoff run signoff/$(TILE)_1200.toml -j $(TILE_SIGNOFF_CORES) $(TILE_SIGNOFF_ARGS) > $(TILE_SIGNOFF).log 2>&1 & \
+	grade=$$!; \
+	signoff run signoff/$(TILE).toml -j $(TILE_SIGNOFF_CORES) $(TILE_SIGNOFF_ARGS) > $(TILE_SIGNOFF_SPEC).log 2>&1; \
+	spec=$$?; wait $$grade; grade=$$?; \
+	grep -h -E "^(FAIL|SIGNOFF)|^ +fail " $(TILE_SIGNOFF).log $(TILE_SIGNOFF_SPEC).log; \
+	test $$grade -eq 0 -a $$spec -eq 0
 
 # ECO
 # A repair round on the hand-off layout with sign-off's own parasitics. It
@@ -286,8 +295,10 @@ tile-equivalence:
 	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_EQUIVALENCE_NETLIST),$(ASAP7_SS_LIBS),$(TILE_BUILD)/equivalence,$(TILE_SYNTH)/stages,scan_out,scan_en=0)
 
 # SIGN-OFF BEFORE ROUTING
+# Both grades judge the one placed layout.
 .PHONY: tile-early
 tile-early:
+	signoff run signoff/$(TILE)_1200.toml --early $(TILE_PLACED_DEF) --out build/signoff/$(TILE)-1200.early
 	signoff run signoff/$(TILE).toml --early $(TILE_PLACED_DEF)
 
 # FLOORPLAN AND SCAN TARGETS

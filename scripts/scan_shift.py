@@ -14,7 +14,7 @@ PLAIN_SEQUENTIAL = ("DFF", "DHL", "DLL", "ASYNC")
 CLOCK_PERIOD_NS = 10
 PATTERN = [index % 2 for index in range(16)] + [0] * 8 + [1] + [0] * 8   # alternating, then a walking one
 PATTERN_AFTER_CAPTURE = [1 - bit for bit in PATTERN]
-SCAN_EN_SETTLE_NS = 4 * 0.9375                                           # four functional clk periods
+SCAN_EN_SETTLE_NS = 3.75                                                 # the shift mode's constraints on scan_en
 
 
 class ChainError(Exception):
@@ -360,8 +360,8 @@ def write_testbench(path, top, chains, hold_high, clocks, scan_in, scan_out, sca
     lines.append(f"  {top.name} dut ({', '.join(connections)});")
 
     # SETTLING PROTOCOL
-    # The scan enable is timed into clk with a four-cycle setup, so no clock edge
-    # may come within SETTLE_NS of one of its changes. Both sides of the capture
+    # The shift mode's constraints time the scan enable's tree to settle within
+    # SETTLE_NS, so no clock edge may come sooner after one of its changes. Both sides of the capture
     # are checked on every clock of the bench.
     lines += [
         "",

@@ -3,7 +3,6 @@
 
 module mac_engine_crossing_tb;
 
-  localparam real CLK_NS = 0.9375;
   localparam real PCLK_NS = 5.0;
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] STATUS_ADDR = 12'h004;
@@ -15,12 +14,16 @@ module mac_engine_crossing_tb;
   localparam int SHOWN_FAILURES = 20;
 
   // CLOCKS
-  // A precision of 1 fs keeps both periods exact, so pclk rises 50, 362.5 or 675 ps after a clk
-  // edge and never with one.
+  // The clk period is the speed grade's (+period_ns, 0.9375 by default). A precision of 1 fs
+  // keeps both periods exact, so pclk never rises with a clk edge.
+  real  clk_ns;
   logic clk = 0;
   logic pclk = 0;
 
-  initial forever #(CLK_NS / 2.0) clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_ns)) clk_ns = 0.9375;
+    forever #(clk_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #1.3;
@@ -212,7 +215,7 @@ module mac_engine_crossing_tb;
   // CLK-SIDE STIMULUS
   // Inputs change a quarter period after a clk edge.
   task automatic settle();
-    #(CLK_NS / 4.0);
+    #(clk_ns / 4.0);
   endtask
 
   task automatic send_burst(input bit weights, input bit bank);

@@ -8,7 +8,7 @@ module mac_sync #(
   output logic [WIDTH-1:0] data_out
 );
 
-  localparam realtime SOURCE_PERIOD = 0.9375;
+  realtime source_period;                  // the speed grade's clk period (+period_ns)
 
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
@@ -20,6 +20,7 @@ module mac_sync #(
   int               late_samples [WIDTH];
 
   initial begin
+    if (!$value$plusargs("period_ns=%f", source_period)) source_period = 0.9375;
     for (int index = 0; index < WIDTH; index++) begin
       changed_at[index] = -1.0e9;
       late_samples[index] = 0;
@@ -39,7 +40,7 @@ module mac_sync #(
   // A bit that changed within the last source period resolves late half the time.
   always @(posedge clk) begin
     for (int index = 0; index < WIDTH; index++)
-      if ($realtime - changed_at[index] < SOURCE_PERIOD && $urandom_range(1) == 0) begin
+      if ($realtime - changed_at[index] < source_period && $urandom_range(1) == 0) begin
         stage1[index] <= old_value[index];
         late_samples[index]++;
       end else begin
