@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step is a make target. scripts/ci_steps.sh runs them in order, keeps
 # each log under build/ci and ends with the count of passed and failed steps.
-CI_STEPS := model-test tile-unit xcheck xcheck-fails engine-function tile-function crossing-check \
+CI_STEPS := model-test tile-unit xcheck xcheck-fails engine-function engine-function-1200 tile-function crossing-check \
     crossing-check-fails ci-tile ci-engine
 
 .PHONY: ci
@@ -40,15 +40,19 @@ xcheck-fails:
 	status=$$?; tail -2 $(XCHECK_BUILD)/no_reset.log; test $$status -ne 0 && grep -q "0 passed, 1 failed" $(XCHECK_BUILD)/no_reset.log
 
 # FUNCTION CHECKS OF THE SIGN-OFF COMMAND
-# The tile is tested where it stands, by the top's bench, so mutants and
-# coverage run once, at the top.
+# The tile is tested where it stands, by the top's bench, and its mutants are
+# drawn from the tile's own RTL. The grade's bench runs every run at 833.3 ps.
 SIGNOFF_CORES ?= 8
 
-.PHONY: engine-function tile-function
+.PHONY: engine-function engine-function-1200 tile-function
 engine-function:
 	signoff run signoff/mac_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out build/signoff/ci_engine_function
 
+engine-function-1200:
+	signoff run signoff/mac_engine_1200.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+		--out build/signoff/ci_engine_function_1200
+
 tile-function:
-	signoff run signoff/mac_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	signoff run signoff/mac_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out build/signoff/ci_tile_function

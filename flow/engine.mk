@@ -239,8 +239,10 @@ $(ENGINE_FINAL_DEF): $(ENGINE_STAMPS)/final
 # ECO
 # The tile's repair round, on the top's hand-off layout with sign-off's own
 # parasitics. It changes nothing unless the last sign-off run of that layout
-# left setup, hold, slew, load or fanout violations.
-ENGINE_SIGNOFF := build/signoff/$(ENGINE)
+# left setup, hold, slew, load or fanout violations. The grade's sign-off run
+# is the stricter, so the round reads its report and parasitics.
+ENGINE_SIGNOFF := build/signoff/$(ENGINE)-1200
+ENGINE_SIGNOFF_SPEC := build/signoff/$(ENGINE)
 ENGINE_ECO := $(ENGINE_BUILD)/eco
 ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/$(ENGINE)/eco
 ENGINE_ECO_SPEFS := slow $(CURDIR)/$(ENGINE_SIGNOFF)/parasitics/SS.spef fast $(CURDIR)/$(ENGINE_SIGNOFF)/parasitics/FF.spef
@@ -319,13 +321,21 @@ engine-equivalence:
 
 # SIGN-OFF
 # A whole run needs the tile's own whole run, which the levels check reads,
-# and takes long at this size: run nothing heavy beside it.
-# engine-signoff-partial judges the timing and layout checks alone.
+# and takes long at this size, so the grade's configuration and the
+# specification's judge the layout one after the other, with nothing heavy
+# beside them. engine-signoff-partial judges the timing and layout checks
+# alone.
 ENGINE_SIGNOFF_ARGS ?=
+ENGINE_SIGNOFF_CORES ?= 8
 
 .PHONY: engine-signoff engine-signoff-partial
 engine-signoff: $(ENGINE_FINAL_DEF)
-	signoff run signoff/$(ENGINE).toml $(ENGINE_SIGNOFF_ARGS)
+	signoff run signoff/$(ENGINE)_1200.toml -j $(ENGINE_SIGNOFF_CORES) $(ENGINE_SIGNOFF_ARGS) > $(ENGINE_SIGNOFF).log 2>&1; \
+	grade=$$?; \
+	signoff run signoff/$(ENGINE).toml -j $(ENGINE_SIGNOFF_CORES) $(ENGINE_SIGNOFF_ARGS) > $(ENGINE_SIGNOFF_SPEC).log 2>&1; \
+	spec=$$?; \
+	grep -h -E "^(FAIL|SIGNOFF)|^ +fail " $(ENGINE_SIGNOFF).log $(ENGINE_SIGNOFF_SPEC).log; \
+	test $$grade -eq 0 -a $$spec -eq 0
 
 engine-signoff-partial: $(ENGINE_FINAL_DEF)
 	signoff run signoff/$(ENGINE).toml --only timing,layout --out build/signoff/engine_partial $(ENGINE_SIGNOFF_ARGS)
@@ -334,8 +344,10 @@ engine-signoff-partial: $(ENGINE_FINAL_DEF)
 # The placed DEF when there is one, else the synthesized netlist.
 ENGINE_EARLY_INPUT = $(firstword $(wildcard $(ENGINE_PLACED_DEF)) $(ENGINE_NETLIST))
 
+# Both grades judge the one placed layout.
 .PHONY: engine-early
 engine-early:
+	signoff run signoff/$(ENGINE)_1200.toml --early $(ENGINE_EARLY_INPUT) --out build/signoff/$(ENGINE)-1200.early
 	signoff run signoff/$(ENGINE).toml --early $(ENGINE_EARLY_INPUT)
 
 # FLOORPLAN TARGETS

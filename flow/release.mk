@@ -1,8 +1,8 @@
 # SIGN-OFF OF EVERY LEVEL
-# From a clean checkout: the tile to GDS and its sign-off, an ECO round and a
-# second sign-off when the first leaves violations, the tile's views, the
-# top to GDS on those views and its sign-off with an ECO round in the same
-# way, then the equivalence of the routed netlists, the project's own
+# From a clean checkout: the tile to GDS and its sign-off by both grades'
+# configurations, an ECO round and a second sign-off when the first leaves
+# violations, the tile's views, the top to GDS on those views and its
+# sign-off with an ECO round in the same way, then the equivalence of the routed netlists, the project's own
 # checks and their bad inputs, the crossing check on both revisions, the
 # broadcast figures, the worst paths, the pictures and the hand-off views.
 # Each step runs even when an earlier one failed, and the last line counts
@@ -24,8 +24,8 @@ signoff:
 # that changed the layout is judged again, and otherwise the first run's
 # verdict stands.
 SIGNOFF_RUN_ARGS := --release
-verdict = python3 -c "import json, sys; verdict = json.load(open('$(1)/report.json')).get('verdict'); \
-    print('verdict:', verdict); sys.exit(verdict != 'PASS')"
+verdict = python3 -c "import json, sys; verdicts = [json.load(open(run + '/report.json')).get('verdict') \
+    for run in sys.argv[1:]]; print('verdicts:', ' '.join(verdicts)); sys.exit(verdicts != ['PASS'] * len(verdicts))" $(1)
 
 .PHONY: tile-closed engine-closed
 tile-closed:
@@ -34,7 +34,7 @@ tile-closed:
 	if grep -q "^after:" $(TILE_ECO)/eco.txt; then \
 		$(MAKE) tile-signoff TILE_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"; \
 	else \
-		$(call verdict,$(TILE_SIGNOFF)); \
+		$(call verdict,$(TILE_SIGNOFF) $(TILE_SIGNOFF_SPEC)); \
 	fi
 
 engine-closed:
@@ -43,8 +43,20 @@ engine-closed:
 	if grep -q "^after:" $(ENGINE_ECO)/eco.txt; then \
 		$(MAKE) engine-signoff ENGINE_SIGNOFF_ARGS="$(SIGNOFF_RUN_ARGS)"; \
 	else \
-		$(call verdict,$(ENGINE_SIGNOFF)); \
+		$(call verdict,$(ENGINE_SIGNOFF) $(ENGINE_SIGNOFF_SPEC)); \
 	fi
+
+# GRADE CONSTRAINTS
+# The constraints take the grade's period from CLOCK_PERIOD_PS. For each grade
+# and mode the hand-off has a short SDC that sets it and reads the level's own.
+# $(call grade_sdc,LEVEL,MODE,PERIOD_PS)
+define grade_sdc
+	mkdir -p $(HANDOFF)_grades
+	printf 'set ::env(CLOCK_PERIOD_PS) %s\nsource [file join [file dirname [info script]] %s.sdc]\n' $(3) $(2) \
+		> $(HANDOFF)_grades/$(2)_$(3).sdc
+	$(call handoff_file,$(1),$(2)_$(3).sdc,$(HANDOFF)_grades/$(2)_$(3).sdc,sets the clk period of the $(3) ps grade and reads $(2).sdc)
+
+endef
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both
@@ -76,5 +88,7 @@ handoff: engine-views-check
 	$(call handoff_file,$(ENGINE),$(ENGINE)_fast.spef,$(HANDOFF_ENGINE_LAYOUT)_fast.spef,$(HANDOFF_ENGINE_WHAT) extracted for the fast corner without the tiles' insides)
 	$(call handoff_file,$(ENGINE),$(ENGINE).sdc,constraints/$(ENGINE).sdc,function mode constraints which source the sign-off command's sdc.tcl)
 	$(call handoff_file,$(ENGINE),$(ENGINE)_shift.sdc,constraints/$(ENGINE)_shift.sdc,shift mode constraints which source the sign-off command's sdc.tcl)
+	$(foreach level,$(TILE) $(ENGINE),$(foreach mode,$(level) $(level)_shift,$(foreach grade,937.5 833.3, \
+		$(call grade_sdc,$(level),$(mode),$(grade)))))
 	python3 scripts/handoff_manifest.py $(HANDOFF)
 	ls -l $(HANDOFF)/*

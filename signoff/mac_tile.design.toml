@@ -1,0 +1,62 @@
+# The tile's layout, bench and budgets, judged by both speed grades'
+# configurations.
+# The hand-off layout: routed, or its ECO once one has run (make tile-final).
+[files]
+synth = "build/mac_tile/synth/mac_tile.v"
+def = "build/mac_tile/final/mac_tile.def"
+gds = "build/mac_tile/final/mac_tile.gds"
+
+# The tile's port budgets leave the top 600 ps of each path into the tile and
+# 520 ps of each path out of it, at both grades: its clock-to-output, buffered
+# wire and the far register's setup, as measured on the routed top with 40 to
+# 50 ps to spare.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.04, 0.60]
+output_ns = [0.0, 0.52]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.04, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# The tile has one clock, and its reset arrives from the top's synchronizer as
+# a synchronous input, so it needs no [[crossing]] entry.
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan, and the chains are stitched after global placement"
+
+# The tile's bench is the top's, whose RTL holds the buffer SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# LATENCY
+# Buffer read address to accumulator update, from the top's bench. The
+# compiler's schedules count on 9 cycles at both grades, and the locked limit
+# allows up to 11.
+[[goal]]
+figure = "bench_latency_cycles"
+min = 9
+max = 9
+
+# OUTLINE
+# Release 1.1's outline, 58% of its synthesized cell area with scan flops,
+# until the RTL freeze of release 2.0 fixes the outline anew.
+[[goal]]
+figure = "die_area_um2"
+min = 6443.0
+max = 6444.5
