@@ -5,7 +5,7 @@ import sys
 from collections import Counter
 
 TARGET_PERCENT = 58.0
-TOLERANCE_POINTS = 1.0
+TOLERANCE_POINTS = 0.5
 SITE = "asap7sc7p5t"
 
 

@@ -30,41 +30,43 @@ export SCAN_FLOP = SDFH
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # FLOORPLAN
-# Sizes in um. From west to east the die holds the SRAM column, four tiles with
-# three channels between them, and an east channel for the result register.
-# The column holds an activation SRAM (16.72), the load channel for the load
-# FIFOs and SRAM input muxes, the two weight banks back to back (2 x 8.36) and
-# the feeder channel, about 60 in all. Tile channels hold supply straps and
-# filler rows and stay under the 12 allowed. From south to north the die holds a band,
-# the south tile row, the 30 um spine, the north tile row and a band. The
-# width is rounded up to 0.432, the common step of the site and of the M3 and
-# M5 tracks, and the height to 2.16, that of the rows and the M4 tracks. With
-# tiles of 80.273 this gives 429.408 x 211.68.
+# Sizes in um. The die is release 1.1's, 429.408 x 211.68, fixed so that the
+# engine stays a drop-in for the chip floorplan. From west to east it holds
+# the SRAM column, four tiles with three channels between them, and an east
+# channel for the result register. The column holds an activation SRAM
+# (16.72), the load channel for the load FIFOs and SRAM input muxes, the two
+# weight banks back to back (2 x 8.36) and the feeder channel, about 60 in
+# all. The tile channels take what the tiles leave of the width, and hold
+# supply straps and filler rows. They must stay within the 12 allowed and at
+# least 9.0, the width that an 81.0 tile leaves, the tallest that the height
+# holds; a tile that needs more fails the floorplan. From south to north the
+# die holds a band, the south tile row, the 30 um spine, the north tile row
+# and a band.
+ENGINE_DIE := 429.408 211.68
 ENGINE_MARGIN = 1.08
 ENGINE_LOAD_CHANNEL = 14.04
 ENGINE_FEED_CHANNEL = 12.96
-ENGINE_TILE_CHANNEL = 10.368
 ENGINE_EAST_CHANNEL = 14.04
 ENGINE_BAND = 8.64
 ENGINE_SPINE = 30.24
+ENGINE_TILE_CHANNEL_MIN = 9.0
 lef_size = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(1))
 ENGINE_TILE_SIZE := $(call lef_size,$(ENGINE_TILE_LEF))
 ENGINE_ACT_SIZE := $(call lef_size,$(SRAM_DIR)/lef/fakeram_256x128.lef)
 ENGINE_WGT_SIZE := $(call lef_size,$(SRAM_DIR)/lef/fakeram7_256x32.lef)
-ENGINE_DIE := $(shell awk -v tile_w=$(word 1,$(ENGINE_TILE_SIZE)) -v tile_h=$(word 2,$(ENGINE_TILE_SIZE)) \
+ENGINE_TILE_CHANNEL := $(shell awk -v die="$(ENGINE_DIE)" -v tile_w=$(word 1,$(ENGINE_TILE_SIZE)) \
     -v act_w=$(word 1,$(ENGINE_ACT_SIZE)) -v wgt_w=$(word 1,$(ENGINE_WGT_SIZE)) \
     -v margin=$(ENGINE_MARGIN) -v load=$(ENGINE_LOAD_CHANNEL) -v feed=$(ENGINE_FEED_CHANNEL) \
-    -v channel=$(ENGINE_TILE_CHANNEL) -v east=$(ENGINE_EAST_CHANNEL) -v band=$(ENGINE_BAND) \
-    -v spine=$(ENGINE_SPINE) 'function up(v, s) { return s * int(v / s + 0.999) } BEGIN { \
+    -v east=$(ENGINE_EAST_CHANNEL) 'function up(v, s) { return s * int(v / s + 0.999) } BEGIN { \
+        split(die, size, " "); \
         column = act_w + load + 2 * wgt_w + feed; \
-        width = up(up(margin + column, 0.432) + 4 * tile_w + 3 * channel + east + margin, 0.432); \
-        height = up(2 * margin + 2 * band + 2 * tile_h + spine, 2.16); \
-        printf "%.3f %.3f", width, height }')
+        channel = (size[1] - margin - east - up(margin + column, 0.432) - 4 * tile_w) / 3; \
+        printf "%.3f", int(channel * 1000) / 1000 }')
 export DIE_AREA = 0 0 $(ENGINE_DIE)
 export CORE_AREA = $(ENGINE_MARGIN) $(ENGINE_MARGIN) \
     $(shell awk -v die="$(ENGINE_DIE)" -v margin=$(ENGINE_MARGIN) \
         'BEGIN { split(die, size, " "); printf "%.3f %.3f", size[1] - margin, size[2] - margin }')
-export ENGINE_LOAD_CHANNEL ENGINE_FEED_CHANNEL ENGINE_TILE_CHANNEL ENGINE_EAST_CHANNEL ENGINE_BAND ENGINE_SPINE
+export ENGINE_LOAD_CHANNEL ENGINE_FEED_CHANNEL ENGINE_TILE_CHANNEL ENGINE_TILE_CHANNEL_MIN ENGINE_EAST_CHANNEL ENGINE_BAND ENGINE_SPINE
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mac_engine/scan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/mac_engine/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mac_engine/floorplan.tcl

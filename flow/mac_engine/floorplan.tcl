@@ -120,8 +120,8 @@ block_seam $block $tech [expr {$bank0_x + $wgt_w}] $wgt_y $bank1_x \
     [expr {$wgt_y + ($bank_srams - 1) * $wgt_pitch + $wgt_h}]
 
 # CHECKS
-# Every macro must be fixed inside the core, and the widest tile channel must
-# stay within 12 um.
+# Every macro must be fixed inside the core, and the tile channels must stay
+# within 12 um and at least as wide as the configuration's minimum.
 foreach inst [concat $tiles $act_srams $wgt_srams] {
     set box [[$block findInst $inst] getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
@@ -147,5 +147,9 @@ foreach row_y [list $north_y $south_y] {
 if {$widest > 12.0} {
     error "floorplan: a tile channel of [format %.3f $widest] um exceeds 12 um"
 }
-puts "floorplan: tiles from x [format %.3f $tiles_x], widest channel [format %.3f $widest] um,\
+if {$::env(ENGINE_TILE_CHANNEL) < $::env(ENGINE_TILE_CHANNEL_MIN)} {
+    error "floorplan: tiles of [format %.3f $tile_w] um leave channels of $::env(ENGINE_TILE_CHANNEL) um,\
+        less than the $::env(ENGINE_TILE_CHANNEL_MIN) um minimum"
+}
+puts "floorplan: tiles from x [format %.3f $tiles_x], channel $::env(ENGINE_TILE_CHANNEL) um, widest [format %.3f $widest] um,\
     spine centre y [format %.3f $spine_y]"
