@@ -70,7 +70,7 @@ endef
 VIEWS_CHECK = python3 scripts/check_views.py --macro $(ENGINE) \
     --edge west:M6 'act_*' 'wgt_*' 'cmd_*' rst_n --edge east:M4,M6 'res_*' \
     --edge south:M3,M5 'apb_*' pclk presetn 'scan_*' --edge north:M5 clk --corner clk:northeast:15 \
-    --supply VDD:M9 VSS:M9 --open-supply M9 --blocked M1 M2 M3 M4 M5 M6 M7 M8 --clock clk:937.5 pclk:5000 \
+    --supply VDD:M9 VSS:M9 --open-supply M9 --blocked M1 M2 M3 M4 M5 M6 M7 M8 --clock clk:$(CLOCK_PERIOD_PS) pclk:5000 \
     --group load 'act_*' 'wgt_*' --group command 'cmd_*' --group result 'res_*' --group apb 'apb_*' \
     --group test 'scan_*' --group reset rst_n presetn \
     --unread 'cmd_data[63:14]' 'wgt_tdata[127:112]' 'apb_paddr[1:0]' 'apb_pstrb[3:1]' 'apb_pwdata[31:6]' \
@@ -99,6 +99,8 @@ engine-views-check-fails: $(ENGINE_VIEWS)/$(ENGINE).lef $(SELFTEST)/views/blocke
 	$(call expect_failure,views_slow_fast,FAIL liberty order,$(VIEWS_CHECK) --lef $< \
 		--liberty ss=$(ENGINE_VIEWS)/$(ENGINE)_ss.lib ff=$(ENGINE_VIEWS)/$(ENGINE)_ss.lib \
 		--work $(SELFTEST)/views/order)
+	$(call expect_failure,views_nothing_blocked,argument --blocked: expected at least one argument,$(VIEWS_CHECK) --lef $< \
+		--blocked --work $(SELFTEST)/views/nothing)
 
 $(SELFTEST)/views/blocked.lef: $(ENGINE_VIEWS)/$(ENGINE).lef
 	mkdir -p $(dir $@)

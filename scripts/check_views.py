@@ -360,7 +360,7 @@ def main():
                         help="EDGE[:LAYER,...] then the pin patterns that lie on that edge")
     parser.add_argument("--corner", nargs="*", default=[], help="PIN:CORNER:REACH_UM, such as clk:northeast:15")
     parser.add_argument("--supply", nargs="*", default=[], help="PIN:LAYER")
-    parser.add_argument("--blocked", nargs="*", default=[], help="layers blocked over the whole outline")
+    parser.add_argument("--blocked", nargs="+", required=True, help="layers blocked over the whole outline")
     parser.add_argument("--open-supply", nargs="*", default=[], help="layers on which no obstruction overlaps a supply pin")
     parser.add_argument("--liberty", nargs="*", default=[], help="CORNER=FILE, slowest first")
     parser.add_argument("--clock", nargs="*", default=[], help="NAME:PERIOD in the Liberty's time unit")

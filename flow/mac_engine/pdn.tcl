@@ -11,8 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M9 straps alternate between the rails every 2.5 um, 1.5 um wide with the
 # 1 um that the deck asks between long edges. Each rail repeats every 5 um, a
 # tenth of the bump pitch, and the straps are centred on the pad columns at
-# x = 25 + 50i, so every 16 um pad of either rail lands on three straps of
-# its own rail. M8 has the same pitch and width. With one 2 um strap per rail
+# x = 25 + 50i, so every 16 um pad of either rail lies over three straps of
+# its own rail and, between them, straps of the other. A pad is therefore
+# drawn on the Pad layer and joins its own rail's straps through V9 cuts
+# alone, since a pad drawn on M9 would short the rails. M8 has the same pitch
+# and width. With one 2 um strap per rail
 # every 10.8 um, pads fell on one or two straps, and the SRAM column's ground
 # dropped 2.56%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
