@@ -5,6 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 
 Rows E1-0 to E1-4 belong to ECO 1 (revision 2 of the register interface). E1-0 is the fault that the change removes. E1-1 to E1-4 are the faults that a review of the ECO's plan showed, working queue transitions, each reset alone and in mid-traffic, the first read after each reset, scan and equivalence through the plan with the requirements and the Interface specification in hand. Cases that the review worked without a fault are listed in run R51.
 
+Rows G-1 to G-11 belong to release 2.0, the 1.2 GHz grade at 833.3 ps on one layout per level. G-1 to G-5 were found with the grade's plan. G-6 to G-11 are the faults that a review of that plan showed, recomputing its budgets at 833.3 ps from the sign-off databases of release 1.1. Cases that the review worked without a fault are listed in run R60. Rows V-1 and V-2 are findings of a review of release 1.1.
+
 The last column names the bench run (``test=NAME``) or flow run that must cover the case. It records coverage, not a result. Results are recorded in ``runs/``.
 
 .. list-table::
@@ -99,3 +101,55 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
      - low
      - The gate-level crossing check runs on the ECO'd routed netlist, with its first-stage flops forced late, and on the routed 1.0 netlist, where it must fail. Both are steps of ``make signoff``.
      - ``make crossing-check-gates`` and ``make crossing-check-gates-fails`` (R51, R52)
+   * - G-1. The tile's outline is fixed anew at 58% of 2.0's synthesized area, and the engine's die followed the tile's size, so a tile grown by the new adders moves the engine's outline, which must stay 429.408 x 211.68 um. The utilization check allowed a whole point.
+     - high
+     - The engine's die is fixed at release 1.1's figures. The tile channels take what the tiles leave of the width, and the floorplan fails when they would be narrower than 9.0 um, the width that an 81.0 um tile leaves, the tallest the height holds. The utilization check allows half a point. The synthesized area is reported at each synthesis.
+     - The engine floorplan and ``make check-utilization`` with their bad inputs (R60, R61)
+   * - G-2. ``wgt_tready`` read +74.0 ps flat at 937.5 ps on release 1.1, so -30.2 ps at 833.3 ps, though sign-off with the tile's abstracts read +105.6 ps.
+     - medium
+     - The flat check times the port budgets at the grade's period on every routed pair of layouts.
+     - ``make check-flat-timing`` (R60, R62)
+   * - G-3. With a 937.5 ps crossing bound, a reset of a full queue (11, 10, 00) with one bit 900 ps late and the other 50 ps lets a read at 833.3 ps return 1.
+     - medium
+     - The constraints take the crossing bounds from the grade's period, and the crossing check's late model takes the same period.
+     - Sign-off timing of the bounds in ``mac_engine-1200``, and the crossing check at 833.3 ps (R60)
+   * - G-4. Nothing locked holds the latency at 9 cycles: a register added toward the far tiles gives 10, within the locked "at most 11".
+     - medium
+     - A goal of exactly 9 cycles in all four configurations. The gate-level latency check counts cycles in a zero-delay run, so it is the same at both grades.
+     - The goals ``bench_latency_cycles`` and ``make check-latency-gates`` (R62)
+   * - G-5. Releases 1.0 and 1.1 rebuilt beside the new lock fail its check.
+     - medium
+     - A release is rebuilt from its commit in a clean clone, where the lock check is not applicable.
+     - The README's rebuild instructions
+   * - G-6. A register for the tiles' flag events near the tiles would hold a stale event of a pass cut by a one-cycle ``rst_n`` one cycle past the two-cycle mask, and set ``FLAGS.NAN_INPUT`` after the reset.
+     - medium
+     - No such register is added: the flag paths meet 833.3 ps with +182 ps or more (tile 7's ``nan_input``, +207 ps). A register added later must take the mask before it.
+     - The top's sign-off at 833.3 ps (R60)
+   * - G-7. The plan held ``scan_en`` low in function mode and high in shift mode, so its tree was timed in no sign-off mode at either level (in release 1.1 only the tile's function mode timed it, at -57.5 ps for 833.3 ps).
+     - medium
+     - The shift mode leaves ``scan_en`` free at both levels and times its tree to settle within 3.75 ns of a change (input delay 6.25 ns of the 10 ns test period, at least 1 ns after an edge), which the integration notes state and the scan check enforces.
+     - Sign-off's shift mode at both levels (R60, R62)
+   * - G-8. The bench runs the workload at 937.5 ps, and sign-off takes power and IR drop from it only if the clock runs at the SDC's period within 1%, so the grade's power and drop at 1.2 GHz were never computed.
+     - medium
+     - The grade's configurations read a copy of each level's design file whose every bench run has ``+period_ns=0.8333``, the workload among them.
+     - The power and IR checks of ``mac_tile-1200`` and ``mac_engine-1200`` (R62)
+   * - G-9. The tile's 550 ps boundary budget was not what the top used: in release 1.1 the top took 655.5 ps on the feeder to tile 3's weights and 672.9 ps on tile 7's NaN event, so a tile within its own budget could fail the top at 833.3 ps.
+     - medium
+     - The budgets are measured on the routed top at 833.3 ps (at most 554 ps into a tile and 480 ps out of one) and set to 600 and 520 ps at both grades, since the top's wires do not scale with the period (specification, section Tile boundary budgets).
+     - The tile's sign-off with the new budgets, the top's sign-off on the tile's views, and the flat check (R60, R62)
+   * - G-10. The plan's base of 3,395.7 um2 was not 1.1's cell area (3,374.2 um2), and with 1.1's fixed channel the engine's die held only to +0.21% of tile area, while the plan allowed 1.3%. Row snapping already took 0.37 of the half point.
+     - medium
+     - As G-1, with the channels derived from the fixed die, and the tile's outline sized so that the area of its rows, not the nominal square, gives 58%.
+     - The engine floorplan, ``make check-utilization`` and ``make check-channels`` (R61)
+   * - G-11. The locked bound on ``set_max_delay`` is 0.9375 ns, so a mode of the grade's configuration that lost the grade's period would pass with a 937.5 ps crossing bound.
+     - low
+     - A goal of ``max_delays_ns`` at most 0.8333 in ``mac_engine-1200``.
+     - The goal in ``mac_engine-1200`` (R62)
+   * - V-1. The views check passed ``--blocked`` with an empty list without judging anything.
+     - low
+     - The option needs at least one layer, and a call without one fails.
+     - ``make engine-views-check-fails`` (case ``views_nothing_blocked``)
+   * - V-2. The specification and the grid scripts' comments put the 16 um bump pads on M9, where the straps of the two rails alternate every 2.5 um, so such a pad would short VDD to VSS.
+     - low
+     - The specification, the grid script and the supply sources say what the integration notes say: pads on the Pad layer, with V9 cuts to their own rail's straps alone.
+     - ``make engine-bump-trial``

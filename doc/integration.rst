@@ -258,7 +258,7 @@ Supply
 
 The engine has one supply, ``VDD`` and ``VSS``. The top's grid has rails on M1 and M2, M5 and M6 straps for its own cells, M5 straps over the SRAMs' M4 supply pins, M7 straps down to the tiles' M6 supply pins, and an M8 and M9 mesh. The supply pins are the M9 straps, vertical over the whole height, 1.5 um wide and alternating between the rails every 2.5 um, so each rail repeats every 5 um (VSS at x = 6.25 + 5k um, VDD at x = 8.75 + 5k um). M8 has the same pitch and width. The straps are centred on the bump columns, and every 16 um pad lands on three straps of its own rail, except in the east column (x = 425 um), where the pads reach past the die edge and land on two.
 
-Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top's analysis places the VDD bumps at (25 + 50i, 25 + 50j) um from the engine's lower left corner and the VSS bumps 25 um north of them, so both rails have bumps over the SRAM column. The chip's bump map must match this, or the drop figures do not hold.
+Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on the Pad layer that reach their own rail's M9 straps through V9 cuts alone. The top's analysis places the VDD bumps at (25 + 50i, 25 + 50j) um from the engine's lower left corner and the VSS bumps 25 um north of them, so both rails have bumps over the SRAM column. The chip's bump map must match this, or the drop figures do not hold.
 
 The specification's static IR-drop limit of 3% per rail is divided between the levels. The top's share is measured from the bump pads, and the tile's from its own M6 supply pins, where its drop adds to that of the top.
 

@@ -26,6 +26,8 @@ The version field of ``ID`` gives the revision. Everything below holds for both 
      - 0x4D43_0702
      - ``STATUS.QUEUE_COUNT`` crosses into ``pclk`` in a code in which one bit changes per step, so a read never returns a count that the queue did not hold. Nothing else changes at the ports or in the registers.
 
+Release 2.0 is revision 2 (``ID`` 0x4D43_0702) in two speed grades, ``clk`` at 937.5 ps or at 833.3 ps (1.2 GHz). Nothing changes at the ports, in the registers or in the cycle behaviour between the grades or from release 1.1: every figure in cycles below, the read-to-update latency of 9 cycles among them, holds at both.
+
 Clocks and resets
 -----------------
 
@@ -37,7 +39,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Compute clock, 937.5 ps (1.0667 GHz). All ports other than APB are synchronous to it.
+     - Compute clock, 937.5 ps (1.0667 GHz), or 833.3 ps (1.2 GHz) in the 1.2 GHz grade. All ports other than APB are synchronous to it.
    * - ``rst_n``
      - in
      - Compute reset, active low, asynchronous pin. Synchronized inside by two flops.
@@ -283,7 +285,7 @@ For a step whose read address is registered at edge e:
    * - e+9
      - accumulator update
 
-The latency from read address to accumulator update is 9 cycles in every tile and both modes. If the last step of a pass is at edge e, the shadow registers take the accumulators at edge e+10, and result beat j (lane j) is driven from edge e+16+j (shadow 1, drain 4, tile output 1 and result register 1 cycle after the update). Beats 0 to L-1 of a pass are consecutive. With the engine idle and both banks loaded, a pass of length K >= L accepted at edge c drives beat 0 from edge c+K+16.
+The latency from read address to accumulator update is 9 cycles in every tile and both modes, at both speed grades. If the last step of a pass is at edge e, the shadow registers take the accumulators at edge e+10, and result beat j (lane j) is driven from edge e+16+j (shadow 1, drain 4, tile output 1 and result register 1 cycle after the update). Beats 0 to L-1 of a pass are consecutive. With the engine idle and both banks loaded, a pass of length K >= L accepted at edge c drives beat 0 from edge c+K+16.
 
 Arithmetic
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 Nantwich-MAC engine specification
 =================================
 
-The Nantwich-MAC engine is the INT16/FP16 multiply-accumulate array of the ADAS NPU, one of four identical engines in the SoC. It is built in ASAP7 and closes at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C. The top level ``mac_engine`` holds eight copies of one hardened tile ``mac_tile``, the ten buffer SRAMs (eight in the plan, ten at seven lanes), the operand feeders, the load, command and result ports and the APB register file.
+The Nantwich-MAC engine is the INT16/FP16 multiply-accumulate array of the ADAS NPU, one of four identical engines in the SoC. It is built in ASAP7 at SS, 0.63 V, 100 C, in two speed grades on one layout per level: the specification's 937.5 ps (1.0667 GHz), and 833.3 ps (1.2 GHz, the LPDDR5X-9600 data rate divided by eight) from release 2.0. The top level ``mac_engine`` holds eight copies of one hardened tile ``mac_tile``, the ten buffer SRAMs (eight in the plan, ten at seven lanes), the operand feeders, the load, command and result ports and the APB register file.
 
 The engine is output-stationary. Each tile takes one activation per step and keeps L accumulators (``LANES``, planned 6), one per lane. A pass of length K streams K steps through the array and leaves an 8 x L block of dot products in the accumulators, which the tiles then drain as one result packet. What is seen at the ports and registers is specified in the Interface specification.
 
@@ -155,16 +155,18 @@ Clocks, resets and modes
      - Period
      - Corners and margins
    * - ``clk``
-     - 937.5 ps
+     - 937.5 ps, or 833.3 ps in the 1.2 GHz grade
      - Setup at SS, 0.63 V, 100 C, hold at SS and FF, 5% OCV, uncertainty 30 ps setup and 8 ps hold
    * - ``pclk``
      - 5 ns
      - Asynchronous to ``clk``, same corners and margins
 
+Both grades share one set of constraints. They take the ``clk`` period from ``CLOCK_PERIOD_PS`` (937.5 when it is not set), the layouts are built with 833.3, and each sign-off configuration sets its own grade. Nothing else differs between the grades: port budgets, uncertainty and derates are given in picoseconds and stand at both.
+
 The constraints are split by mode:
 
-* ``func`` is normal operation with ``scan_en`` and ``scan_mode`` held low.
-* ``shift`` is scan shift. Both clocks run at 10 ns, and ``scan_en`` = ``scan_mode`` = 1 by case analysis.
+* ``func`` is normal operation with ``scan_en`` and ``scan_mode`` held low. ``scan_en`` is static here, because the scan protocol lowers it well ahead of the capture edge, so sign-off holds it at 0 by case analysis. The flow leaves it free, with four cycles of setup, so that the shift paths get hold repair.
+* ``shift`` is scan shift and capture at the test period. Both clocks run at 10 ns and ``scan_mode`` = 1 by case analysis. ``scan_en`` is left free, so the shift paths, the capture paths and the enable's own tree are all timed. The protocol changes ``scan_en`` at least 1 ns after a test clock edge and at least 3.75 ns before the next one, so its tree must settle within 3.75 ns at both levels (input delay 6.25 ns of the 10 ns period).
 
 The two clock domains meet only in ``mac_regs``:
 
@@ -172,6 +174,7 @@ The two clock domains meet only in ``mac_regs``:
 * A sticky-flag clear crosses into ``clk`` by a four-phase request and acknowledge. The ``clk`` side acts only on the rising edge of the request, so a ``presetn`` that drops the request clears nothing (DR-8).
 * A write to ``FLAGS`` holds ``apb_pready`` low until the handshake has returned to idle, so a second clear that follows at once runs a handshake of its own (R2-2).
 * The ``pclk`` synchronizer stages are not reset by ``presetn``, so the first read after its release shows the true status.
+* The constraints bound each path into a synchronizer's first stage by one ``clk`` period of the grade, not by a clock relation. ``STATUS.QUEUE_COUNT`` changes one bit per ``clk`` cycle, and it reads coherently only while its two bits reach the first stage within one period of each other (G-3).
 
 Both resets are asynchronous pins. Each is synchronized in its own domain by a two-flop synchronizer and then used as a synchronous reset. The clocks must run while a reset is asserted. The ready and valid outputs of each port are gated combinationally with their domain's synchronized reset, so no port completes a transfer while the logic behind it is in reset (R2-3). A reset of one domain clears only that domain. What each reset alone does, and when it acts, is in the Interface specification (section Clocks and resets).
 
@@ -250,7 +253,9 @@ With a tile of side a, the die is about
 
     H = 2a + 30 + 2 x 10 (north and south edge strips)
 
-which at a = 78 um gives 428 x 206 um. The two activation SRAMs and each weight bank (168 um each at L = 7) fit in that height. The placed top, with the routed tile of 80.27 um and channels of 10.4 um, is 429.4 x 211.7 um (run R03).
+which at a = 78 um gives 428 x 206 um. The two activation SRAMs and each weight bank (168 um each at L = 7) fit in that height. The placed top, with the routed tile of 80.27 um and channels of 10.4 um, is 429.408 x 211.68 um (run R03).
+
+From release 2.0 that die is fixed, so that the engine stays a drop-in for the chip floorplan at both grades. The tile channels take what the column, the east strip and the four tiles leave of the width, about 10.5 um. The floorplan fails when they would be narrower than 9.0 um, the width that a tile of 81.0 um leaves. 81.0 um is also the tallest tile that the height holds with the spine and bands, so a tile that fits one fits the other. At 58% that tile holds about 3,439 um2 of cells with scan flops (G-1, G-10).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -301,7 +306,7 @@ This leaves 28 ps of margin. An earlier split of 380 ps for the trunk and 180 ps
 Power
 -----
 
-Each rail is fed at bump pads on a 50 um array over the engine, with 16 um pads on M9. The top grid runs on M8 and M9, with M7 straps down to the tiles' M6 supply pins and M5 straps over the SRAMs' M4 pins. On M8 and M9 the straps are 1.5 um wide and alternate between the rails every 2.5 um, with the 1 um that the deck asks between long edges. Each rail therefore repeats every 5 um, a tenth of the bump pitch, and the M9 straps are centred on the bump columns, so every pad over the die lands on three straps of its own rail, and the pads of the east column, which overhang the die edge, on two (R26).
+Each rail is fed at bump pads on a 50 um array over the engine. The pads are 16 um squares on the Pad layer, each joined to its own rail's M9 straps by V9 cuts alone, because the M9 straps of the two rails alternate under every pad and a pad drawn on M9 would short them. The top grid runs on M8 and M9, with M7 straps down to the tiles' M6 supply pins and M5 straps over the SRAMs' M4 pins. On M8 and M9 the straps are 1.5 um wide and alternate between the rails every 2.5 um, with the 1 um that the deck asks between long edges. Each rail therefore repeats every 5 um, a tenth of the bump pitch, and the M9 straps are centred on the bump columns, so every pad over the die lies over three straps of its own rail, and the pads of the east column, which overhang the die edge, over two (R26).
 
 The static IR drop of the tile adds to that of the top grid at the tile's pins, so the specification's 3% per rail is divided between the levels:
 
@@ -340,19 +345,62 @@ Budgets
      - about 218,000
      - 8 x 26,000 in the tiles and about 10,000 of the top's own
 
-The SRAM figure rests on a typical-only model and is an estimate. The tile's constraints split each boundary path between the tile and the top to match the two wire budgets.
+The SRAM figure rests on a typical-only model and is an estimate.
+
+At 833.3 ps every stage loses 104.2 ps. The same derivation gives about 634 ps of logic per stage. Measured at sign-off on the layouts of release 2.0 (run R60), the tile's worst stages are the product's final addition, the drain's negation and the accumulate loop, and the top's worst paths are the load ports' inputs.
+
+Tile boundary budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile registers every port, so each boundary path has a part in the top (clock-to-output of a top register and buffered wire to the farthest tile, or from a tile back to a top register) and a part in the tile (buffering between the pin and the port register). The top's part is wire, which does not scale with the period, so its budget is the same at both grades. It was measured on the routed top at 833.3 ps (run R60) and rounded up with margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top's part, measured
+     - Budget for the top
+     - Left to the tile at 833.3 ps
+     - Tile's part, measured
+   * - Feeder to a tile's inputs (weights to tile 3 the worst)
+     - 554 ps
+     - 600 ps
+     - 203 ps
+     - 102 ps
+   * - A tile's outputs to the top's registers (results of tile 0, flags of tile 7)
+     - 480 ps
+     - 520 ps
+     - 283 ps
+     - 145 ps
+
+The figures left to the tile are the period less 30 ps of uncertainty and the top's budget. The tile's constraints give the top's budget as input and output delays, so a tile that meets its own sign-off leaves the top its part. In release 1.1 the budget was 550 ps both ways, which the top's real part exceeded on the weights (655.5 ps) and on the flags (672.9 ps) (G-9).
 
 ``LANES`` has the largest effect on size. We plan 6, and the specification accepts 5 to 7 after trial synthesis. At L = 7 each weight bank needs four SRAMs and the column grows. The decision will be recorded in ``runs/`` after the first synthesis.
 
 Levels and sign-off
 -------------------
 
-The engine is built and signed off at two levels, each with its own sign-off configuration under ``signoff/``:
+The engine is built and signed off at two levels:
 
 * ``mac_tile``, hardened once and placed eight times
 * ``mac_engine``, with the tiles as abstracts and the SRAMs by the kit's views
 
-The locked limits are in ``signoff/mac_tile.limits.toml`` and ``signoff/mac_engine.limits.toml``. The engine's testbench prints the throughput, the lane count and the read-to-update latency as figures for the sign-off goals.
+Each level has one layout and two sign-off configurations under ``signoff/``, one for each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Grade
+     - Goals beyond the locked limits
+   * - ``mac_tile``, ``mac_engine``
+     - 937.5 ps
+     - latency exactly 9 cycles; the tile's outline
+   * - ``mac_tile-1200``, ``mac_engine-1200``
+     - 833.3 ps
+     - period at most 0.8333 ns, setup and hold slack not negative, latency exactly 9 cycles; the top's crossing bounds at most 0.8333 ns
+
+Both configurations of a level include the same locked limits (``signoff/mac_tile.limits.toml``, ``signoff/mac_engine.limits.toml``) and the same description of the layout, bench and budgets (``signoff/mac_tile.design.toml``, ``signoff/mac_engine.design.toml``). The grade's configurations read a copy of the design file in which every bench run has ``+period_ns=0.8333``, so that the workload gives power and IR drop at 1.2 GHz (G-8). The engine's testbench prints the throughput, the lane count and the read-to-update latency as figures for the sign-off goals.
 
 The sign-off command does not judge everything across the hierarchy. The project's own scripts measure:
 

@@ -281,3 +281,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,443.75 tile die, 90,897 top die
      - r52_release_1_1.rst
+   * - R60
+     - tile, top
+     - c01e029
+     - revision 2 synthesized, placed and routed at 833.3 ps on the 1.1 floorplans; grade's sign-off timing and flat check
+     - +51.2 tile, +82.4 top, +48.3 flat
+     - 0
+     - +7.9 tile, +3.3 top, +7.2 flat
+     - 0
+     - not run
+     - 3,388.3 tile cells with scan flops
+     - r60_grade_first_data.rst
