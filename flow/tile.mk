@@ -93,6 +93,8 @@ tile-restart:
 # The full-adder cell is barred because synthesis built the multiplier's final
 # carry-propagate add as a ripple of them, which left 5 ps at placement. The
 # gate-level adder costs 11% more area and leaves about 50 ps.
+# From release 2.0 that add is a prefix adder in the RTL, and the bar was kept
+# without a trial of its removal.
 TILE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* FAx1*
 
 .PHONY: tile-synth

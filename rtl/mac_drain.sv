@@ -80,13 +80,28 @@ module mac_drain
   // MAGNITUDE AND INT32 SATURATION
   // An INT16 result rides in the low 32 bits of the magnitude and is later shifted by 48,
   // so the normalizer's top 32 bits carry it to the output stage.
+
+  // Negation inverts every bit above the lowest set bit. A prefix OR finds those
+  // bits in log depth, where a carry chain would ripple through all 80.
+  function automatic logic [ACC_BITS-1:0] ones_below(input logic [ACC_BITS-1:0] bits);
+    logic [ACC_BITS-1:0] found;
+    found = bits;
+    for (int level = 0; level < $clog2(ACC_BITS); level++) begin
+      for (int index = 0; index < ACC_BITS; index++) begin
+        if (index[level])
+          found[index] = found[index] | found[((index >> level) << level) - 1];
+      end
+    end
+    return {found[ACC_BITS-2:0], 1'b0};
+  endfunction
+
   logic                value_sign;
   logic [ACC_BITS-1:0] absolute;
   logic                fits_int32;
   logic [31:0]         int32_value;
 
   assign value_sign = value[ACC_BITS-1];
-  assign absolute = value_sign ? -value : value;
+  assign absolute = value ^ (ones_below(value) & {ACC_BITS{value_sign}});
   assign fits_int32 = &value[ACC_BITS-1:31] || !(|value[ACC_BITS-1:31]);
   assign int32_value = fits_int32 ? value[31:0] : {value_sign, {31{~value_sign}}};
 

@@ -168,8 +168,18 @@ module mac_lane
   logic        product_sign;
   logic        product_nan;
 
+  logic [33:0] product_d;
+
+  mac_prefix_adder #(.WIDTH(34)) u_product_adder (
+    .a        (partial_sum),
+    .b        ({partial_carry_high, 1'b0, partial_carry_5, 5'b0}),
+    .carry_in (1'b0),
+    .sum      (product_d),
+    .carry    ()
+  );
+
   always_ff @(posedge stage_clk[6]) begin
-    product <= partial_sum + {partial_carry_high, 1'b0, partial_carry_5, 5'b0};
+    product <= product_d;
     product_shift <= partial_shift;
     product_sign <= partial_sign;
     product_nan <= partial_nan;
@@ -195,28 +205,47 @@ module mac_lane
   end
 
   // SIGNED ADDEND
+  // A negative addend is held as its ones' complement with addend_carry set, and
+  // the accumulator's carry input completes the negation. Only FP16 addends are
+  // negative, and their magnitude stays below 2^72, so the negation never wraps.
   logic [ACC_BITS-1:0] extended;
 
   assign extended = {addend_mode ? 8'b0 : {8{aligned[71]}}, aligned};
 
-  logic [ACC_BITS-1:0] addend;
+  logic [ACC_BITS-1:0] addend_ones;    // ones' complement when negative
+  logic                addend_carry;
   logic                addend_nan;
 
   always_ff @(posedge stage_clk[8]) begin
-    addend <= (extended ^ {ACC_BITS{aligned_sign}}) + ACC_BITS'(aligned_sign);
+    addend_ones <= extended ^ {ACC_BITS{aligned_sign}};
+    addend_carry <= aligned_sign;
     addend_nan <= aligned_nan;
   end
 
   // ACCUMULATOR
+  // A restart adds the addend to zero. Saturation takes its sign from the addend
+  // rather than from the sum, because both operands have the same sign whenever
+  // the sum overflows, and the select then waits for the carries alone.
   logic [ACC_BITS-1:0] acc;
   logic                acc_nan;
-  logic [ACC_BITS:0]   total;
+  logic [ACC_BITS-1:0] acc_operand;
+  logic [ACC_BITS-1:0] total;
+  logic [ACC_BITS:0]   total_carry;
   logic                overflow;
   logic [ACC_BITS-1:0] saturated;
 
-  assign total = {addend[ACC_BITS-1], addend} + {acc[ACC_BITS-1], acc};
-  assign overflow = total[ACC_BITS] ^ total[ACC_BITS-1];
-  assign saturated = overflow ? {total[ACC_BITS], {(ACC_BITS-1){~total[ACC_BITS]}}} : total[ACC_BITS-1:0];
+  assign acc_operand = acc & {ACC_BITS{!restart}};
+
+  mac_prefix_adder #(.WIDTH(ACC_BITS)) u_acc_adder (
+    .a        (addend_ones),
+    .b        (acc_operand),
+    .carry_in (addend_carry),
+    .sum      (total),
+    .carry    (total_carry)
+  );
+
+  assign overflow = total_carry[ACC_BITS] ^ total_carry[ACC_BITS-1];
+  assign saturated = overflow ? {addend_ones[ACC_BITS-1], {(ACC_BITS-1){!addend_ones[ACC_BITS-1]}}} : total;
 
   always_ff @(posedge stage_clk[9]) begin
     if (reset) begin
@@ -224,7 +253,7 @@ module mac_lane
       acc_nan <= 1'b0;
       acc_overflow <= 1'b0;
     end else if (restart) begin
-      acc <= addend;
+      acc <= total;
       acc_nan <= addend_nan;
       acc_overflow <= 1'b0;
     end else begin

@@ -253,8 +253,20 @@ module mac_regs
     preset_seen <= preset_sampled;
   end
 
+  // A random power-up state can hold a code that no queue count gives, so this
+  // check also waits for the first reset of the clk domain.
+  logic reset_sampled = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_seen <= reset_sampled;
+  end
+
   // The queue's code crosses into pclk with one bit changing per clk cycle.
-  assert property (@(posedge clk) !$isunknown($past(status_q[3:2])) |-> $countones(status_q[3:2] ^ $past(status_q[3:2])) <= 1)
+  assert property (@(posedge clk) disable iff (!reset_seen) !$isunknown($past(status_q[3:2]))
+                   |-> $countones(status_q[3:2] ^ $past(status_q[3:2])) <= 1)
     else $error("queue code changed by two bits in one clk cycle");
   assert property (@(posedge pclk) disable iff (!preset_seen || preset !== 1'b0) clear_request && $past(clear_request) |-> $stable(clear_mask))
     else $error("clear mask changed while the request is high");

@@ -24,6 +24,15 @@ output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# The scan protocol changes scan_en at least 1 ns after a test clock edge and
+# at least 3.75 ns ahead of the next one, so that its tree settles in time.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [1.0, 6.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

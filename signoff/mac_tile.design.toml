@@ -18,6 +18,15 @@ output_ns = [0.0, 0.52]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# The scan protocol changes scan_en at least 1 ns after a test clock edge and
+# at least 3.75 ns ahead of the next one, so that its tree settles in time.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [1.0, 6.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -54,9 +63,9 @@ min = 9
 max = 9
 
 # OUTLINE
-# Release 1.1's outline, 58% of its synthesized cell area with scan flops,
-# until the RTL freeze of release 2.0 fixes the outline anew.
+# Fixed at release 2.0's RTL freeze: 58% utilization of the rows by the
+# synthesized cell area with scan flops gives a 79.328 um square.
 [[goal]]
 figure = "die_area_um2"
-min = 6443.0
-max = 6444.5
+min = 6292.0
+max = 6293.5

@@ -3,6 +3,7 @@ rtl/mac_sync.sv
 rtl/mac_clock_gate.sv
 rtl/mac_sram_256x128.sv
 rtl/mac_sram_256x32.sv
+rtl/mac_prefix_adder.sv
 rtl/mac_lane.sv
 rtl/mac_drain.sv
 rtl/mac_tile.sv

@@ -36,12 +36,13 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # channel for the result register. The column holds an activation SRAM
 # (16.72), the load channel for the load FIFOs and SRAM input muxes, the two
 # weight banks back to back (2 x 8.36) and the feeder channel, about 60 in
-# all. The tile channels take what the tiles leave of the width, and hold
-# supply straps and filler rows. They must stay within the 12 allowed and at
-# least 9.0, the width that an 81.0 tile leaves, the tallest that the height
-# holds; a tile that needs more fails the floorplan. From south to north the
-# die holds a band, the south tile row, the 30 um spine, the north tile row
-# and a band.
+# all. The tile channels take what the tiles leave of the width, up to 11.0,
+# so that the tiles' 0.432 placement step keeps every channel within the 12
+# allowed, and the east channel takes the rest. They hold supply straps and
+# filler rows, and must be at least 9.0 wide, the width that an 81.0 tile
+# leaves, the tallest that the height holds; a tile that needs more fails the
+# floorplan. From south to north the die holds a band, the south tile row,
+# the 30 um spine, the north tile row and a band.
 ENGINE_DIE := 429.408 211.68
 ENGINE_MARGIN = 1.08
 ENGINE_LOAD_CHANNEL = 14.04
@@ -50,6 +51,7 @@ ENGINE_EAST_CHANNEL = 14.04
 ENGINE_BAND = 8.64
 ENGINE_SPINE = 30.24
 ENGINE_TILE_CHANNEL_MIN = 9.0
+ENGINE_TILE_CHANNEL_MAX = 11.0
 lef_size = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(1))
 ENGINE_TILE_SIZE := $(call lef_size,$(ENGINE_TILE_LEF))
 ENGINE_ACT_SIZE := $(call lef_size,$(SRAM_DIR)/lef/fakeram_256x128.lef)
@@ -57,10 +59,12 @@ ENGINE_WGT_SIZE := $(call lef_size,$(SRAM_DIR)/lef/fakeram7_256x32.lef)
 ENGINE_TILE_CHANNEL := $(shell awk -v die="$(ENGINE_DIE)" -v tile_w=$(word 1,$(ENGINE_TILE_SIZE)) \
     -v act_w=$(word 1,$(ENGINE_ACT_SIZE)) -v wgt_w=$(word 1,$(ENGINE_WGT_SIZE)) \
     -v margin=$(ENGINE_MARGIN) -v load=$(ENGINE_LOAD_CHANNEL) -v feed=$(ENGINE_FEED_CHANNEL) \
-    -v east=$(ENGINE_EAST_CHANNEL) 'function up(v, s) { return s * int(v / s + 0.999) } BEGIN { \
+    -v east=$(ENGINE_EAST_CHANNEL) -v widest=$(ENGINE_TILE_CHANNEL_MAX) \
+    'function up(v, s) { return s * int(v / s + 0.999) } BEGIN { \
         split(die, size, " "); \
         column = act_w + load + 2 * wgt_w + feed; \
         channel = (size[1] - margin - east - up(margin + column, 0.432) - 4 * tile_w) / 3; \
+        if (channel > widest) channel = widest; \
         printf "%.3f", int(channel * 1000) / 1000 }')
 export DIE_AREA = 0 0 $(ENGINE_DIE)
 export CORE_AREA = $(ENGINE_MARGIN) $(ENGINE_MARGIN) \

@@ -32,12 +32,13 @@ export SCAN_NOT_LAST = *sync*stage1*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze. The synthesized cells with scan flops
-# at the specification's 58% gave a square core of 76.27 um, and a 2 um
+# The outline was fixed anew at release 2.0's RTL freeze. The synthesized
+# cells with scan flops (3,278.3 um2) fill 58% of the core's rows, which snap
+# to the site and row grid inside a square core of 75.328 um, and a 2 um
 # margin gives the die. It is set here, not derived again from the netlist,
 # so that a change of synthesis settings cannot move it.
-export DIE_AREA = 0 0 80.273 80.273
-export CORE_AREA = 2 2 78.273 78.273
+export DIE_AREA = 0 0 79.328 79.328
+export CORE_AREA = 2 2 77.328 77.328
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mac_tile/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/mac_tile/pins.tcl
 export TILE_PIN_MARGIN_UM = 3

@@ -1,6 +1,7 @@
 rtl/mac_pkg.sv
 rtl/mac_sync.sv
 rtl/mac_clock_gate.sv
+rtl/mac_prefix_adder.sv
 rtl/mac_lane.sv
 rtl/mac_drain.sv
 rtl/mac_tile.sv
