@@ -103,8 +103,8 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
      - ``make crossing-check-gates`` and ``make crossing-check-gates-fails`` (R51, R52)
    * - G-1. The tile's outline is fixed anew at 58% of 2.0's synthesized area, and the engine's die followed the tile's size, so a tile grown by the new adders moves the engine's outline, which must stay 429.408 x 211.68 um. The utilization check allowed a whole point.
      - high
-     - The engine's die is fixed at release 1.1's figures. The tile channels take what the tiles leave of the width, and the floorplan fails when they would be narrower than 9.0 um, the width that an 81.0 um tile leaves, the tallest the height holds. The utilization check allows half a point. The synthesized area is reported at each synthesis.
-     - The engine floorplan and ``make check-utilization`` with their bad inputs (R60, R61)
+     - The engine's die is fixed at release 1.1's figures. The tile channels take what the tiles leave of the width, and the floorplan fails when they would be narrower than 9.5 um, the width that an 81.0 um tile leaves, the tallest the height holds. The utilization check allows half a point. The synthesized area is reported at each synthesis.
+     - ``make engine-floorplan-limits`` (a tile of 81.0 um must pass the engine's floorplan, one of 81.1 um must fail it) and ``make check-utilization`` with its bad input (R61, R62)
    * - G-2. ``wgt_tready`` read +74.0 ps flat at 937.5 ps on release 1.1, so -30.2 ps at 833.3 ps, though sign-off with the tile's abstracts read +105.6 ps.
      - medium
      - The flat check times the port budgets at the grade's period on every routed pair of layouts.

@@ -255,7 +255,7 @@ With a tile of side a, the die is about
 
 which at a = 78 um gives 428 x 206 um. The two activation SRAMs and each weight bank (168 um each at L = 7) fit in that height. The placed top, with the routed tile of 80.27 um and channels of 10.4 um, is 429.408 x 211.68 um (run R03).
 
-From release 2.0 that die is fixed, so that the engine stays a drop-in for the chip floorplan at both grades. The tile channels take what the column, the east strip and the four tiles leave of the width, about 10.5 um. The floorplan fails when they would be narrower than 9.0 um, the width that a tile of 81.0 um leaves. 81.0 um is also the tallest tile that the height holds with the spine and bands, so a tile that fits one fits the other. At 58% that tile holds about 3,439 um2 of cells with scan flops (G-1, G-10).
+From release 2.0 that die is fixed, so that the engine stays a drop-in for the chip floorplan at both grades. The tile channels take what the column, the east strip and the four tiles leave of the width, up to 11.0 um, so that the tiles' 0.432 um placement step keeps every channel within the specification's 12 um, and the east strip takes the rest. With release 2.0's tile of 79.328 um they are at that cap. The floorplan fails when they would be narrower than 9.5 um, the width that a tile of 81.0 um leaves. 81.0 um is also the tallest tile that the height holds with the spine and bands, so a tile that fits one fits the other. At 58% that tile holds about 3,439 um2 of cells with scan flops (G-1, G-10).
 
 .. list-table:: Pins by edge
    :header-rows: 1

@@ -366,6 +366,28 @@ engine-floorplan-check-fails:
 	! python3 scripts/check_floorplan.py top --def $(ENGINE_BUILD)/bad/3_place.def --config $(ENGINE_CONFIG) \
 		--lef $(ENGINE_CHECK_LEFS)
 
+# FLOORPLAN LIMITS
+# The die is fixed, so the floorplan must take a tile of 81.0 um, the tallest
+# that the height holds, and refuse one of 81.1 um. Each runs the floorplan
+# stage alone in a folder of its own, with a copy of the tile's LEF resized.
+ENGINE_LIMITS := $(ENGINE_BUILD)/floorplan_limits
+
+# $(call engine_floorplan_trial,SIDE): one shell command
+engine_floorplan_trial = rm -rf $(ENGINE_LIMITS)/$(1) && mkdir -p $(ENGINE_LIMITS)/$(1)/flow/results/asap7/$(ENGINE)/base && \
+    awk '$$1 == "SIZE" { $$2 = "$(1)"; $$4 = "$(1)" } { print }' $(ENGINE_TILE_LEF) > $(ENGINE_LIMITS)/$(1)/mac_tile.lef && \
+    cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_LIMITS)/$(1)/flow/results/asap7/$(ENGINE)/base/ && \
+    $(ENGINE_FLOW) WORK_HOME=$(CURDIR)/$(ENGINE_LIMITS)/$(1)/flow \
+    ENGINE_TILE_LEF=$(CURDIR)/$(ENGINE_LIMITS)/$(1)/mac_tile.lef \
+    -o $(CURDIR)/$(ENGINE_LIMITS)/$(1)/flow/results/asap7/$(ENGINE)/base/1_2_yosys.v \
+    -o $(CURDIR)/$(ENGINE_LIMITS)/$(1)/flow/results/asap7/$(ENGINE)/base/1_2_yosys.sdc floorplan > $(ENGINE_LIMITS)/$(1)/floorplan.log 2>&1
+
+.PHONY: engine-floorplan-limits
+engine-floorplan-limits: $(ENGINE_PLACED)
+	$(call engine_floorplan_trial,81.0) || { tail -20 $(ENGINE_LIMITS)/81.0/floorplan.log; exit 1; }
+	grep -h "^floorplan: tiles from" $(ENGINE_LIMITS)/81.0/floorplan.log
+	if $(call engine_floorplan_trial,81.1); then echo "a tile of 81.1 um passed the floorplan"; exit 1; fi
+	grep -h "floorplan: tiles of 81.100 um leave channels" $(ENGINE_LIMITS)/81.1/floorplan.log
+
 # CI
 .PHONY: ci-engine
 ci-engine:

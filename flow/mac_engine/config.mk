@@ -39,7 +39,7 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # all. The tile channels take what the tiles leave of the width, up to 11.0,
 # so that the tiles' 0.432 placement step keeps every channel within the 12
 # allowed, and the east channel takes the rest. They hold supply straps and
-# filler rows, and must be at least 9.0 wide, the width that an 81.0 tile
+# filler rows, and must be at least 9.5 wide, the width that an 81.0 tile
 # leaves, the tallest that the height holds; a tile that needs more fails the
 # floorplan. From south to north the die holds a band, the south tile row,
 # the 30 um spine, the north tile row and a band.
@@ -50,7 +50,7 @@ ENGINE_FEED_CHANNEL = 12.96
 ENGINE_EAST_CHANNEL = 14.04
 ENGINE_BAND = 8.64
 ENGINE_SPINE = 30.24
-ENGINE_TILE_CHANNEL_MIN = 9.0
+ENGINE_TILE_CHANNEL_MIN = 9.5
 ENGINE_TILE_CHANNEL_MAX = 11.0
 lef_size = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(1))
 ENGINE_TILE_SIZE := $(call lef_size,$(ENGINE_TILE_LEF))

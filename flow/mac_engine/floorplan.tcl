@@ -31,6 +31,12 @@ lassign [master_size mac_tile] tile_w tile_h
 lassign [master_size fakeram_256x128] act_w act_h
 lassign [master_size fakeram7_256x32] wgt_w wgt_h
 
+# The die is fixed, so a tile that grows narrows the channels between tiles.
+if {$::env(ENGINE_TILE_CHANNEL) < $::env(ENGINE_TILE_CHANNEL_MIN)} {
+    error "floorplan: tiles of [format %.3f $tile_w] um leave channels of $::env(ENGINE_TILE_CHANNEL) um,\
+        less than the $::env(ENGINE_TILE_CHANNEL_MIN) um minimum"
+}
+
 # GRID
 # Tiles go on a 0.432 um step in x, where sites and the M3 and M5 tracks meet,
 # so the tile's own tracks line up with ours, and on row edges in y. SRAMs go
@@ -120,8 +126,8 @@ block_seam $block $tech [expr {$bank0_x + $wgt_w}] $wgt_y $bank1_x \
     [expr {$wgt_y + ($bank_srams - 1) * $wgt_pitch + $wgt_h}]
 
 # CHECKS
-# Every macro must be fixed inside the core, and the tile channels must stay
-# within 12 um and at least as wide as the configuration's minimum.
+# Every macro must be fixed inside the core, and the widest tile channel must
+# stay within 12 um.
 foreach inst [concat $tiles $act_srams $wgt_srams] {
     set box [[$block findInst $inst] getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
@@ -146,10 +152,6 @@ foreach row_y [list $north_y $south_y] {
 }
 if {$widest > 12.0} {
     error "floorplan: a tile channel of [format %.3f $widest] um exceeds 12 um"
-}
-if {$::env(ENGINE_TILE_CHANNEL) < $::env(ENGINE_TILE_CHANNEL_MIN)} {
-    error "floorplan: tiles of [format %.3f $tile_w] um leave channels of $::env(ENGINE_TILE_CHANNEL) um,\
-        less than the $::env(ENGINE_TILE_CHANNEL_MIN) um minimum"
 }
 puts "floorplan: tiles from x [format %.3f $tiles_x], channel $::env(ENGINE_TILE_CHANNEL) um, widest [format %.3f $widest] um,\
     spine centre y [format %.3f $spine_y]"
