@@ -44,6 +44,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan, and the chains are stitched after global placement"
 
+# A directed bench of the drain's FP16 negation on negative sums with long
+# runs of zero bits, which the top's bench does not reach (R62). It counts for
+# coverage and mutants.
+[[extra_bench]]
+top = "mac_tile_drain_tb"
+files = ["tests/drain/mac_tile_drain_tb.sv"]
+
 # The tile's bench is the top's, whose RTL holds the buffer SRAMs.
 [[macro]]
 name = "fakeram_256x128"
