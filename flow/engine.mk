@@ -359,12 +359,18 @@ engine-floorplan-check:
 	python3 scripts/check_floorplan.py top --def $(ENGINE_PLACED_DEF) --config $(ENGINE_CONFIG) \
 		--lef $(ENGINE_CHECK_LEFS)
 
-# A copy of the placed DEF with the north row of tiles mirrored must fail.
+# A copy of the placed DEF with the north row of tiles mirrored, and one with
+# the die 1.296 um wider, must each fail.
 engine-floorplan-check-fails:
 	mkdir -p $(ENGINE_BUILD)/bad
 	sed '/mac_tile/s/ N ;/ FS ;/' $(ENGINE_PLACED_DEF) > $(ENGINE_BUILD)/bad/3_place.def
 	! python3 scripts/check_floorplan.py top --def $(ENGINE_BUILD)/bad/3_place.def --config $(ENGINE_CONFIG) \
 		--lef $(ENGINE_CHECK_LEFS)
+	sed 's/^DIEAREA ( 0 0 ) ( 429408 211680 )/DIEAREA ( 0 0 ) ( 430704 211680 )/' $(ENGINE_PLACED_DEF) > $(ENGINE_BUILD)/bad/wide.def
+	python3 scripts/check_floorplan.py top --def $(ENGINE_BUILD)/bad/wide.def --config $(ENGINE_CONFIG) \
+		--lef $(ENGINE_CHECK_LEFS) | grep "FAIL\|outline"; \
+	! python3 scripts/check_floorplan.py top --def $(ENGINE_BUILD)/bad/wide.def --config $(ENGINE_CONFIG) \
+		--lef $(ENGINE_CHECK_LEFS) > /dev/null
 
 # FLOORPLAN LIMITS
 # The die is fixed, so the floorplan must take a tile of 81.0 um, the tallest

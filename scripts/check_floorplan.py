@@ -5,7 +5,8 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-TILE_DIE_AREA = "0 0 80.273 80.273"   # frozen at RTL freeze
+TILE_DIE_AREA = "0 0 79.328 79.328"   # frozen at release 2.0's RTL freeze
+TOP_DIE_UM = (429.408, 211.68)        # release 1.1's outline, kept for the chip floorplan
 PLACED_UTILIZATION = (0.56, 0.66)   # outline at 58%, plus taps and repair buffers
 TILE_PIN_LAYERS = {"M3", "M5"}
 TILE_TOP_LAYER = "M6"
@@ -216,8 +217,8 @@ def check_chains(design, settings, faults):
         found = []
         for owner, pin in loads[net]:
             master = design.components.get(owner, {}).get("master", "")
-            if master.startswith(("BUF", "HB", "INV")) and pin == "A":
-                found.extend(sinks(driven[(owner, "Y")], inverted != master.startswith("INV")))
+            if master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A":
+                found.extend(sinks(driven[(owner, "Y")], inverted != master.startswith(("INV", "CKINV"))))
             elif owner == "PIN" and design.pins[Def.unescape(pin)]["direction"] == "INPUT":
                 continue
             else:
@@ -279,6 +280,8 @@ def lanes():
 def check_top(design, settings, macros, faults):
     left, bottom, right, top = design.die
     parts = design.components
+    if abs(right - left - TOP_DIE_UM[0]) > 0.001 or abs(top - bottom - TOP_DIE_UM[1]) > 0.001:
+        faults.append(f"outline: {right - left:.3f} x {top - bottom:.3f} um, not {TOP_DIE_UM[0]} x {TOP_DIE_UM[1]}")
 
     def of_master(prefix):
         return sorted(((name, part) for name, part in parts.items() if part["master"].startswith(prefix)),
