@@ -99,6 +99,20 @@ from = ["presetn"]
 modes = ["func"]
 reason = "asynchronous pin, taken through a two-flop synchronizer in the pclk domain and used as a synchronous reset"
 
+# In shift mode scan_en is free, so the reset pins reach their synchronizers
+# as in function mode. Scan patterns hold both resets released.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "asynchronous pin, taken through its two-flop synchronizer in the clk domain, which test patterns keep released"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["shift"]
+reason = "asynchronous pin, taken through its two-flop synchronizer in the pclk domain, which test patterns keep released"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.status_q", "u_regs.flags", "u_regs.clear_ack"]
