@@ -50,6 +50,13 @@ lef = "build/engine/tile/mac_tile.lef"
 gds = "build/mac_tile/final/mac_tile.gds"
 lib = { slow = "build/engine/tile/mac_tile_slow.lib", typical = "build/engine/tile/mac_tile_typical.lib", fast = "build/engine/tile/mac_tile_fast.lib" }
 
+# A directed bench of the accumulators' saturation both ways and of the
+# drain's FP16 negation in every tile, which the top's bench does not reach
+# (R62). It counts for coverage and mutants.
+[[extra_bench]]
+top = "mac_engine_arith_tb"
+files = ["tests/engine/mac_engine_arith_tb.sv"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
