@@ -22,6 +22,53 @@ For integration:
 * The new cells are combinational and lie between existing flops, so the scan chains, their order and their lengths are unchanged, and no new flop needs scan. Test patterns made for release 1.0 shift the same way, but the values captured from the status register, the read data and the ID decode differ.
 * The engine's LEF now leaves M9 open over the supply straps, where the bump pads land (see Abstract).
 
+Release 2.0 and the 1.2 GHz grade
+---------------------------------
+
+Release 2.0 is revision 2 (``ID`` 0x4D43_0702) in two speed grades on one layout per level: ``clk`` at the specification's 937.5 ps, or at 833.3 ps (1.2 GHz, the LPDDR5X-9600 data rate divided by eight). Figures of release 2.0 in this section come from the sign-off runs of its layouts (R62). The sections after it give release 1.1's figures, measured on its own layouts, wherever they are not restated here.
+
+For software, nothing changes from release 1.1: the same registers, the same cycle behaviour at every port, and the same read-to-update latency of 9 cycles at both grades.
+
+For integration:
+
+* The engine's outline (429.408 x 211.68 um), its pins, their edges, layers and order, the clock pin at the northeast corner, the bump sites and the supply straps are those of release 1.1, so a chip floorplan made for it holds. The tile inside is new (79.328 um square, against 80.273 um) and the engine's own placement and routing are new, so GDS, netlists, SPEF and timing views must all be taken from release 2.0.
+* The chip picks the grade by its clock. The hand-off has an SDC for each level, mode and grade (``mac_engine_833.3.sdc``, ``mac_engine_shift_833.3.sdc`` and the same for 937.5 and for the tile), each of which sets ``CLOCK_PERIOD_PS`` and reads the level's own constraints. The constraints at both grades differ only in the ``clk`` period and in the crossing bounds, which are one ``clk`` period of the grade. The port budgets stand in picoseconds at both grades, so at 833.3 ps the engine's own part of each port path is 104 ps shorter than at 937.5 ps.
+* The Liberty views are the same for both grades, because their arcs do not depend on the period. The chip times the engine with the grade's clock.
+* The scan enable must change at least 1 ns after a test clock edge and at least 3.75 ns before the next one (see Scan). In function mode it must be held low.
+* Power rises with the clock. Sign-off's workload on the routed engine at 833.3 ps gives 161.2 mW at TT, with the tiles at 12.5 mW each, and the same double count of the SRAMs as at 937.5 ps (see Supply). The static drop at that power is 1.19% (8.3 mV) in the top, against its 2.0% share, and 0.24% (1.7 mV) in the tile, against 1.0%.
+
+.. list-table:: Release 2.0 at sign-off, R62
+   :header-rows: 1
+
+   * - Figure
+     - Tile at 937.5 ps
+     - Tile at 833.3 ps
+     - Top at 833.3 ps
+   * - Setup slack at SS
+     - +157.7 ps
+     - +53.5 ps
+     - +94.6 ps
+   * - Hold slack at FF
+     - +8.4 ps
+     - +8.4 ps
+     - +0.6 ps
+   * - Clock insertion of the level's own flops, mean
+     - 165.2 ps
+     - 165.2 ps
+     - 377.8 ps
+   * - Clock skew of the level's own flops
+     - 10.5 ps
+     - 10.5 ps
+     - 16.4 ps
+   * - Power at TT on the workload
+     - 11.1 mW
+     - 12.5 mW
+     - 161.2 mW
+   * - Static IR drop, worst rail
+     - 0.21%
+     - 0.24%
+     - 1.19%
+
 Pins
 ----
 
@@ -248,7 +295,7 @@ Shift and capture:
 * ``scan_mode`` is held high for the whole test. While it is high the SRAMs are neither read nor written, so scan never disturbs the buffers. The SRAMs are not covered by the chains.
 * Shift runs with ``scan_en`` high on both clocks at 10 ns. The longest chain needs 2,023 shift cycles. ``scan_en`` is also the test enable of every clock gate, so every flop shifts.
 * Capture runs with ``scan_en`` low, so that each clock gate follows its functional enable. The two domains meet only through synchronizers, so the pattern generator should pulse ``clk`` and ``pclk`` in separate capture cycles or mask the synchronizers' first stages.
-* ``scan_en`` reaches every flop and tile through a large tree, so the constraints time it into ``clk`` with a setup of four cycles. Every change of ``scan_en`` must therefore come at least four ``clk`` periods (3.75 ns) before the next clock edge. It falls at least 3.75 ns before the capture edge and rises at least 3.75 ns before the first shift edge after the capture, which a pause of the test clock provides. The scan check runs this sequence on the routed netlists and fails on any clock edge that comes sooner.
+* ``scan_en`` reaches every flop and tile through a large tree. From release 2.0 the shift mode's constraints time that tree at both levels to settle within 3.75 ns, so every change of ``scan_en`` must come at least 1 ns after a test clock edge and at least 3.75 ns before the next one, at either speed grade. It falls at least 3.75 ns before the capture edge and rises at least 3.75 ns before the first shift edge after the capture, which a pause of the test clock provides. The scan check runs this sequence on the routed netlists and fails on any clock edge that comes sooner. In release 1.1 the same 3.75 ns came from four ``clk`` cycles of setup in the flow's constraints, which sign-off did not time.
 * In functional operation the test controller must hold ``scan_en`` and ``scan_mode`` low.
 
 The scan check shifts a pattern through every chain of the routed netlists, drops ``scan_en`` for one capture pulse of each clock, and shifts a second pattern in while the first is unloaded. It compares the shifted patterns only. The captured values are not predicted, and no test pattern generation has been run.
@@ -326,7 +373,7 @@ Hand-off views
      - The project's constraints
      - The port budgets source the sign-off command's helper for the mean clock arrival, which a chip flow must supply or replace by the figures above.
 
-The engine's views take the function-mode constraints as the flow reads them, with ``scan_en`` and ``scan_mode`` free, so they carry arcs for both enables. The views leave out exceptions with ``-to`` or ``-through``, so ``scan_en`` is timed there in one ``clk`` cycle and the chip's constraints must carry its four-cycle setup. The inputs that the Interface specification has the engine ignore (``cmd_data[63:14]``, ``wgt_tdata[127:112]``, ``apb_paddr[1:0]``, ``apb_pstrb[3:1]``, ``apb_pwdata[31:6]``) are read by no register and have no arcs.
+The engine's views take the function-mode constraints as the flow reads them, with ``scan_en`` and ``scan_mode`` free, so they carry arcs for both enables. The views leave out exceptions with ``-to`` or ``-through``, so ``scan_en`` is timed there in one ``clk`` cycle, and the chip's constraints must time it as the engine's shift mode does, settling within 3.75 ns. The inputs that the Interface specification has the engine ignore (``cmd_data[63:14]``, ``wgt_tdata[127:112]``, ``apb_paddr[1:0]``, ``apb_pstrb[3:1]``, ``apb_pwdata[31:6]``) are read by no register and have no arcs.
 
 The checks of the engine's views (R52) found the LEF's 715 signal pins on their edges and layers, the clock pin 7.0 um from the northeast corner, both supplies on M9 (84 ``VDD`` and 85 ``VSS`` shapes) under no obstruction, and M1 to M8 blocked. Each Liberty view loads into the timer with the LEF's 715 signal pins, times every pin but the 97 unread inputs, and is faster than the corner before it. At SS, with zero input slew and 4 fF on every output, the view gives 481.0 ps (early) and 499.4 ps (late) from ``clk`` to ``res_tdata[0]``, and at most 627.6 ps to any result output.
 

@@ -292,3 +292,25 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - not run
      - 3,388.3 tile cells with scan flops
      - r60_grade_first_data.rst
+   * - R61
+     - tile
+     - 5c8f962
+     - restructured arithmetic, release 2.0 RTL freeze, tile routed at 833.3 ps on its new outline; grade's sign-off timing
+     - +53.5
+     - 0
+     - +8.4
+     - 0
+     - not run
+     - 3,278.3 cells with scan flops, 6,292.9 die
+     - r61_tile_arithmetic.rst
+   * - R62
+     - tile, top
+     - 801fc70
+     - whole sign-off of both layouts by all four configurations, with records
+     - +53.5 tile, +94.6 top at 833.3 ps
+     - 0
+     - +8.4 tile, +0.6 top
+     - 0
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r62_grade_signoff.rst
