@@ -46,6 +46,9 @@ Units
    * - ``mac_lane``
      - tile
      - Operand decode, the 17x17 multiplier, alignment, sign, 80-bit accumulate and saturate, NaN flag, shadow register
+   * - ``mac_prefix_adder``
+     - tile
+     - Parallel-prefix (Sklansky) adder with a carry input and every carry out, for the product's final addition and the accumulator
    * - ``mac_drain``
      - tile
      - One per tile. Steps through the L shadow registers and converts each to FP16 or saturates it to INT32
@@ -87,6 +90,8 @@ Both modes use one signed 17x17 multiplier per lane. An INT16 operand is sign-ex
 The accumulator is 80 bits wide. In FP16 mode its LSB weighs 2^-40. The largest FP16 product has a significand product just under 2^22 and a left shift of 50, so it is just under 2^72 LSBs. That leaves seven bits of headroom below the saturation limit at 2^79.
 
 The exact rules for flushing, NaN handling, truncation, saturation and the drain's rounding are in the Interface specification (section Arithmetic and section Results). The reference model in ``model/`` implements them.
+
+From release 2.0 the carries are built in the RTL rather than left to synthesis (run R61). The product's final addition and the accumulator use a parallel-prefix adder. A negative addend is held as its ones' complement with a carry bit, which the accumulator adds through its carry input, so no lane has an 80-bit incrementer. The sum saturates when the carries into and out of bit 79 differ, and the saturated value takes its sign from the addend, since both operands share a sign whenever the sum overflows. The drain's negation of a negative sum inverts every bit above its lowest set bit, which a prefix OR finds in log depth.
 
 Pipeline and latency
 --------------------
@@ -210,7 +215,7 @@ The tile is square, and its side follows from its cell area at the specification
 
     a = sqrt(A_cells / 0.58)
 
-The plan's estimate was about 26,000 cells and 3,300 to 3,700 um2 of cell area including scan flops, which gives 75.4 to 79.9 um. Trial synthesis gave fewer cells than planned at every lane count, so ``LANES`` is 7, the value nearest the planned size (run R01). At RTL freeze (commit 5f6c6c9) the tile synthesizes to 21,617 cells and 3,374 um2 of cell area with scan flops, so the core is 76.3 um square at 58% and the die, with its margins for the grid and pins, 80.27 um square (runs R12 and R15). This outline is fixed.
+The plan's estimate was about 26,000 cells and 3,300 to 3,700 um2 of cell area including scan flops, which gives 75.4 to 79.9 um. Trial synthesis gave fewer cells than planned at every lane count, so ``LANES`` is 7, the value nearest the planned size (run R01). At release 1.0's RTL freeze (commit 5f6c6c9) the tile synthesized to 21,617 cells and 3,374 um2 of cell area with scan flops, so the core was 76.3 um square at 58% and the die, with its margins for the grid and pins, 80.27 um square (runs R12 and R15). At release 2.0's freeze (commit 5c8f962) the tile synthesizes at 833.3 ps to 20,561 cells and 3,278.3 um2 with scan flops. The core's rows snap to the site and row grid, so the outline is sized for 58% of the rows rather than of the nominal square: a core of 75.328 um gives rows of 75.276 x 75.060 um, and the die is 79.328 um square (run R61). This outline is fixed.
 
 All tile pins, the clock pin included, lie on the edge that faces the spine, which is the south edge in the tile's own frame. Signal pins are placed on M3 and M5. At L = 7 there are 181 signal pins (16 activation bits, 112 weight bits, step tags, reset, scan, and 32 result bits with their flags), which gives about 0.44 um of edge per pin. The tile routes signals and supplies on M1 to M6, with its supply pins on M6.
 
@@ -414,4 +419,4 @@ The sign-off command does not judge everything across the hierarchy. The project
 Status
 ------
 
-The RTL is frozen at commit 5f6c6c9. A later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The tile's cell area and outline above are the frozen figures.
+The RTL of release 2.0 is frozen at commit 5c8f962 (release 1.0's was frozen at 5f6c6c9). A later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The tile's cell area and outline above are the frozen figures.
