@@ -330,6 +330,7 @@ ENGINE_SIGNOFF_CORES ?= 8
 
 .PHONY: engine-signoff engine-signoff-partial
 engine-signoff: $(ENGINE_FINAL_DEF)
+	mkdir -p build/signoff
 	signoff run signoff/$(ENGINE)_1200.toml -j $(ENGINE_SIGNOFF_CORES) $(ENGINE_SIGNOFF_ARGS) > $(ENGINE_SIGNOFF).log 2>&1; \
 	grade=$$?; \
 	signoff run signoff/$(ENGINE).toml -j $(ENGINE_SIGNOFF_CORES) $(ENGINE_SIGNOFF_ARGS) > $(ENGINE_SIGNOFF_SPEC).log 2>&1; \

@@ -232,6 +232,7 @@ TILE_SIGNOFF_CORES ?= 6
 
 .PHONY: tile-signoff
 tile-signoff: $(TILE_FINAL_DEF)
+	mkdir -p build/signoff
 	signoff run signoff/$(TILE)_1200.toml -j $(TILE_SIGNOFF_CORES) $(TILE_SIGNOFF_ARGS) > $(TILE_SIGNOFF).log 2>&1 & \
 	grade=$$!; \
 	signoff run signoff/$(TILE).toml -j $(TILE_SIGNOFF_CORES) $(TILE_SIGNOFF_ARGS) > $(TILE_SIGNOFF_SPEC).log 2>&1; \

@@ -31,7 +31,9 @@ set dbu [$block getDefUnits]
 # GROUPS
 # Each group names its source registers or ports by a pattern on the
 # instance or port name. A group with a gate goes on through the one gate
-# that all its registers feed, as the restart term does.
+# that all its registers feed. From release 2.0 synthesis folds the restart
+# term into each accumulator bit's own gates, so no single gate carries it
+# and its four registers are reported as trees of their own.
 switch [$block getName] {
     mac_engine {
         set groups {
@@ -47,7 +49,7 @@ switch [$block getName] {
             step_clear     {port {^step_clear$} 0}
             decode_mode    {inst {^stage_mode\[3\]\$} 0}
             addend_mode    {inst {^stage_mode\[7\]\$} 0}
-            restart        {inst {^(stage_first\[8\]|stage_clear\[8\]|stage_mode\[8\]|last_mode)\$} 1}
+            restart        {inst {^(stage_first\[8\]|stage_clear\[8\]|stage_mode\[8\]|last_mode)\$} 0}
         }
     }
     default {
