@@ -28,7 +28,7 @@ mac_engine-1200,hold_slack_ns,0.00056
 mac_engine-1200,macs_per_lane_cycle,8
 mac_engine-1200,max_delays_ns,0.8333
 mac_engine-1200,period_ns,0.8333
-mac_engine-1200,power_mw,161.238
+mac_engine-1200,power_mw,172.278
 mac_engine-1200,setup_slack_ns,0.094587
 mac_engine-1200,synth_cells,6395
 mac_engine-1200,timed_endpoints,13082

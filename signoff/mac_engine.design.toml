@@ -41,14 +41,9 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# The tile is hardened once and placed eight times. Its abstract and its
-# Liberty views are the routed tile's hand-off views, which make
-# engine-tile-views copies in, and its GDS is the hand-off GDS.
-[[macro]]
-name = "mac_tile"
-lef = "build/engine/tile/mac_tile.lef"
-gds = "build/mac_tile/final/mac_tile.gds"
-lib = { slow = "build/engine/tile/mac_tile_slow.lib", typical = "build/engine/tile/mac_tile_typical.lib", fast = "build/engine/tile/mac_tile_fast.lib" }
+# The tile is hardened once and placed eight times. Its [[macro]] entry
+# stands in each configuration of the top, because each grade takes the
+# tile's power from the tile's run at the same grade.
 
 # A directed bench of the accumulators' saturation both ways and of the
 # drain's FP16 negation in every tile, which the top's bench does not reach

@@ -33,3 +33,16 @@ min = 0.0
 [[goal]]
 figure = "max_delays_ns"
 max = 0.8333
+
+# The tile is hardened once and placed eight times. Its abstract and its
+# Liberty views are the routed tile's hand-off views, which make
+# engine-tile-views copies in, and its GDS is the hand-off GDS. Its power
+# and its verdict come from the tile's run at 833.3 ps (1.2 GHz), named here
+# because the sign-off command otherwise takes the newest run of the tile,
+# and the two grades' tile runs finish in either order.
+[[macro]]
+name = "mac_tile"
+lef = "build/engine/tile/mac_tile.lef"
+gds = "build/mac_tile/final/mac_tile.gds"
+lib = { slow = "build/engine/tile/mac_tile_slow.lib", typical = "build/engine/tile/mac_tile_typical.lib", fast = "build/engine/tile/mac_tile_fast.lib" }
+report = "build/signoff/mac_tile-1200/report.json"
