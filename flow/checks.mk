@@ -186,7 +186,7 @@ worst_paths_tile = python3 scripts/worst_paths.py --tile-cell $(TILE) tile=$(WOR
 .PHONY: worst-paths-selftest
 worst-paths-selftest:
 	rm -rf $(WORST_PATHS_BAD)
-	for case in good cut garbled missing; do \
+	for case in good warned cut garbled unknown missing; do \
 		mkdir -p $(WORST_PATHS_BAD)/$$case/timing/func/SS $(WORST_PATHS_BAD)/$$case/timing/func/FF; \
 		cp $(WORST_PATHS_TILE)/timing/func/SS/setup.rpt $(WORST_PATHS_BAD)/$$case/timing/func/SS/ || exit 1; \
 		cp $(WORST_PATHS_TILE)/timing/func/FF/hold.rpt $(WORST_PATHS_BAD)/$$case/timing/func/FF/ || exit 1; \
@@ -194,6 +194,14 @@ worst-paths-selftest:
 	@$(call worst_paths_tile,good) > $(SELFTEST)/worst_paths_good.log 2>&1; status=$$?; \
 		echo "self-test worst_paths_good: the tile's reports must pass:"; \
 		grep -E '^(Slack|FAIL)' $(SELFTEST)/worst_paths_good.log | sed 's/^/    /'; exit $$status
+	{ echo "[WARNING STA-1010] No common period was found between clocks clk and pclk."; \
+		cat $(WORST_PATHS_TILE)/timing/func/SS/setup.rpt; } > $(WORST_PATHS_BAD)/warned/timing/func/SS/setup.rpt
+	@$(call worst_paths_tile,warned) > $(SELFTEST)/worst_paths_warned.log 2>&1; status=$$?; \
+		echo "self-test worst_paths_warned: the timer's note on clocks without a common period must pass:"; \
+		grep -E '^(note|FAIL)' $(SELFTEST)/worst_paths_warned.log | sed 's/^/    /'; exit $$status
+	{ echo "[WARNING STA-1011] an unknown message."; \
+		cat $(WORST_PATHS_TILE)/timing/func/SS/setup.rpt; } > $(WORST_PATHS_BAD)/unknown/timing/func/SS/setup.rpt
+	$(call expect_failure,worst_paths_unknown,FAIL worst_paths tile: .* text outside a path,$(call worst_paths_tile,unknown))
 	head -n -3 $(WORST_PATHS_TILE)/timing/func/SS/setup.rpt > $(WORST_PATHS_BAD)/cut/timing/func/SS/setup.rpt
 	$(call expect_failure,worst_paths_cut,FAIL worst_paths tile: .* without a slack line,$(call worst_paths_tile,cut))
 	sed '0,/ \^ /s// ? /' $(WORST_PATHS_TILE)/timing/func/SS/setup.rpt > $(WORST_PATHS_BAD)/garbled/timing/func/SS/setup.rpt

@@ -21,6 +21,12 @@ SUMMARY_LINE = re.compile(rf"^(?P<numbers>(?:\s+{NUMBER})+)\s+(?P<what>clock \S+
 POINT = re.compile(r"^(Startpoint|Endpoint): (\S+)(?: \((.*)\))?$")
 SEPARATOR = re.compile(r"^-{20,}$")
 COLUMNS = re.compile(r"^Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description$")
+# The one timer message that may stand outside a path: at 833.3 ps clk and the
+# 5 ns pclk have no common period, and the paths between them are bounded by
+# set_max_delay, so no reported path uses one. It is printed as a note; any
+# other text outside a path fails.
+KNOWN_WARNING = re.compile(r"^\[WARNING STA-1010\] No common period was found between clocks \S+ and \S+\.$")
+NOTES = []
 
 
 class ReportError(Exception):
@@ -39,6 +45,9 @@ def split_paths(lines, source):
                 raise ReportError(f"{source}:{number}: a path starts before the one at line {current[0][0]} ends")
             current = []
         if current is None:
+            if KNOWN_WARNING.match(line):
+                NOTES.append(f"note: {source}:{number}: {line}")
+                continue
             if line.strip():
                 raise ReportError(f"{source}:{number}: text outside a path: {line.strip()[:80]}")
             continue
@@ -328,6 +337,8 @@ def main():
             print_table(f"flat ({' and '.join(args.flat)})", columns)
 
     print("Sign-off delays of a cell include the wire into it, and the flat logs list wires apart.")
+    for note in NOTES:
+        print(note)
     return 1 if failed else 0
 
 
