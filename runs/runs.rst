@@ -314,3 +314,47 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,292.9 tile die, 90,897 top die
      - r62_grade_signoff.rst
+   * - R63
+     - tile, top
+     - e069c79
+     - first release run of 2.0 from a clean checkout; stopped after ``mac_engine-1200`` failed its power record (the top took the newest tile run's power)
+     - +53.5 tile, +94.6 top at 833.3 ps
+     - 0
+     - +8.4 tile, +0.6 top
+     - 0
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r63_release_attempt.rst
+   * - R64
+     - tile, top
+     - 81f8c2c
+     - second release run of 2.0: SIGNOFF PASS in all four configurations, 20 of 21 steps; the worst-path report stopped on the timer's note that clk and pclk have no common period at 833.3 ps
+     - +53.5 tile, +94.6 top at 833.3 ps; flat +49.8
+     - 0
+     - +8.4 tile, +0.6 top; flat +7.9
+     - 0
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r64_release_attempt.rst
+   * - R65
+     - tile, top
+     - d760846
+     - release 1.1 rebuilt from its commit in a clean clone: SIGNOFF PASS for the tile and the ECO'd top, figures equal to R52
+     - +24.1 tile, +89.6 top at 937.5 ps; flat +19.5
+     - 0
+     - +8.0 tile, +6.7 top; flat +7.0
+     - 0
+     - 0
+     - 6,443.75 tile die, 90,897 top die
+     - r65_rebuild_1_1.rst
+   * - R66
+     - tile, top
+     - 568c5d5
+     - release 1.0 rebuilt from its commit in a clean clone: SIGNOFF PASS for the tile and the top, figures equal to R40 and R42
+     - +24.1 tile, +89.6 top at 937.5 ps; flat +19.5
+     - 0
+     - +8.0 tile, +6.7 top; flat +7.0
+     - 0
+     - 0
+     - 6,443.75 tile die, 90,897 top die
+     - r66_rebuild_1_0.rst
