@@ -104,11 +104,11 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
    * - G-1. The tile's outline is fixed anew at 58% of 2.0's synthesized area, and the engine's die followed the tile's size, so a tile grown by the new adders moves the engine's outline, which must stay 429.408 x 211.68 um. The utilization check allowed a whole point.
      - high
      - The engine's die is fixed at release 1.1's figures. The tile channels take what the tiles leave of the width, and the floorplan fails when they would be narrower than 9.5 um, the width that an 81.0 um tile leaves, the tallest the height holds. The utilization check allows half a point. The synthesized area is reported at each synthesis.
-     - ``make engine-floorplan-limits`` (a tile of 81.0 um must pass the engine's floorplan, one of 81.1 um must fail it) and ``make check-utilization`` with its bad input (R61, R62)
+     - ``make engine-floorplan-limits`` (a tile of 81.0 um must pass the engine's floorplan, one of 81.1 um must fail it) and ``make check-utilization`` with its bad input (R61, R62, and the release run R67)
    * - G-2. ``wgt_tready`` read +74.0 ps flat at 937.5 ps on release 1.1, so -30.2 ps at 833.3 ps, though sign-off with the tile's abstracts read +105.6 ps.
      - medium
      - The flat check times the port budgets at the grade's period on every routed pair of layouts.
-     - ``make check-flat-timing`` (R60, R62)
+     - ``make check-flat-timing`` (R60; at 833.3 ps on the release layouts, R67: +49.8 ps setup at the worst of all endpoints, the output ports with their budgets among them, so ``wgt_tready`` has at least that)
    * - G-3. With a 937.5 ps crossing bound, a reset of a full queue (11, 10, 00) with one bit 900 ps late and the other 50 ps lets a read at 833.3 ps return 1.
      - medium
      - The constraints take the crossing bounds from the grade's period, and the crossing check's late model takes the same period.
@@ -116,11 +116,11 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
    * - G-4. Nothing locked holds the latency at 9 cycles: a register added toward the far tiles gives 10, within the locked "at most 11".
      - medium
      - A goal of exactly 9 cycles in all four configurations. The gate-level latency check counts cycles in a zero-delay run, so it is the same at both grades.
-     - The goals ``bench_latency_cycles`` and ``make check-latency-gates`` (R62)
+     - The goals ``bench_latency_cycles`` and ``make check-latency-gates`` (R62; R67, 16 of 16 tile and mode pairs at 9 cycles)
    * - G-5. Releases 1.0 and 1.1 rebuilt beside the new lock fail its check.
      - medium
      - A release is rebuilt from its commit in a clean clone, where the lock check is not applicable.
-     - The README's rebuild instructions
+     - The README's rebuild instructions, followed by R65 (release 1.1 from d760846) and R66 (release 1.0 from 568c5d5), both SIGNOFF PASS with their own records
    * - G-6. A register for the tiles' flag events near the tiles would hold a stale event of a pass cut by a one-cycle ``rst_n`` one cycle past the two-cycle mask, and set ``FLAGS.NAN_INPUT`` after the reset.
      - medium
      - No such register is added: the flag paths meet 833.3 ps with +182 ps or more (tile 7's ``nan_input``, +207 ps). A register added later must take the mask before it.

@@ -25,7 +25,7 @@ For integration:
 Release 2.0 and the 1.2 GHz grade
 ---------------------------------
 
-Release 2.0 is revision 2 (``ID`` 0x4D43_0702) in two speed grades on one layout per level: ``clk`` at the specification's 937.5 ps, or at 833.3 ps (1.2 GHz, the LPDDR5X-9600 data rate divided by eight). Figures of release 2.0 in this section come from the sign-off runs of its layouts (R62). The sections after it give release 1.1's figures, measured on its own layouts, wherever they are not restated here.
+Release 2.0 is revision 2 (``ID`` 0x4D43_0702) in two speed grades on one layout per level: ``clk`` at the specification's 937.5 ps, or at 833.3 ps (1.2 GHz, the LPDDR5X-9600 data rate divided by eight). Figures of release 2.0 in this section come from its release run (R67, commit da8acf5). The sections after it give release 1.1's figures, measured on its own layouts, wherever they are not restated here.
 
 For software, nothing changes from release 1.1: the same registers, the same cycle behaviour at every port, and the same read-to-update latency of 9 cycles at both grades.
 
@@ -35,9 +35,9 @@ For integration:
 * The chip picks the grade by its clock. The hand-off has an SDC for each level, mode and grade (``mac_engine_833.3.sdc``, ``mac_engine_shift_833.3.sdc`` and the same for 937.5 and for the tile), each of which sets ``CLOCK_PERIOD_PS`` and reads the level's own constraints. The constraints at both grades differ only in the ``clk`` period and in the crossing bounds, which are one ``clk`` period of the grade. The port budgets stand in picoseconds at both grades, so at 833.3 ps the engine's own part of each port path is 104 ps shorter than at 937.5 ps.
 * The Liberty views are the same for both grades, because their arcs do not depend on the period. The chip times the engine with the grade's clock.
 * The scan enable must change at least 1 ns after a test clock edge and at least 3.75 ns before the next one (see Scan). In function mode it must be held low.
-* Power rises with the clock. Sign-off's workload on the routed engine at 833.3 ps gives 161.2 mW at TT, with the tiles at 12.5 mW each, and the same double count of the SRAMs as at 937.5 ps (see Supply). The static drop at that power is 1.19% (8.3 mV) in the top, against its 2.0% share, and 0.24% (1.7 mV) in the tile, against 1.0%.
+* Power rises with the clock. Sign-off's workload on the routed engine at 833.3 ps gives 172.3 mW at TT, with the tiles at 12.5 mW each, against 156.5 mW at 937.5 ps with the tiles at 11.1 mW, and the same double count of the SRAMs at both grades (see Supply). The static drop at 1.2 GHz is 1.20% (8.4 mV) in the top, against its 2.0% share, and 0.24% (1.7 mV) in the tile, against 1.0%. The top's drop stayed 1.20% to the last digit when the tiles' counted power rose from 11.1 to 12.5 mW each (R63), so it leaves the tiles' current out of the top's grid; each tile's drop comes from its own run, and a chip-level analysis must add the two.
 
-.. list-table:: Release 2.0 at sign-off, R62
+.. list-table:: Release 2.0 at sign-off, R67
    :header-rows: 1
 
    * - Figure
@@ -63,11 +63,11 @@ For integration:
    * - Power at TT on the workload
      - 11.1 mW
      - 12.5 mW
-     - 161.2 mW
+     - 172.3 mW
    * - Static IR drop, worst rail
      - 0.21%
      - 0.24%
-     - 1.19%
+     - 1.20%
 
 Pins
 ----

@@ -75,9 +75,9 @@ Beside sign-off, CI's floorplan check still held the tile to 1.1's die and did n
 Not run
 -------
 
-The hand-off views, the flat check and the project's other checks on these layouts belong to the release run: R63 and R64 stopped on failures, recorded beside this file.
+The hand-off views, the flat check and the project's other checks on these layouts belong to the release run: R63 and R64 stopped on failures, and R67 is the release.
 
 Correction
 ----------
 
-``mac_engine-1200``'s power of 161.2 mW above counted each tile at its 937.5 ps power (11.1 mW), because the sign-off command took the newest tile run, here ``mac_tile``'s. At 1.2 GHz with the tiles at 12.5 mW the top reads 172.3 mW (R63, R64). The top's drop is unchanged. The other figures of this run stand.
+``mac_engine-1200``'s power of 161.2 mW above counted each tile at its 937.5 ps power (11.1 mW), because the sign-off command took the newest tile run, here ``mac_tile``'s. At 1.2 GHz with the tiles at 12.5 mW the top reads 172.3 mW (R63, R64, R67). The top's drop is unchanged. The other figures of this run stand.

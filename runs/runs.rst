@@ -358,3 +358,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,443.75 tile die, 90,897 top die
      - r66_rebuild_1_0.rst
+   * - R67
+     - tile, top
+     - da8acf5
+     - release 2.0: ``make signoff`` from a clean checkout, SIGNOFF PASS in all four configurations, every project check at 833.3 ps, hand-off views
+     - +53.5 tile, +94.6 top at 833.3 ps; flat +49.8
+     - 0
+     - +8.4 tile, +0.6 top; flat +7.9
+     - 0
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r67_release_2_0.rst

@@ -4,27 +4,29 @@ The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 a
 
 ![Routed top without its supply nets: SRAM column on the west, two rows of four tiles about the spine, pins on the west, east and south edges and the clock pin at the northeast corner](doc/images/mac_engine.png)
 
-Release 1.1 (commit d760846, run R52) is the **signed-off** design. Release 2.0, revision 2 closed at 833.3 ps as a second speed grade, is on the main line: its layouts pass every sign-off check in all four configurations, but for the top's crossing entries of shift mode in the grade's run, which were mended after it (R62), and its release run from a clean checkout is still to come. Until then 2.0 is not signed off.
+Release 2.0 (commit da8acf5, run R67) is the **signed-off** design: revision 2 in two speed grades, 937.5 ps (the specification's) and 833.3 ps (1.2 GHz), on one layout per level. One `make signoff` from a clean checkout of da8acf5 gave SIGNOFF PASS for `mac_tile`, `mac_tile-1200`, `mac_engine` and `mac_engine-1200` with the release bars, and every project check passed at 833.3 ps. Release 1.1 (d760846) was rebuilt from its commit in a clean clone and signed off again with figures equal to its own (R65), as was release 1.0 (568c5d5, R66).
 
 ## Targets and measured results
 
-Release 2.0's figures are from run R62 on commit 801fc70, whose layouts the later commits do not change; the 937.5 ps column is the specification's configuration and the 833.3 ps column the grade's, on the same layouts.
+Release 2.0's figures are from the release run R67 on commit da8acf5. The 937.5 ps column is the specification's configuration and the 833.3 ps column the grade's, on the same layouts; the project's own checks run at 833.3 ps.
 
-| Target (the specification's) | Limit | 937.5 ps | 833.3 ps | Run |
+| Target (the specification's) | Limit | 937.5 ps | 833.3 ps | Run, commit |
 |---|---|---|---|---|
-| Tile setup at SS / hold at FF (sign-off, 5% OCV) | slack not negative | +157.7 / +8.4 ps | +53.5 / +8.4 ps | R62 |
-| Top setup at SS / hold at FF (sign-off) | slack not negative | +198.8 / +0.6 ps | +94.6 / +0.6 ps | R62 |
-| Flat timing across the hierarchy | slack not negative | not measured on 2.0's layouts | not measured on 2.0's layouts (R60's layouts: +48.3 / +7.2 ps) | R60 |
-| Read-to-update latency | at most 11 cycles, same everywhere; 9 held by goal | 9 cycles (bench) | 9 cycles (bench, every run at 833.3 ps) | R62 |
-| Clock insertion / skew, top's own flops (sign-off) | at most 595 ps / 100 ps | 377.8 / 16.4 ps | 377.8 / 16.4 ps | R62 |
-| Clock insertion / skew, flat | at most 595 ps / 100 ps | not measured on 2.0's layouts | R60's layouts: 421.5 / 30.2 ps | R60 |
-| Static IR drop, tile / top, worst rail | 1.0% / 2.0% | 0.21% / 1.12% | 0.24% / 1.19% | R62 |
-| Power at TT on the workload (SRAMs counted twice) | none | 11.1 mW tile / 156.5 mW top | 12.5 mW tile / 161.2 mW top | R62 |
-| Tile utilization, outline fixed at RTL freeze | 58% | 58.02% of the rows, die 79.328 um square | same layout | R61 |
-| Engine outline and pins | release 1.1's | 429.408 x 211.68 um, pins as 1.1 | same layout | R62 |
-| Mutants caught, design's bench (with the extra benches) | 26 of 30, 14 of 20 | tile 28 / 19, top 28 / 20 (30 / 19 and 30 / 20) | same | R62 |
+| Tile setup at SS / hold at FF (sign-off, 5% OCV) | slack not negative | +157.7 / +8.4 ps | +53.5 / +8.4 ps | R67, da8acf5 |
+| Top setup at SS / hold at FF (sign-off) | slack not negative | +198.8 / +0.6 ps | +94.6 / +0.6 ps | R67, da8acf5 |
+| Flat timing across the hierarchy, setup at SS / hold at FF | slack not negative | not run at 937.5 ps (833.3 ps is the harder) | +49.8 / +7.9 ps | R67, da8acf5 |
+| Read-to-update latency | at most 11 cycles, same everywhere; 9 held by goal | 9 cycles (bench) | 9 cycles (bench at 833.3 ps; gate level, 16 of 16 tile and mode pairs) | R67, da8acf5 |
+| Clock insertion / skew, top's own flops (sign-off) | at most 595 ps / 100 ps | 377.8 / 16.4 ps | 377.8 / 16.4 ps | R67, da8acf5 |
+| Clock insertion / skew, flat | at most 595 ps / 100 ps | same tree | 425.0 / 39.6 ps | R67, da8acf5 |
+| SLVT share of cells, tile / top | at most 32% | same cells | 0.6% / 7.2% | R67, da8acf5 |
+| Static IR drop, tile / top, worst rail | 1.0% / 2.0% | 0.21% / 1.12% | 0.24% / 1.20% | R67, da8acf5 |
+| Power at TT on the workload (SRAMs counted twice) | none | 11.1 mW tile / 156.5 mW top | 12.5 mW tile / 172.3 mW top | R67, da8acf5 |
+| Tile utilization, outline fixed at RTL freeze | 58% within half a point | 58.02% of the rows, die 79.328 um square | same layout | R67, da8acf5 |
+| Engine outline, pins, channels | release 1.1's; channels at most 12 um | 429.408 x 211.68 um, pins as 1.1, widest channel 11.392 um | same layout | R67, da8acf5 |
+| Scan shift and capture through every chain | every chain | tile 2 chains, top 17 chains (32,496 flops) | same | R67, da8acf5 |
+| Mutants caught, design's bench (with the extra benches) | 26 of 30, 14 of 20 | tile 28 / 19, top 28 / 20 (30 / 19 and 30 / 20) | same | R67 (release runs count the design's bench alone), R62 |
 
-Release 1.1's figures at 937.5 ps, for comparison (R52, d760846): tile +24.1 / +8.0 ps, top +89.6 / +6.7 ps, flat +19.5 / +7.0 ps, insertion 416.4 ps, skew 33.2 ps, SLVT tile 2.2% and top 7.4%, IR drop tile 0.22% and top 1.11%.
+Release 1.1's figures at 937.5 ps, for comparison (R52 and its rebuild R65, d760846): tile +24.1 / +8.0 ps, top +89.6 / +6.7 ps, flat +19.5 / +7.0 ps, insertion 416.4 ps, skew 33.2 ps, SLVT tile 2.2% and top 7.4%, IR drop tile 0.22% and top 1.11%.
 
 ## Size
 
@@ -41,11 +43,13 @@ Closed for release 2.0:
 * Sign-off configurations `mac_tile-1200` and `mac_engine-1200` on the same layouts, with goals on the period, the slack, the crossing bounds and a latency of exactly 9 cycles, which the specification's configurations also hold.
 * Both levels' layouts signed off by all four configurations in whole runs, with the records (R62). Two extra benches, `tests/drain` and `tests/engine`, catch the mutants of the new arithmetic that the locked bench misses.
 * The engine's die fixed at release 1.1's, with the floorplan refusing a tile that would outgrow it (`make engine-floorplan-limits`).
+* Each top configuration reads the tile's sign-off run of its own grade for the tiles' power and verdict, so the top's power at 1.2 GHz counts the tiles at 1.2 GHz (R63, commit 81f8c2c).
+* Release 2.0's run of `make signoff` from a clean checkout of da8acf5 (R67), after two runs that stopped on a power record (R63) and on the worst-path report's reading of a timer note (R64): SIGNOFF PASS in all four configurations with the release bars, the project's checks at 833.3 ps (flat timing, insertion and skew, Vt mix, utilization and channels, scan, gate-level latency in all eight tiles and both modes, broadcast registers, crossing check on both revisions, worst paths) with their bad inputs, and the hand-off views.
+* Releases 1.1 and 1.0 rebuilt from their commits in clean clones and signed off again (R65, R66).
 
 Open:
 
-* Release 2.0's run of `make signoff` from a clean checkout, with the project's checks at 833.3 ps (flat timing, insertion and skew, Vt mix, utilization and channels, scan, gate-level latency, broadcast registers, crossing check, worst paths) and the hand-off views.
-* The top's function-mode hold is +0.6 ps at FF (``scan_in[8]`` into tile 4), the thinnest margin of the layouts.
+* Nothing of release 2.0's plan. The top's function-mode hold is +0.6 ps at FF (`scan_in[8]` into tile 4), the thinnest margin of the layouts; flat timing, which leaves the abstracts out, reads +7.9 ps there.
 
 Known limits, as in release 1.1 where not said otherwise:
 
@@ -54,6 +58,7 @@ Known limits, as in release 1.1 where not said otherwise:
 * The tile's drain bench drives only power-of-two operands, so accumulator bits 0 to 11 are always zero there, and most stuck-at-0 faults on the prefix OR's inputs would pass it; none was drawn.
 * `FLAGS.ACC_SATURATED` in INT16 mode is not reached by a test of the top; FP16 saturation both ways is, by `tests/engine`.
 * Sign-off's power counts each SRAM twice, by its kit view and by the specification's estimate, so the power and the drops are pessimistic.
+* The top's static drop leaves the tiles' current out: it stayed 1.20% when the tiles' counted power rose from 11.1 to 12.5 mW each (R63). Each tile's drop comes from its own run; no analysis adds the two.
 * The engine's Liberty views carry no OCV derate, and every path through an SRAM rests on its typical-only view, so those figures are estimates.
 * No chip-level run with the views, no test pattern generation, and the scan check does not predict captured values.
 * The crossing check injects lateness at the clocks' phase offsets; it is not a simulation of metastability. At 833.3 ps the two clocks are nearly 6 to 1, so few phase offsets occur.
@@ -67,8 +72,9 @@ The repository carries no tags: a release is named by the commit that was signed
 |---|---|---|---|---|
 | 1.0 (revision 1) | 568c5d5 | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed | R42, `make signoff` with the release bars from a clean checkout |
 | 1.1 (revision 2, ECO 1) | d760846 | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 30 checks passed (`mac_engine-eco`) | R52, `make signoff` with the release bars from a clean checkout |
+| 2.0 (revision 2, 937.5 and 833.3 ps) | da8acf5 | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` | SIGNOFF PASS, 30 checks passed, in `mac_engine` and in `mac_engine-1200` | R67, `make signoff` with the release bars from a clean checkout |
 
-Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/`. A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42 and R52 were. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.0; in a clean clone the lock check has nothing to compare and passes as not applicable.
+Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/`. A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42, R52 and R67 were, and as R65 and R66 rebuilt releases 1.1 and 1.0. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.0; in a clean clone the lock check has nothing to compare and passes as not applicable.
 
 ## Building and testing
 
@@ -76,7 +82,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, the crossing check on revision 2 and on release 1.0's encoding at 833.3 ps, and both levels' flows through placement at 833.3 ps with equivalence, early sign-off by both grades' configurations and the floorplan check, in about 25 minutes. `make signoff` rebuilds from a clean checkout the tile and the top to GDS at 833.3 ps, runs the sign-off command on both with their release bars in both grades' configurations, proves the routed netlists equal to their RTL, runs the project's checks and their bad inputs, and gathers the hand-off views of both levels under `build/handoff` (about 52 minutes here for release 1.1). `make integration-figures` measures the figures of the integration notes.
+It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, the crossing check on revision 2 and on release 1.0's encoding at 833.3 ps, and both levels' flows through placement at 833.3 ps with equivalence, early sign-off by both grades' configurations and the floorplan check, in about 25 minutes. `make signoff` rebuilds from a clean checkout the tile and the top to GDS at 833.3 ps, runs the sign-off command on both with their release bars in both grades' configurations, proves the routed netlists equal to their RTL, runs the project's checks and their bad inputs, and gathers the hand-off views of both levels under `build/handoff` (2 hours 14 minutes for R67, 101 minutes of it in the top's two sign-off runs, which run one after the other). `make integration-figures` measures the figures of the integration notes.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, `patch` and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
