@@ -1,8 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Each step is a make target. scripts/ci_steps.sh runs them in order, keeps
 # each log under build/ci and ends with the count of passed and failed steps.
-CI_STEPS := model-test tile-unit xcheck xcheck-fails engine-function engine-function-1200 tile-function crossing-check \
-    crossing-check-fails ci-tile ci-engine
+CI_STEPS := model-test tile-unit stuck-negation stuck-negation-fails xcheck xcheck-fails engine-function \
+    engine-function-1200 tile-function crossing-check crossing-check-fails ci-tile ci-engine
 
 .PHONY: ci
 ci:
@@ -22,6 +22,34 @@ tile-unit:
 	mkdir -p $(UNIT_BUILD)
 	$(call simulate,tb/tile/mac_tile_unit.f,mac_tile_unit_tb,1,+seed=1) > $(UNIT_BUILD)/unit.log 2>&1; \
 	status=$$?; tail -1 $(UNIT_BUILD)/unit.log; test $$status -eq 0 && grep -q " 0 failed$$" $(UNIT_BUILD)/unit.log
+
+# STUCK INPUTS OF THE DRAIN'S NEGATION
+# Each input of the prefix OR that negates the drained sum, held at 0 and at 1,
+# against the tile's two arithmetic benches. Held at 0, bits 56 to 79 change
+# only sums of magnitude 2^56 and more, which saturate FP16 either way, and the
+# OR of bit 79 feeds no output: those 25 are listed as redundant. Every other
+# fault must fail a bench. The drain bench alone must leave bits 0 to 14 held
+# at 0 uncaught.
+STUCK_BUILD := build/stuck
+STUCK_SIMULATE = $(call simulate,{files},{top},1,)
+STUCK_FILES := rtl/mac_pkg.sv sim/ICGx2_ASAP7_75t_L.v rtl/mac_clock_gate.sv rtl/mac_prefix_adder.sv rtl/mac_lane.sv \
+    rtl/mac_tile.sv
+STUCK_DRAIN_BENCH := mac_tile_drain_tb=tests/drain/mac_tile_drain_tb.sv
+STUCK_OPERANDS_BENCH := mac_tile_operands_tb=tb/mac_tb_pkg.sv,tests/drain/mac_tile_operands_tb.sv
+
+# $(call stuck_negation,BENCH_ARGUMENTS,FOLDER)
+stuck_negation = python3 scripts/stuck_negation.py --drain rtl/mac_drain.sv --files $(STUCK_FILES) $(1) \
+    --redundant 'sa0:56-79 sa1:79' --simulate "$(STUCK_SIMULATE)" --work $(2)
+
+.PHONY: stuck-negation stuck-negation-fails
+stuck-negation:
+	rm -rf $(STUCK_BUILD)/both
+	$(call stuck_negation,--bench $(STUCK_DRAIN_BENCH) --bench $(STUCK_OPERANDS_BENCH),$(STUCK_BUILD)/both)
+
+stuck-negation-fails:
+	rm -rf $(STUCK_BUILD)/drain_only
+	$(call expect_failure,stuck_drain_only,FAIL stuck-negation: stuck at 0 on bits 0-14 caught by no bench,\
+		$(call stuck_negation,--bench $(STUCK_DRAIN_BENCH),$(STUCK_BUILD)/drain_only))
 
 # FOUR-STATE RESET CHECK
 # The simulator runs four-state: no control output may be unknown once the

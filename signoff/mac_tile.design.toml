@@ -51,6 +51,15 @@ reason = "scan flops replace the plain flops at the floorplan, and the chains ar
 top = "mac_tile_drain_tb"
 files = ["tests/drain/mac_tile_drain_tb.sv"]
 
+# A bench of operands with every significand bit in use: FP16 sums next to a
+# rounding tie with their lowest set bit anywhere from 2^-40 to 2^1, random
+# FP16 and INT16 passes, chained passes and mode changes, each beat against the
+# engine bench's reference model. With the drain bench it fails on every
+# stuck input of the drain negation's prefix OR that can change a result (R68).
+[[extra_bench]]
+top = "mac_tile_operands_tb"
+files = ["tb/mac_tb_pkg.sv", "tests/drain/mac_tile_operands_tb.sv"]
+
 # The tile's bench is the top's, whose RTL holds the buffer SRAMs.
 [[macro]]
 name = "fakeram_256x128"
