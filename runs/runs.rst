@@ -369,3 +369,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,292.9 tile die, 90,897 top die
      - r67_release_2_0.rst
+   * - R68
+     - tile, top
+     - a077817
+     - the tile's operands bench and the stuck-input check of the drain's negation (135 of 160 caught, 25 redundant by reasoning); ``make signoff`` from a clean checkout, SIGNOFF PASS in all four configurations, figures equal to R67
+     - +53.5 tile, +94.6 top at 833.3 ps; flat +49.8
+     - 0
+     - +8.4 tile, +0.6 top; flat +7.9
+     - 0
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r68_operands.rst

@@ -4,7 +4,7 @@ The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 a
 
 ![Routed top without its supply nets: SRAM column on the west, two rows of four tiles about the spine, pins on the west, east and south edges and the clock pin at the northeast corner](doc/images/mac_engine.png)
 
-Release 2.0 (commit da8acf5, run R67) is the **signed-off** design: revision 2 in two speed grades, 937.5 ps (the specification's) and 833.3 ps (1.2 GHz), on one layout per level. One `make signoff` from a clean checkout of da8acf5 gave SIGNOFF PASS for `mac_tile`, `mac_tile-1200`, `mac_engine` and `mac_engine-1200` with the release bars, and every project check passed at 833.3 ps. Release 1.1 (d760846) was rebuilt from its commit in a clean clone and signed off again with figures equal to its own (R65), as was release 1.0 (568c5d5, R66).
+Release 2.0 (commit da8acf5, run R67) is the **signed-off** design: revision 2 in two speed grades, 937.5 ps (the specification's) and 833.3 ps (1.2 GHz), on one layout per level. One `make signoff` from a clean checkout of da8acf5 gave SIGNOFF PASS for `mac_tile`, `mac_tile-1200`, `mac_engine` and `mac_engine-1200` with the release bars, and every project check passed at 833.3 ps. Release 1.1 (d760846) was rebuilt from its commit in a clean clone and signed off again with figures equal to its own (R65), as was release 1.0 (568c5d5, R66). Since the release, main has changed in its tests alone: a077817 adds a bench of the tile's operands and a check that holds each input of the drain's negation stuck, and one `make signoff` of a077817 from a clean checkout passed in the same way with figures equal to R67's (R68).
 
 ## Targets and measured results
 
@@ -46,6 +46,7 @@ Closed for release 2.0:
 * Each top configuration reads the tile's sign-off run of its own grade for the tiles' power and verdict, so the top's power at 1.2 GHz counts the tiles at 1.2 GHz (R63, commit 81f8c2c).
 * Release 2.0's run of `make signoff` from a clean checkout of da8acf5 (R67), after two runs that stopped on a power record (R63) and on the worst-path report's reading of a timer note (R64): SIGNOFF PASS in all four configurations with the release bars, the project's checks at 833.3 ps (flat timing, insertion and skew, Vt mix, utilization and channels, scan, gate-level latency in all eight tiles and both modes, broadcast registers, crossing check on both revisions, worst paths) with their bad inputs, and the hand-off views.
 * Releases 1.1 and 1.0 rebuilt from their commits in clean clones and signed off again (R65, R66).
+* After the release, a third extra bench of the tile, `tests/drain/mac_tile_operands_tb.sv`: FP16 sums next to a rounding tie with their lowest set bit anywhere in accumulator bits 0 to 41, and random passes of both modes against the engine bench's reference model. CI now holds each input of the drain negation's prefix OR at 0 and at 1 and requires a bench to fail on every one that can change a result; the drain bench alone missed bits 0 to 14 held at 0 (R68).
 
 Open:
 
@@ -55,7 +56,7 @@ Known limits, as in release 1.1 where not said otherwise:
 
 * One control mutant of the tile survives: the reset value of a lane's NaN flag inverted (`rtl/mac_lane.sv`, line 251). After a reset the lane's last mode is INT16, so the next FP16 pass restarts and loads the flag afresh, and INT16 results ignore it. By that reasoning no test can observe it, but the sign-off command's prover did not settle it.
 * The extra benches count in CI's mutant runs but not at a release, where the sign-off command counts the design's bench alone (28 of 30 at both levels).
-* The tile's drain bench drives only power-of-two operands, so accumulator bits 0 to 11 are always zero there, and most stuck-at-0 faults on the prefix OR's inputs would pass it; none was drawn.
+* Of the 160 stuck inputs of the drain negation's prefix OR, 25 pass every bench: held at 0 on bits 56 to 79 and held at 1 on bit 79 (`make stuck-negation`, R68). By reasoning they change no result: a negative sum whose lowest set bit is 56 or higher saturates FP16 however it is negated, INT16 results bypass the negation, and the OR of bit 79 feeds nothing. No proof of that was run.
 * `FLAGS.ACC_SATURATED` in INT16 mode is not reached by a test of the top; FP16 saturation both ways is, by `tests/engine`.
 * Sign-off's power counts each SRAM twice, by its kit view and by the specification's estimate, so the power and the drops are pessimistic.
 * The top's static drop leaves the tiles' current out: it stayed 1.20% when the tiles' counted power rose from 11.1 to 12.5 mW each (R63). Each tile's drop comes from its own run; no analysis adds the two.
@@ -82,7 +83,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, the crossing check on revision 2 and on release 1.0's encoding at 833.3 ps, and both levels' flows through placement at 833.3 ps with equivalence, early sign-off by both grades' configurations and the floorplan check, in about 25 minutes. `make signoff` rebuilds from a clean checkout the tile and the top to GDS at 833.3 ps, runs the sign-off command on both with their release bars in both grades' configurations, proves the routed netlists equal to their RTL, runs the project's checks and their bad inputs, and gathers the hand-off views of both levels under `build/handoff` (2 hours 14 minutes for R67, 101 minutes of it in the top's two sign-off runs, which run one after the other). `make integration-figures` measures the figures of the integration notes.
+It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, the crossing check on revision 2 and on release 1.0's encoding at 833.3 ps, and both levels' flows through placement at 833.3 ps with equivalence, early sign-off by both grades' configurations and the floorplan check, in about 30 minutes. `make signoff` rebuilds from a clean checkout the tile and the top to GDS at 833.3 ps, runs the sign-off command on both with their release bars in both grades' configurations, proves the routed netlists equal to their RTL, runs the project's checks and their bad inputs, and gathers the hand-off views of both levels under `build/handoff` (2 hours 14 minutes for R67, 101 minutes of it in the top's two sign-off runs, which run one after the other). `make integration-figures` measures the figures of the integration notes.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, `patch` and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
@@ -94,7 +95,7 @@ It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 pl
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb/` | the top-level testbench of revision 2, the tile's unit bench, the gate-level latency bench and the open items |
 | `model/` | the reference model and its test-vector generator |
-| `tests/` | test inputs written by the project (`tests/cases/`), the extra benches of the drain and the engine's arithmetic, the four-state reset check, the crossing check and the checks' bad inputs |
+| `tests/` | test inputs written by the project (`tests/cases/`), the extra benches of the tile's drain and operands and of the engine's arithmetic, the four-state reset check, the crossing check and the checks' bad inputs |
 | `constraints/` | SDC by level and mode, for both grades |
 | `flow/` | floorplan, power grid, scan, clock, routing and ECO scripts and the make targets |
 | `signoff/` | sign-off configurations of both grades, their shared design files and the locked limits |
