@@ -133,7 +133,7 @@ ENGINE_FINAL_DEF := $(ENGINE_FINAL)/$(ENGINE).def
 # STAGE STAMPS
 # As for the tile, a stage is redone when the content of its inputs changes.
 ENGINE_PLACE_SCRIPTS := $(addprefix flow/$(ENGINE)/,config.mk scan.tcl pins.tcl floorplan.tcl taps.tcl pdn.tcl \
-    scan_stitch.tcl place.tcl) $(addprefix flow/common/,scan_swap.tcl check_placed.tcl)
+    scan_stitch.tcl spares.tcl place.tcl) $(addprefix flow/common/,scan_swap.tcl spares.tcl check_placed.tcl)
 ENGINE_CTS_SCRIPTS := $(addprefix flow/$(ENGINE)/,clock_trunk.tcl post_cts.tcl clock_groups.tcl) \
     $(addprefix flow/common/,cts.tcl post_cts.tcl clock_report.tcl timing_report.tcl)
 
@@ -348,8 +348,8 @@ ENGINE_EARLY_INPUT = $(firstword $(wildcard $(ENGINE_PLACED_DEF)) $(ENGINE_NETLI
 # Both grades judge the one placed layout.
 .PHONY: engine-early
 engine-early:
-	signoff run signoff/$(ENGINE)_1200.toml --early $(ENGINE_EARLY_INPUT) --out build/signoff/$(ENGINE)-1200.early
-	signoff run signoff/$(ENGINE).toml --early $(ENGINE_EARLY_INPUT)
+	signoff run signoff/$(ENGINE)_1200.toml -j $(SIGNOFF_CORES) --early $(ENGINE_EARLY_INPUT) --out build/signoff/$(ENGINE)-1200.early
+	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_CORES) --early $(ENGINE_EARLY_INPUT)
 
 # FLOORPLAN TARGETS
 ENGINE_CONFIG := flow/$(ENGINE)/config.mk
@@ -403,3 +403,4 @@ ci-engine:
 	$(MAKE) engine-early
 	$(MAKE) engine-floorplan-check
 	$(MAKE) engine-floorplan-check-fails
+	$(MAKE) check-floorplan-spares-broken

@@ -59,8 +59,8 @@ $(TILE_STAMPS)/synth: tile-check-inputs
 
 $(TILE_STAMPS)/place: $(TILE_NETLIST) tile-check-inputs
 	$(STAMP) $@ $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
-		$(addprefix flow/$(TILE)/,floorplan.tcl pins.tcl pdn.tcl place.tcl) \
-		$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl check_placed.tcl)
+		$(addprefix flow/$(TILE)/,floorplan.tcl pins.tcl pdn.tcl place.tcl spares.tcl) \
+		$(addprefix flow/common/,scan_swap.tcl spares.tcl scan_stitch.tcl check_placed.tcl)
 
 $(TILE_STAMPS)/cts: $(TILE_PLACED) tile-check-inputs
 	$(STAMP) $@ $(TILE_PLACED) $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) $(TILE_CONFIG) \
@@ -301,8 +301,8 @@ tile-equivalence:
 # Both grades judge the one placed layout.
 .PHONY: tile-early
 tile-early:
-	signoff run signoff/$(TILE)_1200.toml --early $(TILE_PLACED_DEF) --out build/signoff/$(TILE)-1200.early
-	signoff run signoff/$(TILE).toml --early $(TILE_PLACED_DEF)
+	signoff run signoff/$(TILE)_1200.toml -j $(SIGNOFF_CORES) --early $(TILE_PLACED_DEF) --out build/signoff/$(TILE)-1200.early
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_CORES) --early $(TILE_PLACED_DEF)
 
 # FLOORPLAN AND SCAN TARGETS
 .PHONY: tile-floorplan-check tile-floorplan-check-fails

@@ -28,6 +28,7 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_PLAIN_FLOP = DFFHQN
 export SCAN_FLOP = SDFH
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_TILE_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # FLOORPLAN
 # Sizes in um. The die is release 1.1's, 429.408 x 211.68, fixed so that the
@@ -87,6 +88,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_engine/scan_stitch.tcl
+export SPARE_REACH_UM = 35
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_engine/place.tcl
 
 # CLOCK TREE

@@ -108,6 +108,9 @@ proc stitch_clock_port {inst} {
     return ""
 }
 
+# SPARES
+source $::env(PROJECT_ROOT)/flow/mac_engine/spares.tcl
+
 set clk_flops {}
 set pclk_flops {}
 foreach inst [$block getInsts] {
@@ -222,5 +225,33 @@ if {![llength [stitch_loads $old_net]] && ![llength [$old_net getBTerms]]} {
     }
     odb::dbNet_destroy $old_net
 }
+
+# HOLD DELAY INTO THE TILES' CHAINS
+# A tile's chain starts at its scan_in pin, whose hold time at FF takes up all
+# that the port buffer and the wire give, so the repair left less than 1 ps
+# there (R67). A delay cell beside each pin, kept from the repair, adds the
+# margin.
+set delay_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mac_tile"} {
+        continue
+    }
+    foreach bit {0 1} {
+        set pin [$inst findITerm "scan_in\[$bit\]"]
+        set net [$pin getNet]
+        set name "scan_in_delay_[$inst getName]_$bit"
+        set delay [odb::dbInst_create $block [$db findMaster $::env(SCAN_TILE_DELAY_CELL)] $name]
+        set delayed [odb::dbNet_create $block "${name}_net"]
+        $pin disconnect
+        $pin connect $delayed
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed
+        lassign [$pin getAvgXY] found x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+        incr delay_cells
+    }
+}
 global_connect
-puts "scan stitch: chain 16 has [llength $order] pclk flops"
+puts "scan stitch: chain 16 has [llength $order] pclk flops, $delay_cells delay cells ahead of the tiles' chains"

@@ -50,7 +50,8 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_tile/spares.tcl
+export SPARE_GRID = 5
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_tile/place.tcl
 
 # CLOCK TREE
