@@ -14,13 +14,13 @@ CHECK_TOP_NETLIST = $(call check_newest,$(CHECK_TOP_FINAL)/$(ENGINE).v,$(ENGINE_
 CHECK_TOP_DEF = $(call check_newest,$(CHECK_TOP_FINAL)/$(ENGINE).def,$(ENGINE_PLACED_DEF))
 
 .PHONY: checks
-checks: check-flat-timing check-clock-insertion check-vt-mix check-utilization check-channels \
-    check-scan-shift-tile check-scan-shift-top check-latency-gates
+checks: check-flat-timing check-clock-insertion check-vt-mix check-utilization check-channels check-floorplan \
+    check-scan-shift-tile check-scan-shift-top check-latency-gates ir-hierarchy
 
 # Each check's bad inputs, which must fail.
 .PHONY: checks-selftest
 checks-selftest: check-scripts-selftest check-latency-gates-broken broadcast-report-broken handoff-selftest \
-    worst-paths-selftest
+    worst-paths-selftest check-floorplan-spares-broken ir-hierarchy-fails
 
 # FLAT TIMING
 # Routed netlists and each corner's SPEF of both levels. The tiles are linked
@@ -85,6 +85,22 @@ check-utilization:
 
 check-channels:
 	python3 scripts/channels.py --def $(CHECK_TOP_DEF) --lef $(ENGINE_TILE_LEF)
+
+# FLOORPLAN AND SPARES
+# Both hand-off layouts, spare clusters included.
+.PHONY: check-floorplan check-floorplan-spares-broken
+check-floorplan:
+	python3 scripts/check_floorplan.py tile --def $(CHECK_TILE_DEF) --config $(TILE_CONFIG) --lef $(ASAP7_LEFS)
+	python3 scripts/check_floorplan.py top --def $(CHECK_TOP_DEF) --config $(ENGINE_CONFIG) --lef $(ENGINE_CHECK_LEFS)
+
+# The top's layout with the spine's spare clusters taken out must fail.
+check-floorplan-spares-broken:
+	mkdir -p $(SELFTEST)
+	awk '/^ *- spare_spine_/ { skip = 1 } skip { if (/;/) skip = 0; next } { print }' $(CHECK_TOP_DEF) \
+		> $(SELFTEST)/no_spine_spares.def
+	$(call expect_failure,spares_spine,FAIL spares: region spine has no complete cluster,\
+		python3 scripts/check_floorplan.py top --def $(SELFTEST)/no_spine_spares.def --config $(ENGINE_CONFIG) \
+		--lef $(ENGINE_CHECK_LEFS))
 
 # WORST PATHS
 # The sign-off run folders of both levels and the flat logs of function mode.

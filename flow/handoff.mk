@@ -199,3 +199,23 @@ integration-figures-fails:
 # SELF-TESTS
 .PHONY: handoff-selftest
 handoff-selftest: engine-views-check-fails engine-bump-trial-fails integration-figures-fails handoff-manifest-fails
+
+# SPARE CELL LISTS
+# Read from each level's routed database, for changes made in metal alone.
+SPARE_LISTS := $(HANDOFF_TILE_BUILD)/spares.csv $(HANDOFF_ENGINE_BUILD)/spares.csv
+
+.PHONY: spare-lists
+spare-lists: $(SPARE_LISTS)
+	wc -l $(SPARE_LISTS)
+
+$(HANDOFF_TILE_BUILD)/spares.csv: $(HANDOFF_TILE_FINAL)/mac_tile.odb flow/common/spare_list.tcl
+	$(call spare_list,$<)
+
+$(HANDOFF_ENGINE_BUILD)/spares.csv: $(HANDOFF_ENGINE_LAYOUT).odb flow/common/spare_list.tcl
+	$(call spare_list,$<)
+
+# $(call spare_list,DATABASE)
+define spare_list
+	SPARE_DB=$(1) SPARE_LIST=$@.tmp $(LAYOUT_RUN) flow/common/spare_list.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.tmp $@
+endef

@@ -67,7 +67,7 @@ HANDOFF ?= build/handoff
 HANDOFF_ENGINE_WHAT = routed top
 
 .PHONY: handoff
-handoff: engine-views-check
+handoff: engine-views-check $(SPARE_LISTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(ENGINE)
 	$(call handoff_file,$(TILE),$(TILE).gds,$(HANDOFF_TILE_FINAL)/$(TILE).gds,routed tile with the kit's cells merged in)
@@ -90,6 +90,8 @@ handoff: engine-views-check
 	$(call handoff_file,$(ENGINE),$(ENGINE)_fast.spef,$(HANDOFF_ENGINE_LAYOUT)_fast.spef,$(HANDOFF_ENGINE_WHAT) extracted for the fast corner without the tiles' insides)
 	$(call handoff_file,$(ENGINE),$(ENGINE).sdc,constraints/$(ENGINE).sdc,function mode constraints which source the sign-off command's sdc.tcl)
 	$(call handoff_file,$(ENGINE),$(ENGINE)_shift.sdc,constraints/$(ENGINE)_shift.sdc,shift mode constraints which source the sign-off command's sdc.tcl)
+	$(call handoff_file,$(TILE),$(TILE)_spares.csv,$(HANDOFF_TILE_BUILD)/spares.csv,spare cells of final/$(TILE).odb)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_spares.csv,$(HANDOFF_ENGINE_BUILD)/spares.csv,spare cells of the $(HANDOFF_ENGINE_WHAT))
 	$(foreach level,$(TILE) $(ENGINE),$(foreach mode,$(level) $(level)_shift,$(foreach grade,937.5 833.3, \
 		$(call grade_sdc,$(level),$(mode),$(grade)))))
 	python3 scripts/handoff_manifest.py $(HANDOFF)

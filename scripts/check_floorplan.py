@@ -13,9 +13,25 @@ TILE_TOP_LAYER = "M6"
 TOP_TOP_LAYER = "M7"
 SUPPLY_PIN_LAYER = {"tile": "M6", "top": "M9"}
 CHANNEL_UM = 12.0
+TOP_SCAN_CHAINS = 17
 CORNER_SHARE = 0.1                  # clk within this share of the width from the northeast corner
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# Spare clusters: kinds and counts of a complete cluster, the cell of each,
+# the reach from a function flop to a complete cluster of its clock, the
+# regions that must hold one, and the share of the function's cell area.
+SPARE_KINDS = {"inverter": 2, "buffer": 1, "delay": 1, "nand2": 1, "nand3": 1, "nor2": 1, "nor3": 1,
+               "andor": 1, "orand": 1, "mux": 1, "xor": 1, "flop": 1, "tie": 1}
+SPARE_CELLS = {"inverter": "INVx2", "buffer": "BUFx4", "delay": "BUFx2", "nand2": "NAND2x1", "nand3": "NAND3x1",
+               "nor2": "NOR2x1", "nor3": "NOR3x1", "andor": "AO21x1", "orand": "OA21x2", "mux": "AO22x1",
+               "xor": "XOR2x2", "flop": "SDFHx1", "tie": "TIELOx1"}
+SPARE_REACH_UM = {"tile": 20.0, "top": 40.0}
+SPARE_REGIONS = {"tile": ["core"], "top": ["column", "command", "spine", "result", "registers", "reset"]}
+SPARE_SHARE = (0.005, 0.025)
+SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d+)_([a-z0-9]+)_(\d+)$")
+CLOCK_PORTS = ("clk", "pclk")
+OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN")
 
 # DEF orientations against the plan's names
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
@@ -64,7 +80,9 @@ class Def:
                 "y": int(place.group(2)) / self.units if place else None,
             }
         self.nets = {}
+        self.routed = False
         for statement in self.section(text, "NETS"):
+            self.routed |= "+ ROUTED" in statement
             name = statement.split()[1]
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
         self.special_layers = set()
@@ -91,7 +109,18 @@ def lef_macros(paths):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 name = words[1]
-                macros[name] = {"area": 0.0, "class": ""}
+                macros[name] = {"area": 0.0, "class": "", "inputs": [], "outputs": []}
+                pin = None
+            elif name and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif name and pin and words[:1] == ["DIRECTION"]:
+                direction = {"INPUT": "inputs", "OUTPUT": "outputs"}.get(words[1].rstrip(";"))
+                if direction:
+                    macros[name][direction].append(pin)
+            elif name and pin and words[:1] == ["USE"] and words[1].rstrip(";") in ("POWER", "GROUND"):
+                for direction in ("inputs", "outputs"):
+                    if pin in macros[name][direction]:
+                        macros[name][direction].remove(pin)
             elif name and words[:1] == ["CLASS"]:
                 macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[:1] == ["SIZE"]:
@@ -197,13 +226,13 @@ def check_tile(design, settings, macros, faults):
 
     check_layers(design, settings, TILE_TOP_LAYER, faults)
     check_supply_pins(design, "tile", faults)
-    lengths = check_chains(design, settings, faults)
-    return f"utilization {utilization:.1%}, outline {width:.2f} x {height:.2f} um, chains {lengths}"
+    lengths, chained = check_chains(design, faults, int(settings["SCAN_CHAINS"]), settings)
+    spares = check_spares(design, "tile", macros, faults, chained)
+    return f"utilization {utilization:.1%}, outline {width:.2f} x {height:.2f} um, chains {lengths}\n{spares}"
 
 
-def check_chains(design, settings, faults):
+def check_chains(design, faults, count, settings, through_tiles=False):
     scan_flop = settings["SCAN_FLOP"]
-    count = int(settings["SCAN_CHAINS"])
     loads = defaultdict(list)
     driven = {}
     for net, connections in design.nets.items():
@@ -238,18 +267,26 @@ def check_chains(design, settings, faults):
     seen = set()
     lengths = []
     for chain in range(count):
-        head = pin_nets.get(f"{settings['SCAN_IN_PORT']}[{chain}]")
-        tail = f"{settings['SCAN_OUT_PORT']}[{chain}]"
+        head = pin_nets.get(f"{settings.get('SCAN_IN_PORT', 'scan_in')}[{chain}]")
+        tail = f"{settings.get('SCAN_OUT_PORT', 'scan_out')}[{chain}]"
         net, length, last = head, 0, None
         while True:
-            following = [(owner, pin) for owner, pin, inverted in sinks(net)
-                         if pin == "SI" or (owner == "PIN" and Def.unescape(pin) == tail)]
+            following = [(owner, Def.unescape(pin)) for owner, pin, inverted in sinks(net)
+                         if pin == "SI" or (owner == "PIN" and Def.unescape(pin) == tail)
+                         or (through_tiles and Def.unescape(pin).startswith("scan_in[")
+                             and design.components.get(owner, {}).get("master") == "mac_tile")]
             if len(following) != 1:
                 faults.append(f"chains: chain {chain} breaks after {length} flops")
                 break
             owner, pin = following[0]
             if owner == "PIN":
                 break
+            if pin.startswith("scan_in["):
+                # Through the tile's own chain to its scan_out of the same bit
+                bit = pin[len("scan_in"):]
+                net = next((net for (part, out), net in driven.items()
+                            if part == owner and Def.unescape(out) == f"scan_out{bit}"), None)
+                continue
             if owner in seen:
                 faults.append(f"chains: chain {chain} meets {owner} twice")
                 break
@@ -257,14 +294,171 @@ def check_chains(design, settings, faults):
             length += 1
             last = owner
             net = driven.get((owner, "QN"))
-        if last and match(settings["SCAN_NOT_LAST"], Def.unescape(last)):
+        if last and "SCAN_NOT_LAST" in settings and match(settings["SCAN_NOT_LAST"], Def.unescape(last)):
             faults.append(f"chains: chain {chain} ends on a synchronizer's first stage {last}")
         lengths.append(length)
     if flops - seen:
         faults.append(f"chains: {len(flops - seen)} scan flops on no chain")
-    if lengths and max(lengths) - min(lengths) > 1:
+    if not through_tiles and lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chains: lengths {lengths} are not balanced")
-    return lengths
+    return lengths, seen
+
+
+# SPARES
+
+def flop_region(level, name, x, tiles_west, tiles_east):
+    if level == "tile":
+        return "core"
+    if name.startswith("u_cmd"):
+        return "command"
+    if name.startswith("u_regs"):
+        return "registers"
+    if "reset_sync" in name or name.startswith("tile_reset"):
+        return "reset"
+    if x < tiles_west:
+        return "column"
+    if x > tiles_east:
+        return "result"
+    return "spine"
+
+
+def check_spares(design, level, macros, faults, chained):
+    parts = design.components
+    pins_of = defaultdict(dict)
+    loads = defaultdict(list)
+    for net, connections in design.nets.items():
+        for owner, pin in connections:
+            pins_of[owner][pin] = net
+            loads[net].append((owner, pin))
+    port_nets = {pin["net"]: name for name, pin in design.pins.items()}
+
+    def root(net):
+        # The port behind a net, through buffers, inverters and clock gates,
+        # with the count of inversions
+        inversions = 0
+        for _ in range(40):
+            if net in port_nets:
+                return port_nets[net], inversions
+            sources = [(owner, pin) for owner, pin in loads[net]
+                       if owner in parts and pin in OUTPUT_PINS]
+            if len(sources) != 1:
+                return None, inversions
+            owner = sources[0][0]
+            master = parts[owner]["master"]
+            if master.startswith(("INV", "CKINV")):
+                inversions += 1
+            elif not master.startswith(("BUF", "HB", "ICG")):
+                return None, inversions
+            net = pins_of[owner].get("CLK" if master.startswith("ICG") else "A")
+        return None, inversions
+
+    # CLUSTERS
+    clusters = defaultdict(lambda: defaultdict(list))
+    for name in parts:
+        found = SPARE_NAME.match(Def.unescape(name))
+        if found:
+            region, index, kind, _ = found.groups()
+            clusters[(region, int(index))][kind].append(name)
+    if not clusters:
+        faults.append("spares: no spare cells")
+        return "no spares"
+
+    complete = {}
+    counts = defaultdict(lambda: defaultdict(int))
+    spare_area = 0.0
+    for (region, index), kinds in sorted(clusters.items()):
+        clock = None
+        for kind, names in kinds.items():
+            counts[region][kind] += len(names)
+            for name in names:
+                master = parts[name]["master"]
+                spare_area += macros.get(master, {}).get("area", 0.0)
+                if kind not in SPARE_CELLS or not master.startswith(SPARE_CELLS[kind] + "_"):
+                    faults.append(f"spares: {name} is {master}, not {SPARE_CELLS.get(kind, 'a known kind')}")
+                    continue
+                if parts[name]["status"] == "UNPLACED":
+                    faults.append(f"spares: {name} is not placed")
+                if kind == "tie":
+                    continue
+                pins = pins_of[name]
+                for pin in macros[master]["inputs"]:
+                    net = pins.get(pin)
+                    if kind == "flop" and pin == "SI":
+                        if name not in chained:
+                            faults.append(f"spares: {name} is on no scan chain")
+                    elif kind == "flop" and pin == "SE":
+                        if root(net) != ("scan_en", 0):
+                            faults.append(f"spares: {name} has no scan enable")
+                    elif kind == "flop" and pin == "CLK":
+                        port, inversions = root(net)
+                        if port not in CLOCK_PORTS or inversions:
+                            faults.append(f"spares: {name} is on no clock tree")
+                        elif design.routed and net in port_nets:
+                            faults.append(f"spares: {name} is clocked from the port, not from a tree")
+                        elif clock and clock != port:
+                            faults.append(f"spares: cluster {region} {index} has flops of two clocks")
+                        clock = port
+                    else:
+                        sources = [owner for owner, out in loads.get(net, []) if out in OUTPUT_PINS]
+                        if len(sources) != 1 or not parts.get(sources[0], {}).get("master", "").startswith("TIE"):
+                            faults.append(f"spares: input {pin} of {name} is not on a tie cell")
+                if kind != "flop":
+                    for pin in macros[master]["outputs"]:
+                        if len(loads.get(pins.get(pin), [])) > 1:
+                            faults.append(f"spares: output {pin} of {name} is not open")
+        missing = [kind for kind, count in SPARE_KINDS.items() if len(kinds.get(kind, [])) < count]
+        if missing:
+            faults.append(f"spares: cluster {region} {index} lacks {', '.join(missing)}")
+        else:
+            members = [parts[name] for names in kinds.values() for name in names]
+            complete[(region, index)] = (clock, [(part["x"], part["y"]) for part in members])
+
+    # REGIONS
+    for region in SPARE_REGIONS[level]:
+        if not any(key[0] == region for key in complete):
+            faults.append(f"spares: region {region} has no complete cluster")
+    for region in counts:
+        if region not in SPARE_REGIONS[level]:
+            faults.append(f"spares: cluster in unknown region {region}")
+
+    # REACH
+    tiles = [part for part in parts.values() if part["master"] == "mac_tile"]
+    tiles_west = min((part["x"] for part in tiles), default=0.0)
+    tiles_east = max((part["x"] + macros["mac_tile"]["width"] for part in tiles), default=0.0)
+    reach = SPARE_REACH_UM[level]
+    farthest = defaultdict(float)
+    for name, part in parts.items():
+        if not part["master"].startswith("SDFH") or SPARE_NAME.match(Def.unescape(name)):
+            continue
+        port, _ = root(pins_of[name].get("CLK"))
+        region = flop_region(level, Def.unescape(name), part["x"], tiles_west, tiles_east)
+        distance = min((max(abs(part["x"] - x) + abs(part["y"] - y) for x, y in members)
+                        for clock, members in complete.values() if clock == port), default=float("inf"))
+        farthest[region] = max(farthest[region], distance)
+    for region, distance in sorted(farthest.items()):
+        if distance > reach:
+            faults.append(f"spares: a function flop of region {region} lies {distance:.1f} um from a complete "
+                          f"cluster of its clock, more than {reach:g} um")
+
+    # AREA
+    function_area = sum(macros[part["master"]]["area"] for name, part in parts.items()
+                        if not part["master"].startswith(PHYSICAL_CELLS) and not SPARE_NAME.match(Def.unescape(name))
+                        and not macros[part["master"]]["class"].startswith("BLOCK"))
+    heights = sorted({row[1] for row in design.rows})
+    row_area = sum(right - x for x, y, right in design.rows) * (heights[1] - heights[0])
+    share = spare_area / function_area
+    low, high = SPARE_SHARE
+    if not low <= share <= high:
+        faults.append(f"spares: {share:.2%} of the function's cell area, outside {low:.1%} to {high:.1%}")
+
+    lines = [f"spares: {len(complete)} complete clusters of {len(clusters)}, {spare_area:.1f} um2, "
+             f"{share:.2%} of the function's {function_area:.1f} um2 and {spare_area / row_area:.2%} of the rows"]
+    for region in sorted(counts):
+        clocks = sorted({complete[key][0] or "none" for key in complete if key[0] == region})
+        kinds = " ".join(f"{kind} {counts[region][kind]}" for kind in SPARE_KINDS)
+        lines.append(f"spares: {region}: {sum(1 for key in clusters if key[0] == region)} clusters on "
+                     f"{'/'.join(clocks)}, farthest function flop {farthest.get(region, 0.0):.1f} um; {kinds}")
+    return "\n".join(lines)
 
 
 # TOP
@@ -340,7 +534,9 @@ def check_top(design, settings, macros, faults):
 
     check_layers(design, settings, TOP_TOP_LAYER, faults)
     check_supply_pins(design, "top", faults)
-    return f"{len(tiles)} tiles, {len(activation) + len(weights)} SRAMs"
+    lengths, chained = check_chains(design, faults, TOP_SCAN_CHAINS, settings, through_tiles=True)
+    spares = check_spares(design, "top", macros, faults, chained)
+    return f"{len(tiles)} tiles, {len(activation) + len(weights)} SRAMs, top flops by chain {lengths}\n{spares}"
 
 
 def main():

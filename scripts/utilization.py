@@ -58,6 +58,14 @@ def def_outline(path, row_height):
     return die, (left, bottom, right, top), {row[0] for row in rows}, len(rows)
 
 
+def def_spares(path):
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path} has no COMPONENTS")
+    return set(re.findall(r"^\s*- (spare_\S+) (\S+)", section.group(1), re.M))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tile utilization and shape.")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
@@ -75,6 +83,7 @@ def main():
         if SITE not in sites:
             raise ValueError(f"no SITE {SITE} in the LEF files")
         die, core, row_sites, row_count = def_outline(args.def_file, sites[SITE][1])
+        spares = def_spares(args.def_file)
     except (OSError, ValueError) as error:
         print(f"FAIL utilization: {error}")
         return 1
@@ -114,6 +123,15 @@ def main():
     print(f"cells {sum(cells.values())}, of which {swapped} plain flops counted as {scan}")
     print(f"cell area {area:.1f} um2, core {core_width:.3f} x {core_height:.3f} um = {core_area:.1f} um2 "
           f"({row_count} rows), die {die_width:.3f} x {die_height:.3f} um")
+
+    # Spare cells are counted apart, against the rows.
+    spare_missing = sorted({master for name, master in spares if master not in sizes})
+    if spare_missing:
+        print(f"FAIL utilization: no LEF size for spare cells {', '.join(spare_missing)}")
+        return 1
+    spare_area = sum(sizes[master][0] * sizes[master][1] for name, master in spares)
+    print(f"spares {len(spares)} cells, {spare_area:.1f} um2, {100.0 * spare_area / core_area:.2f}% of the rows, "
+          f"not counted in the utilization")
 
     verdict = "PASS" if abs(percent - args.target) <= args.tolerance else "FAIL"
     failed |= verdict == "FAIL"
