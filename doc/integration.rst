@@ -35,7 +35,7 @@ For integration:
 * The chip picks the grade by its clock. The hand-off has an SDC for each level, mode and grade (``mac_engine_833.3.sdc``, ``mac_engine_shift_833.3.sdc`` and the same for 937.5 and for the tile), each of which sets ``CLOCK_PERIOD_PS`` and reads the level's own constraints. The constraints at both grades differ only in the ``clk`` period and in the crossing bounds, which are one ``clk`` period of the grade. The port budgets stand in picoseconds at both grades, so at 833.3 ps the engine's own part of each port path is 104 ps shorter than at 937.5 ps.
 * The Liberty views are the same for both grades, because their arcs do not depend on the period. The chip times the engine with the grade's clock.
 * The scan enable must change at least 1 ns after a test clock edge and at least 3.75 ns before the next one (see Scan). In function mode it must be held low.
-* Power rises with the clock. Sign-off's workload on the routed engine at 833.3 ps gives 172.3 mW at TT, with the tiles at 12.5 mW each, against 156.5 mW at 937.5 ps with the tiles at 11.1 mW, and the same double count of the SRAMs at both grades (see Supply). The static drop at 1.2 GHz is 1.20% (8.4 mV) in the top, against its 2.0% share, and 0.24% (1.7 mV) in the tile, against 1.0%. The top's drop stayed 1.20% to the last digit when the tiles' counted power rose from 11.1 to 12.5 mW each (R63), so it leaves the tiles' current out of the top's grid; each tile's drop comes from its own run, and a chip-level analysis must add the two.
+* Power rises with the clock. Sign-off's workload on the routed engine at 833.3 ps gives 172.3 mW at TT, with the tiles at 12.5 mW each, against 156.5 mW at 937.5 ps with the tiles at 11.1 mW, and the same double count of the SRAMs at both grades (see Supply). The static drop at 1.2 GHz is 1.20% (8.4 mV) in the top, against its 2.0% share, and 0.24% (1.7 mV) in the tile, against 1.0%. The top's analysis carries the tiles' 12.5 mW each, and its worst node lies at a weight SRAM of the west column, not at a tile. Added across the levels, the worst drop at a tile is 1.28% (8.9 mV on VSS at tile 4), against the specification's 3% (see Supply, R68).
 
 .. list-table:: Release 2.0 at sign-off, R67
    :header-rows: 1
@@ -327,7 +327,32 @@ The specification's static IR-drop limit of 3% per rail is divided between the l
 
 Both levels meet their shares, with the drops taken at the TT supply of 0.7 V. The top's worst drops lie at weight SRAMs of bank 1 (``g_wgt_bank[1].g_sram[3]`` on VSS, ``g_wgt_bank[1].g_sram[1]`` on VDD), and the ground drop leaves 6.2 mV of the top's 14 mV. Any drop in the package and bumps up to the pads is outside this budget and must be covered by the chip's own power analysis.
 
-The top's analysis loads each tile with the 11.1 mW of the tile's own workload run. Each SRAM carries the power of its kit view and the specification's estimate on top of it, the same double count as in the power figure below, so the top's drops are pessimistic.
+The top's analysis places each tile's current at one terminal for each rail, at the tile's centre, and that terminal carries the power of the tile's own workload run (11.1 mW at 937.5 ps, 12.5 mW at 833.3 ps). Each SRAM carries the power of its kit view and the specification's estimate on top of it, the same double count as in the power figure below, so the top's drops are pessimistic.
+
+The top's voltage report lists the eight tile terminals for each rail, so the top's figure covers the path from the bumps to every tile. It leaves out how the current spreads over the tile's own grid, which the tile's own run covers from its M6 pins. The drop at a cell in a tile is therefore the top's drop at that tile's terminal plus the tile's own drop, and ``make ir-hierarchy`` adds the two for each tile and rail, taking the tile's worst drop for all eight. The sum also takes the top's voltage at the centre for all of a tile's pins, so any spread of the top's drop across one tile is not covered.
+
+The figures below come from run R68's sign-off reports (commit a077817) at 833.3 ps, on the layouts of release 2.0.
+
+.. list-table:: Static IR drop across the levels at 833.3 ps, R68
+   :header-rows: 1
+
+   * - Rail
+     - Top at the tiles' terminals
+     - Tile's own worst
+     - Worst sum
+     - Top's own worst node
+   * - VDD
+     - 4.17 to 6.00 mV
+     - 1.67 mV
+     - 7.66 mV (1.09%), tile 0
+     - 7.29 mV (1.04%), ``g_wgt_bank[1].g_sram[1]``
+   * - VSS
+     - 4.25 to 7.37 mV
+     - 1.56 mV
+     - 8.93 mV (1.28%), tile 4
+     - 8.39 mV (1.20%), ``g_wgt_bank[1].g_sram[3]``
+
+Both rails stay within the specification's 3%. At 937.5 ps the same run gives 6.84 mV (0.98%) on VDD and 7.99 mV (1.14%) on VSS, again worst at tiles 0 and 4. Because the top's worst node lies at an SRAM and not at a tile, its figure need not follow the tiles' power, and it stayed at 1.20% when the tiles' counted power rose from 11.1 to 12.5 mW each (R63).
 
 Sign-off's power analysis gives 156.4 mW on the workload at TT (R40, and 156.4 mW for the ECO'd top in R52). That sum holds the eight tiles at 11.1 mW each from the tile's own workload run (88.8 mW), the top's own cells (9.5 mW), the ten SRAMs at the specification's estimates (28.0 mW) and the SRAMs once more by their kit views (30.2 mW). With the SRAMs counted once, by the estimates, the engine draws 126.3 mW.
 

@@ -70,3 +70,15 @@ After ``make signoff`` was stopped, the steps that follow ``engine-closed`` ran 
    15 passed, 0 failed
 
 The release run is R64, on 81f8c2c.
+
+Note added at release 2.1
+-------------------------
+
+The diagnosis above, that the tiles' current does not enter the top's grid analysis, was wrong. The top's IR run gives every ``u_tile_*`` instance the 12.51 mW of the tile's run, and its voltage report lists one terminal for each tile and rail, at the tile's centre. In the top's VSS report of R68 (commit a077817) the drop there is 4.25 to 7.37 mV, worst at tile 4 (1.05%):
+
+.. code-block:: text
+
+   u_tile_3,VSS,M1,372.7620,159.3000,0.004250
+   u_tile_4,VSS,M1,101.4660,49.0880,0.007372
+
+The top's worst node, 8.39 mV (1.20%) there as in this run, is at ``g_wgt_bank[1].g_sram[3]`` in the west column and not at a tile, so it need not move with the tiles' power. The drop at a tile's cells is the top's drop at the tile's terminal plus the tile's own, at most 8.93 mV (1.28%) on VSS at tile 4 in R68, against the specification's 3% (``make ir-hierarchy``).
