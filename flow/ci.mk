@@ -1,12 +1,20 @@
 # CONTINUOUS INTEGRATION
-# Each step is a make target. scripts/ci_steps.sh runs them in order, keeps
-# each log under build/ci and ends with the count of passed and failed steps.
-CI_STEPS := model-test tile-unit stuck-negation stuck-negation-fails xcheck xcheck-fails engine-function \
-    engine-function-1200 tile-function crossing-check crossing-check-fails ci-tile ci-engine
+# Each step is a make target. scripts/ci_steps.sh runs each lane's steps in
+# order and the lanes side by side, keeps each step's log under build/ci and
+# ends with the count of passed and failed steps.
+# The threads that the lanes set add up to the machine's 15 cores. The top is
+# placed on views of the placed tile, so ci-engine follows ci-tile in its lane.
+# The simulator takes as many threads as there are cores, which no variable
+# limits, so its short runs go ahead of tile-function in a lane of 4 threads.
+CI_LANES := \
+    "SIGNOFF_CORES=7 engine-function" \
+    "TILE_THREADS=4 ENGINE_THREADS=4 TOOL_THREADS=4 SIGNOFF_CORES=4 ci-tile ci-engine engine-function-1200" \
+    "SIGNOFF_CORES=4 model-test tile-unit stuck-negation stuck-negation-fails xcheck xcheck-fails crossing-check \
+        crossing-check-fails tile-function"
 
 .PHONY: ci
 ci:
-	bash scripts/ci_steps.sh $(CI_STEPS)
+	bash scripts/ci_steps.sh --lanes $(CI_LANES)
 
 # REFERENCE MODEL
 .PHONY: model-test
