@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Stuck inputs of the drain negation's prefix OR against the tile's benches.
-
-Each of the 80 inputs of the prefix OR in the drain (the line 'found = bits;'
-of its ones_below function) is held at 0 and then at 1 in a copy of the RTL,
-and every bench given runs on each copy. A fault is caught when some bench
-fails on it. The check fails when a bench fails on the unchanged RTL, when a
-fault outside the listed redundant ones is caught by no bench, when a listed
-redundant fault is caught (the reasoning behind the list would then be wrong),
-or when a run ends neither with BENCH PASS nor with a failure of the bench.
-"""
-
 import argparse
 import re
 import shlex
@@ -17,6 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+# The prefix OR's input line in the drain's ones_below function
 WIDTH = 80
 ORIGINAL = "    found = bits;\n"
 
@@ -63,7 +53,7 @@ def patched(source, fault):
 
 
 def run(args, bench, files, work, name):
-    """'pass' or 'fail'; anything else raises."""
+    """'pass' or 'fail'; a run without the bench's verdict raises."""
     file_list = work / f"{name}.f"
     file_list.write_text("".join(f"{f}\n" for f in files))
     command = args.simulate.format(files=shlex.quote(str(file_list)), top=bench)
@@ -85,7 +75,7 @@ def run(args, bench, files, work, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Stuck inputs of the drain negation's prefix OR.")
     parser.add_argument("--drain", required=True, help="the drain's RTL")
     parser.add_argument("--files", nargs="+", required=True, help="the other RTL and models, in order")
     parser.add_argument("--bench", action="append", required=True,
@@ -134,6 +124,7 @@ def main():
         for kind in ("sa0", "sa1"):
             bits = [bit for k, bit in caught[top] if k == kind]
             print(f"{top}: stuck at {kind[-1]} caught on bits {ranges(bits)}")
+    # A listed redundant fault that a bench catches means the reasoning was wrong.
     anyone = set().union(*caught.values())
     missed = [fault for fault in faults if fault not in anyone and fault not in redundant]
     wrong = [fault for fault in faults if fault in anyone and fault in redundant]
