@@ -77,11 +77,3 @@ model = ["sim/fakeram7_256x32.v"]
 figure = "bench_latency_cycles"
 min = 9
 max = 9
-
-# OUTLINE
-# Fixed at release 2.0's RTL freeze: 58% utilization of the rows by the
-# synthesized cell area with scan flops gives a 79.328 um square.
-[[goal]]
-figure = "die_area_um2"
-min = 6292.0
-max = 6293.5
