@@ -18,14 +18,15 @@ CORNER_SHARE = 0.1                  # clk within this share of the width from th
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-# Spare clusters: kinds and counts of a complete cluster, the cell of each,
+# Spare clusters: kinds and counts of a complete cluster, the cell of each
+# (the repair may size a spare flop up, since it is left free),
 # the reach from a function flop to a complete cluster of its clock, the
 # regions that must hold one, and the share of the function's cell area.
 SPARE_KINDS = {"inverter": 2, "buffer": 1, "delay": 1, "nand2": 1, "nand3": 1, "nor2": 1, "nor3": 1,
                "andor": 1, "orand": 1, "mux": 1, "xor": 1, "flop": 1, "tie": 1}
 SPARE_CELLS = {"inverter": "INVx2", "buffer": "BUFx4", "delay": "BUFx2", "nand2": "NAND2x1", "nand3": "NAND3x1",
                "nor2": "NOR2x1", "nor3": "NOR3x1", "andor": "AO21x1", "orand": "OA21x2", "mux": "AO22x1",
-               "xor": "XOR2x2", "flop": "SDFHx1", "tie": "TIELOx1"}
+               "xor": "XOR2x2", "flop": "SDFHx[1-4]", "tie": "TIELOx1"}
 SPARE_REACH_UM = {"tile": 20.0, "top": 40.0}
 SPARE_REGIONS = {"tile": ["core"], "top": ["column", "command", "spine", "result", "registers", "reset"]}
 SPARE_SHARE = (0.005, 0.025)
@@ -373,7 +374,7 @@ def check_spares(design, level, macros, faults, chained):
             for name in names:
                 master = parts[name]["master"]
                 spare_area += macros.get(master, {}).get("area", 0.0)
-                if kind not in SPARE_CELLS or not master.startswith(SPARE_CELLS[kind] + "_"):
+                if kind not in SPARE_CELLS or not re.match(SPARE_CELLS[kind] + "_ASAP7", master):
                     faults.append(f"spares: {name} is {master}, not {SPARE_CELLS.get(kind, 'a known kind')}")
                     continue
                 if parts[name]["status"] == "UNPLACED":
