@@ -20,7 +20,7 @@ checks: check-flat-timing check-clock-insertion check-vt-mix check-utilization c
 # Each check's bad inputs, which must fail.
 .PHONY: checks-selftest
 checks-selftest: check-scripts-selftest check-latency-gates-broken broadcast-report-broken handoff-selftest \
-    worst-paths-selftest check-floorplan-spares-broken ir-hierarchy-fails
+    worst-paths-selftest check-floorplan-spares-broken spare-list-fails ir-hierarchy-fails
 
 # FLAT TIMING
 # Routed netlists and each corner's SPEF of both levels. The tiles are linked
@@ -93,14 +93,19 @@ check-floorplan:
 	python3 scripts/check_floorplan.py tile --def $(CHECK_TILE_DEF) --config $(TILE_CONFIG) --lef $(ASAP7_LEFS)
 	python3 scripts/check_floorplan.py top --def $(CHECK_TOP_DEF) --config $(ENGINE_CONFIG) --lef $(ENGINE_CHECK_LEFS)
 
-# The top's layout with the spine's spare clusters taken out must fail.
+# The top's layout with the spine's spare clusters taken out, and the tile's
+# without the first cluster's first tie-low cell, must each fail.
+spares_without = awk '/^ *- $(1)/ { skip = 1 } skip { if (/;/) skip = 0; next } { print }'
+
 check-floorplan-spares-broken:
 	mkdir -p $(SELFTEST)
-	awk '/^ *- spare_spine_/ { skip = 1 } skip { if (/;/) skip = 0; next } { print }' $(CHECK_TOP_DEF) \
-		> $(SELFTEST)/no_spine_spares.def
+	$(call spares_without,spare_spine_) $(CHECK_TOP_DEF) > $(SELFTEST)/no_spine_spares.def
 	$(call expect_failure,spares_spine,FAIL spares: region spine has no complete cluster,\
 		python3 scripts/check_floorplan.py top --def $(SELFTEST)/no_spine_spares.def --config $(ENGINE_CONFIG) \
 		--lef $(ENGINE_CHECK_LEFS))
+	$(call spares_without,spare_core_0_tielow_0 ) $(CHECK_TILE_DEF) > $(SELFTEST)/no_tie.def
+	$(call expect_failure,spares_tie,FAIL spares: input .* of spare_core_0_.* is not on a TIELO cell,\
+		python3 scripts/check_floorplan.py tile --def $(SELFTEST)/no_tie.def --config $(TILE_CONFIG) --lef $(ASAP7_LEFS))
 
 # WORST PATHS
 # The sign-off run folders of both levels and the flat logs of function mode.

@@ -320,21 +320,20 @@ engine-equivalence:
 		clk pclk,rst_n=0 presetn=0)
 
 # SIGN-OFF
-# A whole run needs the tile's own whole run, which the levels check reads,
-# and takes long at this size, so the grade's configuration and the
-# specification's judge the layout one after the other, with nothing heavy
-# beside them. engine-signoff-partial judges the timing and layout checks
-# alone.
+# A whole run needs the tile's own whole run, which the levels check reads.
+# The grade's configuration and the specification's judge the layout side by
+# side, because each spends most of its time in the deck's DRC on one core.
+# engine-signoff-partial judges the timing and layout checks alone.
 ENGINE_SIGNOFF_ARGS ?=
-ENGINE_SIGNOFF_CORES ?= 8
+ENGINE_SIGNOFF_CORES ?= 7
 
 .PHONY: engine-signoff engine-signoff-partial
 engine-signoff: $(ENGINE_FINAL_DEF)
 	mkdir -p build/signoff
-	signoff run signoff/$(ENGINE)_1200.toml -j $(ENGINE_SIGNOFF_CORES) $(ENGINE_SIGNOFF_ARGS) > $(ENGINE_SIGNOFF).log 2>&1; \
-	grade=$$?; \
+	signoff run signoff/$(ENGINE)_1200.toml -j $(ENGINE_SIGNOFF_CORES) $(ENGINE_SIGNOFF_ARGS) > $(ENGINE_SIGNOFF).log 2>&1 & \
+	grade=$$!; \
 	signoff run signoff/$(ENGINE).toml -j $(ENGINE_SIGNOFF_CORES) $(ENGINE_SIGNOFF_ARGS) > $(ENGINE_SIGNOFF_SPEC).log 2>&1; \
-	spec=$$?; \
+	spec=$$?; wait $$grade; grade=$$?; \
 	grep -h -E "^(FAIL|SIGNOFF)|^ +fail " $(ENGINE_SIGNOFF).log $(ENGINE_SIGNOFF_SPEC).log; \
 	test $$grade -eq 0 -a $$spec -eq 0
 

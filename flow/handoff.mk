@@ -219,3 +219,12 @@ define spare_list
 	SPARE_DB=$(1) SPARE_LIST=$@.tmp $(LAYOUT_RUN) flow/common/spare_list.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.tmp $@
 endef
+
+# A tile whose spare NAND has lost its dont_touch must fail.
+.PHONY: spare-list-fails
+spare-list-fails: $(HANDOFF_TILE_FINAL)/mac_tile.odb
+	mkdir -p $(SELFTEST)/spares
+	SPARE_DB=$< SPARE_BAD_DB=$(SELFTEST)/spares/loose.odb $(LAYOUT_RUN) tests/scripts/spare_touch.tcl \
+		> $(SELFTEST)/spares/loose.log 2>&1 || { tail -20 $(SELFTEST)/spares/loose.log; exit 1; }
+	$(call expect_failure,spare_list_loose,FAIL spare list: not dont_touch: spare_core_0_nand2_0,\
+		SPARE_DB=$(SELFTEST)/spares/loose.odb SPARE_LIST=$(SELFTEST)/spares/loose.csv $(LAYOUT_RUN) flow/common/spare_list.tcl)

@@ -22,11 +22,14 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 # (the repair may size a spare flop up, since it is left free),
 # the reach from a function flop to a complete cluster of its clock, the
 # regions that must hold one, and the share of the function's cell area.
-SPARE_KINDS = {"inverter": 2, "buffer": 1, "delay": 1, "nand2": 1, "nand3": 1, "nor2": 1, "nor3": 1,
-               "andor": 1, "orand": 1, "mux": 1, "xor": 1, "flop": 1, "tie": 1}
-SPARE_CELLS = {"inverter": "INVx2", "buffer": "BUFx4", "delay": "BUFx2", "nand2": "NAND2x1", "nand3": "NAND3x1",
+SPARE_KINDS = {"inverter": 4, "buffer": 1, "delay": 1, "nand2": 1, "nand3": 1, "nor2": 1, "nor3": 1,
+               "andor": 1, "orand": 1, "mux": 1, "xor": 1, "flop": 1, "tielow": 1, "tiehigh": 1}
+SPARE_EXTRAS = {"spine": {"strong": 1}, "result": {"strong": 1}, "command": {"flop": 1},
+                "registers": {"flop": 1}, "reset": {"flop": 1}}
+SPARE_CELLS = {"inverter": "INVx2", "buffer": "BUFx4", "delay": "HB4xp67", "nand2": "NAND2x1", "nand3": "NAND3x1",
                "nor2": "NOR2x1", "nor3": "NOR3x1", "andor": "AO21x1", "orand": "OA21x2", "mux": "AO22x1",
-               "xor": "XOR2x2", "flop": "SDFHx[1-4]", "tie": "TIELOx1"}
+               "xor": "XOR2x2", "flop": "SDFHx[1-4]", "strong": "BUFx12", "tielow": "TIELOx1", "tiehigh": "TIEHIx1"}
+SPARE_TIE_FANOUT = 15
 SPARE_REACH_UM = {"tile": 20.0, "top": 40.0}
 SPARE_REGIONS = {"tile": ["core"], "top": ["column", "command", "spine", "result", "registers", "reset"]}
 SPARE_SHARE = (0.005, 0.025)
@@ -85,7 +88,8 @@ class Def:
         for statement in self.section(text, "NETS"):
             self.routed |= "+ ROUTED" in statement
             name = statement.split()[1]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
         self.special_layers = set()
         for statement in self.section(text, "SPECIALNETS"):
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+|Pad) ", statement))
@@ -316,10 +320,10 @@ def flop_region(level, name, x, tiles_west, tiles_east):
         return "registers"
     if "reset_sync" in name or name.startswith("tile_reset"):
         return "reset"
-    if x < tiles_west:
-        return "column"
-    if x > tiles_east:
+    if name.startswith("u_result") and x > tiles_east:
         return "result"
+    if name.startswith(("u_act_load", "u_wgt_load", "u_feeder")) or x < tiles_west:
+        return "column"
     return "spine"
 
 
@@ -379,7 +383,10 @@ def check_spares(design, level, macros, faults, chained):
                     continue
                 if parts[name]["status"] == "UNPLACED":
                     faults.append(f"spares: {name} is not placed")
-                if kind == "tie":
+                if kind.startswith("tie"):
+                    net = pins_of[name].get(macros[master]["outputs"][0])
+                    if len(loads.get(net, [])) - 1 > SPARE_TIE_FANOUT:
+                        faults.append(f"spares: {name} holds more than {SPARE_TIE_FANOUT} inputs")
                     continue
                 pins = pins_of[name]
                 for pin in macros[master]["inputs"]:
@@ -400,14 +407,18 @@ def check_spares(design, level, macros, faults, chained):
                             faults.append(f"spares: cluster {region} {index} has flops of two clocks")
                         clock = port
                     else:
+                        tie = "TIEHI" if kind == "flop" else "TIELO"
                         sources = [owner for owner, out in loads.get(net, []) if out in OUTPUT_PINS]
-                        if len(sources) != 1 or not parts.get(sources[0], {}).get("master", "").startswith("TIE"):
-                            faults.append(f"spares: input {pin} of {name} is not on a tie cell")
+                        if len(sources) != 1 or not parts.get(sources[0], {}).get("master", "").startswith(tie):
+                            faults.append(f"spares: input {pin} of {name} is not on a {tie} cell")
                 if kind != "flop":
                     for pin in macros[master]["outputs"]:
                         if len(loads.get(pins.get(pin), [])) > 1:
                             faults.append(f"spares: output {pin} of {name} is not open")
-        missing = [kind for kind, count in SPARE_KINDS.items() if len(kinds.get(kind, [])) < count]
+        wanted = dict(SPARE_KINDS)
+        for kind, count in SPARE_EXTRAS.get(region, {}).items() if level == "top" else ():
+            wanted[kind] = wanted.get(kind, 0) + count
+        missing = [kind for kind, count in wanted.items() if len(kinds.get(kind, [])) < count]
         if missing:
             faults.append(f"spares: cluster {region} {index} lacks {', '.join(missing)}")
         else:
@@ -456,7 +467,7 @@ def check_spares(design, level, macros, faults, chained):
              f"{share:.2%} of the function's {function_area:.1f} um2 and {spare_area / row_area:.2%} of the rows"]
     for region in sorted(counts):
         clocks = sorted({complete[key][0] or "none" for key in complete if key[0] == region})
-        kinds = " ".join(f"{kind} {counts[region][kind]}" for kind in SPARE_KINDS)
+        kinds = " ".join(f"{kind} {counts[region][kind]}" for kind in SPARE_CELLS if counts[region][kind])
         lines.append(f"spares: {region}: {sum(1 for key in clusters if key[0] == region)} clusters on "
                      f"{'/'.join(clocks)}, farthest function flop {farthest.get(region, 0.0):.1f} um; {kinds}")
     return "\n".join(lines)

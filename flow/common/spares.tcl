@@ -1,17 +1,19 @@
 # SPARE CELLS
-# Clusters of spare gates and scan flops for changes made in metal alone.
-# They are created after global placement, laid out beside their anchor and
-# legalized with the rest by the detailed placement. Each anchor is given by
-# the level's own script as a list of {region index clock x y}, in microns.
-# Gate inputs and flop data pins are tied low by the cluster's tie cells, gate
-# outputs stay open, and gates and ties are dont_touch. The flops stay free,
-# because a dont_touch flop stops the tree builder, and are stitched into the
-# chains with the function flops.
+# Clusters of spare gates and scan flops for changes made in metal alone,
+# created after global placement and legalized with the rest. The level's own
+# script gives each anchor as {region index clock x y}, in microns, and may
+# add cells to the clusters of a region in ::spare_extras. Gate inputs are
+# tied low and the flops' D high, so that a change finds both constants in
+# every cluster. Gate outputs stay open, and gates, ties and tie nets are
+# dont_touch. The flops stay free, because a dont_touch flop stops the tree
+# builder, and are stitched into the chains with the function flops.
 set ::spare_kinds {
     inverter INVx2_ASAP7_75t_L
     inverter INVx2_ASAP7_75t_L
+    inverter INVx2_ASAP7_75t_L
+    inverter INVx2_ASAP7_75t_L
     buffer BUFx4_ASAP7_75t_L
-    delay BUFx2_ASAP7_75t_L
+    delay HB4xp67_ASAP7_75t_L
     nand2 NAND2x1_ASAP7_75t_L
     nand3 NAND3x1_ASAP7_75t_L
     nor2 NOR2x1_ASAP7_75t_L
@@ -22,8 +24,11 @@ set ::spare_kinds {
     xor XOR2x2_ASAP7_75t_L
     flop SDFHx1_ASAP7_75t_L
 }
-set ::spare_tie TIELOx1_ASAP7_75t_L
-set ::spare_tie_fanout 13
+if {![info exists ::spare_extras]} {
+    set ::spare_extras {}
+}
+set ::spare_ties {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
+set ::spare_tie_fanout 15
 
 proc spare_clusters {anchors} {
     set block [ord::get_db_block]
@@ -62,7 +67,11 @@ proc spare_clusters {anchors} {
         # Two rows, each about half the cluster's width, centred on the anchor.
         set members {}
         set counts {}
-        foreach {kind cell} $::spare_kinds {
+        set kinds $::spare_kinds
+        if {[dict exists $::spare_extras $region]} {
+            lappend kinds {*}[dict get $::spare_extras $region]
+        }
+        foreach {kind cell} $kinds {
             set master [$db findMaster $cell]
             if {$master eq "NULL"} {
                 error "spares: no cell $cell"
@@ -95,10 +104,10 @@ proc spare_clusters {anchors} {
         }
 
         # TIES AND CLOCK
-        set tie_count 0
-        set tie_net NULL
+        set tie_count {low 0 high 0}
+        set tie_net {low NULL high NULL}
+        set loads {low 0 high 0}
         set held {}
-        set loads 0
         foreach inst $members {
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} {
@@ -116,23 +125,27 @@ proc spare_clusters {anchors} {
                 if {$pin eq "SI"} {
                     continue
                 }
-                if {$tie_net eq "NULL" || $loads == $::spare_tie_fanout} {
-                    set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] "${prefix}_tie_$tie_count"]
+                set level [expr {$pin eq "D" ? "high" : "low"}]
+                if {[dict get $tie_net $level] eq "NULL" || [dict get $loads $level] == $::spare_tie_fanout} {
+                    set number [dict get $tie_count $level]
+                    set tie [odb::dbInst_create $block [$db findMaster [dict get $::spare_ties $level]] \
+                        "${prefix}_tie${level}_$number"]
                     $tie setLocation $cursor [expr {$bottom + $row * $row_height}]
                     $tie setPlacementStatus PLACED
                     incr cursor [[$tie getMaster] getWidth]
-                    set tie_net [odb::dbNet_create $block "${prefix}_low_$tie_count"]
+                    set net [odb::dbNet_create $block "${prefix}_${level}_$number"]
                     foreach tie_term [$tie getITerms] {
                         if {[$tie_term isOutputSignal]} {
-                            $tie_term connect $tie_net
+                            $tie_term connect $net
                         }
                     }
-                    lappend held $tie $tie_net
-                    incr tie_count
-                    set loads 0
+                    lappend held $tie $net
+                    dict set tie_net $level $net
+                    dict incr tie_count $level
+                    dict set loads $level 0
                 }
-                $iterm connect $tie_net
-                incr loads
+                $iterm connect [dict get $tie_net $level]
+                dict incr loads $level
             }
             if {![[$inst getMaster] isSequential]} {
                 lappend held $inst
@@ -144,5 +157,5 @@ proc spare_clusters {anchors} {
         incr created
     }
     global_connect
-    puts "spares: $created clusters of [expr {[llength $::spare_kinds] / 2}] cells and their ties"
+    puts "spares: $created clusters of [expr {[llength $::spare_kinds] / 2}] cells, the regions' extra cells and their ties"
 }

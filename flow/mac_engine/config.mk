@@ -89,6 +89,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_engine/scan_stitch.tcl
 export SPARE_REACH_UM = 35
+export SPARE_MINIMUM = column clk 4 command clk 1 spine clk 2 result clk 2 registers clk 2 registers pclk 2 \
+    reset clk 1 reset pclk 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_engine/place.tcl
 
 # CLOCK TREE
