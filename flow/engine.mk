@@ -3,7 +3,7 @@ ENGINE := mac_engine
 ENGINE_RTL := rtl/mac_pkg.sv rtl/mac_sync.sv rtl/mac_sram_256x128.sv rtl/mac_sram_256x32.sv \
     rtl/mac_load.sv rtl/mac_cmd.sv rtl/mac_feeder.sv rtl/mac_result.sv rtl/mac_regs.sv rtl/mac_engine.sv
 ENGINE_SDC := constraints/$(ENGINE).sdc
-ENGINE_THREADS ?= $(TOOL_THREADS)
+ENGINE_THREADS ?= 8   # the layout repeats exactly only at a fixed thread count
 
 ENGINE_BUILD := build/engine
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth
