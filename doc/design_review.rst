@@ -7,6 +7,8 @@ Rows E1-0 to E1-4 belong to ECO 1 (revision 2 of the register interface). E1-0 i
 
 Rows G-1 to G-11 belong to release 2.0, the 1.2 GHz grade at 833.3 ps on one layout per level. G-1 to G-5 were found with the grade's plan. G-6 to G-11 are the faults that a review of that plan showed, recomputing its budgets at 833.3 ps from the sign-off databases of release 1.1. Cases that the review worked without a fault are listed in run R60. Rows V-1 and V-2 are findings of a review of release 1.1.
 
+Rows S-1 to S-11 belong to release 2.1 and its spare cells. They are the findings of one review of the spare plan, as the specification first stated it, by a reviewer who had no part in it and read the specification and the plan. Rows R-1 to R-4 are the findings of a review of release 2.0.
+
 The last column names the bench run (``test=NAME``) or flow run that must cover the case. It records coverage, not a result. Results are recorded in ``runs/``.
 
 .. list-table::
@@ -153,3 +155,63 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
      - low
      - The specification, the grid script and the supply sources say what the integration notes say: pads on the Pad layer, with V9 cuts to their own rail's straps alone.
      - ``make engine-bump-trial``
+   * - S-1. The spare flops hang on the ungated clock, while 3,640 of the tile's 3,859 flops sit behind clock gates. A new state bit that holds while its stage's gate is closed and clears on reset needs the mux, two inverters (SDFH has only QN) and the AO21, which left no inverter of the two for the fix itself. The spare flops are also the tree's latest sinks (``spare_core_21_flop_0`` at 109.8 ps at FF against 86.0 ps for the earliest lane flop).
+     - high
+     - Four inverters in each cluster. The specification and the integration notes give both ways to use a spare flop (enable as a mux of D and Q, or CLK moved to a leaf of the gated tree, which is also metal alone), and that SI, SE and the link from QN to the next SI stay.
+     - The floorplan check's count of four inverters per cluster (R69). No trial change in metal was run (see R69).
+   * - S-2. The hold delay was a BUFx2 of about 12 ps at FF, and one cluster gave about 27 ps with its BUFx4, where an SRAM input needs about 50 ps of hold. The stated reason (the flow bars the xp cells) holds for synthesis and repair, not for a cell that a script places.
+     - high
+     - The hold delay is HB4xp67, about 35 ps at FF, placed by the spare script. The routed layouts reach its pins.
+     - Both levels routed without violations and signed off with 25 and 20 HB4xp67 spares (R69)
+   * - S-3. No cluster held a constant 1, which an OA21 used as an OR, an XOR used as an inverter or a forced enable needs.
+     - medium
+     - Each cluster's flops have D on a TIEHIx1, whose net gives the constant 1.
+     - The floorplan check requires a flop's D on a TIEHI cell and every gate input on a TIELO cell, and fails on the tile without its first tie-low cell (``make check-floorplan-spares-broken``, case ``spares_tie``)
+   * - S-4. The dont_touch flags refuse every connection to a spare's pins (ODB-0369, ODB-0370, and ODB-0372 on the tie nets), and the stock ECO round's filler removal, detailed placement and fill would change the base layers. The plan gave no procedure.
+     - medium
+     - The integration notes give the procedure: clear dont_touch on the used cells and tie nets alone, no placement, repair, filler or fill step, incremental routing of the changed nets. The spare list reports every cell's flag and fails when a spare gate, tie or tie net has lost it.
+     - ``make spare-lists`` and ``make spare-list-fails`` (a tile whose spare NAND lost its flag)
+   * - S-5. The amount came from the reach alone: no count of expected changes appeared, the SRAM column with 1,129 of the top's 1,824 flops had 3 clusters and the register file 4, and the text cited a run that did not exist.
+     - medium
+     - A table of the changes expected in each region with the clusters they need; the top's script places those first, for each region and clock (``SPARE_MINIMUM``), then adds clusters for the reach. The count per region is recorded in R69.
+     - ``make check-floorplan`` reports the clusters per region and clock (R69)
+   * - S-6. With one flop per cluster, the second spare flop of the same clock was up to 77.7 um away in the register file (71.3 um on ``pclk``), so a two-bit synchronizer stage could not be built in one place.
+     - medium
+     - A second scan flop in the clusters of the command queue, the register file and the reset synchronizers, and two ``pclk`` clusters in the register file.
+     - The floorplan check's count of two flops per cluster in those regions (R69)
+   * - S-7. The integration notes had no section on the spare cells.
+     - medium
+     - Section Spare cells of the integration notes: the lists, their columns and the procedure of S-1 and S-4.
+     - The integration notes (release 2.1)
+   * - S-8. The text put the tiles' reset register in the spine, while the script put it among the reset synchronizers, and the feeders' flops east of the column counted as spine, while the requirements put the feeders in the column. The ``presetn`` synchronizer had no ``pclk`` cluster in its region.
+     - low
+     - Regions by module for the column (the load FIFOs and feeders), the command queue, the register file and the reset synchronizers, the tiles' reset register with the latter, and one ``pclk`` cluster for the reset synchronizers. The specification's text and the check follow the script.
+     - ``make check-floorplan`` (R69)
+   * - S-9. The largest spare buffer was a BUFx4, which gives about 100 ps and 180 ps of slew into 60 fF at SS, where the spine's nets of 100 um and more run on BUFx12 and BUFx16f.
+     - low
+     - A BUFx12 in each cluster of the spine and the result port.
+     - The floorplan check's count of the BUFx12 in those regions (R69)
+   * - S-10. The spare flops change the lengths of every chain from release 2.0, and the plan did not say so.
+     - low
+     - The specification and the integration notes give the new lengths and what a change in metal must keep of a spare flop's scan connections.
+     - ``make check-scan-shift-tile`` and ``make check-scan-shift-top`` on the routed layouts (R69)
+   * - S-11. The floorplan check asked for one tie per cluster, did not check a tie's load, and could not see dont_touch in a DEF.
+     - low
+     - The check requires the tie kind of every input and at most 15 inputs on a tie; dont_touch is checked from the routed database by the spare list (S-4).
+     - ``make check-floorplan-spares-broken`` and ``make spare-list-fails``
+   * - R-1. The README and R63 said that the top's static drop leaves the tiles' current out, but the top's IR run gives each tile the power of its own run at one terminal per rail, at the tile's centre.
+     - medium
+     - The README, R63 (in a note) and the integration notes corrected, and the hierarchical figure per rail, the top's drop at each tile's terminal plus that tile's worst drop, measured by ``make ir-hierarchy``, which fails when a report, a rail or a tile is missing or a line cannot be read.
+     - ``make ir-hierarchy`` and ``make ir-hierarchy-fails`` (R68: 1.28% on VSS at tile 4; R69)
+   * - R-2. The top's hold slack at FF was +0.56 ps, on ``scan_in[8]`` straight into tile 4's chain, resting on the tile's Liberty hold time to the last picosecond.
+     - low
+     - A delay cell beside each tile's ``scan_in`` pin, placed by the stitch and kept from the repair, so that no path ends below +5 ps at FF in either level.
+     - The top's sign-off at FF (R69)
+   * - R-3. CI took 24 minutes against the aim of 20.
+     - low
+     - CI runs its steps in three lanes side by side at pinned thread counts, ``ci-engine`` after ``ci-tile``.
+     - ``make ci`` (15 min 25 s on a loaded machine)
+   * - R-4. ``scripts/stuck_negation.py`` opened with a ten-line header.
+     - low
+     - The header is gone, and the comments stand at the code they explain.
+     - The file

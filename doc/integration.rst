@@ -356,6 +356,19 @@ Both rails stay within the specification's 3%. At 937.5 ps the same run gives 6.
 
 Sign-off's power analysis gives 156.4 mW on the workload at TT (R40, and 156.4 mW for the ECO'd top in R52). That sum holds the eight tiles at 11.1 mW each from the tile's own workload run (88.8 mW), the top's own cells (9.5 mW), the ten SRAMs at the specification's estimates (28.0 mW) and the SRAMs once more by their kit views (30.2 mW). With the SRAMs counted once, by the estimates, the engine draws 126.3 mW.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells in their base layers, so that a later change of function can be made in the metal and via masks alone, on the routed databases of release 2.1. The specification gives the cluster's cells, the amount and the placement. ``make spare-lists`` writes one list per level from the routed database, and ``make handoff`` puts it beside the views as ``mac_tile_spares.csv`` and ``mac_engine_spares.csv``. Each line gives the instance, cell, kind, region, cluster, the clock of the cluster's flop, the location in microns and whether the cell is dont_touch. The lists are what a change picks its cells from: the nearest cluster of the right clock to the logic that it changes.
+
+A change that uses spares keeps the following:
+
+* A spare gate's inputs are tied low by its cluster's ``TIELOx1`` cells and its output is open. The change lifts the inputs that it needs off the tie net and leaves the rest tied. The ``TIEHIx1`` net of each cluster gives a constant 1.
+* A spare flop has its D on the tie-high net, SE on ``scan_en`` and CLK on its domain's clock tree, and it is a link of a scan chain (SI from the flop before it, QN to the flop after it). The change moves only D and adds loads to QN, so the flop keeps its scan and every chain keeps its length and polarity. The scan flop has QN only, so Q costs an inverter.
+* The spare flops hang on the ungated clock. A register that must stop with a clock gate either takes its enable as a mux of D and Q, or has its CLK moved to the nearest leaf net of that gate's tree.
+* Gates, ties and tie nets are dont_touch, so no repair has moved or resized them, and the database refuses to connect their pins until the flag is cleared. The change clears it on the cells and tie nets that it uses and on nothing else, and ``make spare-lists`` on the changed database then shows which cells were used.
+* The base layers stay as they are only if no placement, repair, filler removal or fill step runs. The change is routed incrementally: the new connections, the wires of each net whose pins changed removed, then global and detailed routing of those nets alone. The flops were left free for the tree builder, and the repair may have sized a few up (the list gives the cell).
+
 Abstract
 --------
 

@@ -283,6 +283,108 @@ From release 2.0 that die is fixed, so that the engine stays a drop-in for the c
 
 The top routes signals on M1 to M7, with M7 running vertically over the tiles. M8 and M9 carry power.
 
+Spare cells
+-----------
+
+From release 2.1 both levels hold spare cells in their base layers, so that a functional fix after tape-out can be made by changing metal and via masks alone. The spares come from the flow, not from the RTL. The synthesized netlist, the equivalence with the RTL and the tile's 58% utilization are those of release 2.0, and the spares are counted apart from the function's cells.
+
+Cluster
+~~~~~~~
+
+Spares are placed in clusters. Each cluster holds what a small control or datapath fix needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - Inverter
+     - INVx2
+     - 4
+     - polarity, the select of the mux, Q from the flop's QN
+   * - Buffer
+     - BUFx4
+     - 1
+     - a new or longer local net
+   * - Hold delay
+     - HB4xp67
+     - 1
+     - a hold fix, about 35 ps at FF
+   * - NAND, NOR
+     - NAND2x1, NAND3x1, NOR2x1, NOR3x1
+     - 1 each
+     - gating and decoding terms
+   * - AND-OR, OR-AND
+     - AO21x1, OA21x2
+     - 1 each
+     - qualifying a term, a set or clear
+   * - Mux
+     - AO22x1
+     - 1
+     - with one inverter on the select, a 2-to-1 mux
+   * - XOR
+     - XOR2x2
+     - 1
+     - compare, parity, a polarity under control
+   * - Scan flop
+     - SDFHx1
+     - 1
+     - a new state bit, already on a chain
+   * - Tie-low, tie-high
+     - TIELOx1, TIEHIx1
+     - 2, 1
+     - hold the inputs, and give a fix both constants
+
+The gates are the x1 and x2 strengths that carry most of the tile's own logic (XOR2x2, AO21x1, NOR2x1, OA21x2), so a spare drives a local net of a few loads without help, and the BUFx4 takes a longer net. The kit has no mux cell, so the mux is an AO22 with an inverter. The hold delay is the kit's strongest hold cell, which gives about three times the delay of the BUFx2 that the flow's own hold repair inserts. The flow bars the xp cells from synthesis and repair, which does not keep the script from placing one, and the routed layouts reach its pins. The scan flop has only QN, so a fix that needs Q spends an inverter, and a flop with an enable spends the mux and one more inverter, which is why a cluster has four. Every cell is LVT, like the function logic around it. A cluster is 1.91 um2 with its ties.
+
+Some regions of the top get more in each cluster. The spine and the result port carry nets of 100 um and more on BUFx12 and BUFx16f repeaters, so their clusters add a BUFx12, which can re-drive such a net. The command queue, the register file and the reset synchronizers add a second scan flop, so that a two-bit field or a synchronizer stage finds both flops in one cluster.
+
+Every gate input is tied low and each flop's D high by the cluster's own tie cells, each holding at most 15 inputs, and the gate outputs stay open. A fix thus finds a constant 1 (for an OA21 used as an OR, or an XOR used as an inverter) and a constant 0 in every cluster. Gates, ties and tie nets are dont_touch, so that repair neither removes nor resizes them. The flop is left free, because a dont_touch flop stops the tree builder. It is put on the root net of its clock domain before the tree is built, so the tree builder takes it as a sink: ``clk`` everywhere, and ``pclk`` beside the register file and the ``presetn`` synchronizer of the top. The spare flops therefore run on the ungated clock, and most function flops of the tile sit behind clock gates. A fix that needs a register which stops with its stage builds the enable as a mux of D and Q, or moves the spare flop's CLK to the nearest leaf of the gated tree, which is also a change in metal alone. Its SE is on ``scan_en`` behind the port buffer, and it is stitched into the chains with the function flops, so a flop put into use by metal alone is already scanned. The chains count them: each tile's chains hold 1,929 and 1,930 flops.
+
+Amount and placement
+~~~~~~~~~~~~~~~~~~~~
+
+Clusters are created after the first global placement, laid out in two rows at their anchor, and legalized with the rest by the detailed placement. The count follows from two rules, and each region takes the larger: the changes that we expect in the region, at one cluster for each, and the reach that a fix needs, which is 20 um from every function flop to a complete cluster in the tile and 40 um in the top (Manhattan, to the cluster's farthest cell).
+
+.. list-table:: Expected changes and clusters by region
+   :header-rows: 1
+
+   * - Region
+     - Changes that we expect
+     - Clusters for them
+   * - Tile core
+     - a lane's control (valid, restart, mode, the saturation and NaN flags) in any of the seven lanes, the drain's control
+     - 8, one for each lane and the drain
+   * - SRAM column with the load FIFOs and feeders
+     - the two FIFOs' pointers and full and empty flags, the SRAM input muxes, the feeders' read sequencing
+     - 4 on ``clk``
+   * - Command queue
+     - the decode of command fields, the queue count
+     - 1 on ``clk``
+   * - Spine
+     - broadcast stages, the result collection
+     - 2 on ``clk``
+   * - Result port
+     - result flags, the valid and ready handshake
+     - 2 on ``clk``
+   * - Register file with its APB synchronizers
+     - register bits and read mux terms on ``pclk``, the status and flags crossings on both clocks
+     - 2 on ``clk``, 2 on ``pclk``
+   * - Reset synchronizers
+     - a stage, or the qualification of a release
+     - 1 on ``clk``, 1 on ``pclk``
+
+In the tile the reach decides. The seven lanes fill the core, so a fix can land anywhere over it. The clusters stand on a 5 x 5 grid, one at the centre of each 15.07 um square of the core, so no point of the core is more than 15.1 um from an anchor and the cluster's own width stays within the 20 um. A 4 x 4 grid would leave the core's corners 18.8 um from the anchor, and its far cells beyond 20 um. The 25 clusters are 47.7 um2, 1.4% of the function's cell area in the routed tile and 0.8% of the rows, about three times what the expected changes alone need.
+
+In the top, each region first gets the clusters of the table, at the function flop of the region and clock that covers the most flops still without an anchor within 35 um, or once none is left, at the one farthest from the region's anchors. More clusters follow until every function flop has the anchor of a cluster of its own clock within 35 um, which leaves 5 um for the cluster's width and the legalization within the 40 um. The anchors are taken after a first legalization, because global placement leaves some cells over the tiles, up to 34 um from their legal place. A region's flops are found by module for the SRAM column (``u_act_load``, ``u_wgt_load``, ``u_feeder``), the command queue (``u_cmd``), the register file (``u_regs``) and the reset synchronizers (``u_reset_sync``, ``u_preset_sync`` and the tiles' reset register), the result port holds the result register's flops east of the tiles, and the spine holds the rest between the tiles. The top's function flops are spread over a 430 um die, so the reach sets the count above 1% of its cells: the count per region and its share are in run R69.
+
+Hand-off
+~~~~~~~~
+
+``make spare-lists`` writes one list per level from the routed database (instance, cell, kind, region, cluster, clock of the cluster's flop, location, dont_touch), and fails when a spare gate, tie or tie net has lost its dont_touch. ``make handoff`` puts the lists beside the views. The floorplan check counts the spares of each kind and region, their area and share, the largest distance from a function flop to a complete cluster of its clock in each region, the tie cells of every input and their load, the open outputs, and that each spare flop is on its domain's tree and on a chain. The integration notes give the procedure of a change in metal alone.
+
 Clock tree
 ----------
 
@@ -313,12 +415,12 @@ Power
 
 Each rail is fed at bump pads on a 50 um array over the engine. The pads are 16 um squares on the Pad layer, each joined to its own rail's M9 straps by V9 cuts alone, because the M9 straps of the two rails alternate under every pad and a pad drawn on M9 would short them. The top grid runs on M8 and M9, with M7 straps down to the tiles' M6 supply pins and M5 straps over the SRAMs' M4 pins. On M8 and M9 the straps are 1.5 um wide and alternate between the rails every 2.5 um, with the 1 um that the deck asks between long edges. Each rail therefore repeats every 5 um, a tenth of the bump pitch, and the M9 straps are centred on the bump columns, so every pad over the die lies over three straps of its own rail, and the pads of the east column, which overhang the die edge, over two (R26).
 
-The static IR drop of the tile adds to that of the top grid at the tile's pins, so the specification's 3% per rail is divided between the levels:
+The static IR drop of the tile adds to that of the top grid at the tile, which the top's analysis gives at one terminal per rail at the tile's centre, so the specification's 3% per rail is divided between the levels:
 
 * tile 1.0%
 * top 2.0%
 
-The top is analysed with the tiles as abstracts, which carry no current. The top's IR analysis therefore loads each tile instance with the power of the tile's own workload run, which is the sign-off command's default for a hardened block (R2-1). The SRAMs count at the specification's estimates of 6 mW per 256x128 and 2 mW per 256x32, 28 mW in all at L = 7 (two 256x128 and eight 256x32). The sign-off command adds these estimates to the power of the SRAMs' kit views, so each SRAM counts twice and the drop figures are pessimistic.
+The top is analysed with the tiles as abstracts, which hold no cells of their own. The top's IR analysis therefore loads each tile instance with the power of the tile's own workload run, at one terminal per rail at the tile's centre, which is the sign-off command's default for a hardened block (R2-1). The spread of that current over the tile's grid is covered by the tile's own run, and the two levels' drops are added at each tile. The SRAMs count at the specification's estimates of 6 mW per 256x128 and 2 mW per 256x32, 28 mW in all at L = 7 (two 256x128 and eight 256x32). The sign-off command adds these estimates to the power of the SRAMs' kit views, so each SRAM counts twice and the drop figures are pessimistic.
 
 Flops, clock buffers and most logic use LVT cells. SLVT is used only on paths that need it, within the specification's 32% of cells per level.
 
@@ -415,6 +517,8 @@ The sign-off command does not judge everything across the hierarchy. The project
 * the Vt mix of each level
 * a scan shift simulation through every chain
 * a four-state simulation in which no control output is unknown after reset
+* the static IR drop across both levels at each tile, per rail
+* the spare cells of both levels (in the floorplan check)
 
 Status
 ------
