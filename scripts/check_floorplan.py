@@ -458,9 +458,11 @@ def check_spares(design, level, macros, faults, chained):
                         and not macros[part["master"]]["class"].startswith("BLOCK"))
     heights = sorted({row[1] for row in design.rows})
     row_area = sum(right - x for x, y, right in design.rows) * (heights[1] - heights[0])
+    # The share is judged on the routed layout, whose function area holds the
+    # tree and the repair's buffers.
     share = spare_area / function_area
     low, high = SPARE_SHARE
-    if not low <= share <= high:
+    if design.routed and not low <= share <= high:
         faults.append(f"spares: {share:.2%} of the function's cell area, outside {low:.1%} to {high:.1%}")
 
     lines = [f"spares: {len(complete)} complete clusters of {len(clusters)}, {spare_area:.1f} um2, "

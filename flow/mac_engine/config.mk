@@ -29,6 +29,7 @@ export SCAN_PLAIN_FLOP = DFFHQN
 export SCAN_FLOP = SDFH
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_TILE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export SCAN_NOT_LAST = *sync*stage1*
 
 # FLOORPLAN
 # Sizes in um. The die is release 1.1's, 429.408 x 211.68, fixed so that the

@@ -64,10 +64,17 @@ proc stitch_order {block flops band} {
     }
 
     # A chain must not end on a synchronizer's first stage, whose output
-    # would then leave the synchronizer.
-    set last [lindex $order end]
-    if {[string match *sync*stage1* [$last getName]] && [llength $order] > 1} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    # would then leave the synchronizer, so the last flop of another kind
+    # moves to the end.
+    if {[string match $::env(SCAN_NOT_LAST) [[lindex $order end] getName]]} {
+        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+            set candidate [lindex $order $index]
+            if {![string match $::env(SCAN_NOT_LAST) [$candidate getName]]} {
+                set order [lreplace $order $index $index]
+                lappend order $candidate
+                break
+            }
+        }
     }
     return $order
 }
