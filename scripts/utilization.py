@@ -60,9 +60,10 @@ def def_outline(path, row_height):
 
 def def_spares(path):
     text = open(path).read()
+    # A floorplan DEF may hold no cells yet, and then no spares.
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
-        raise ValueError(f"{path} has no COMPONENTS")
+        return set()
     return set(re.findall(r"^\s*- (spare_\S+) (\S+)", section.group(1), re.M))
 
 
