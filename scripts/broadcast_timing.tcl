@@ -45,11 +45,12 @@ read_spef $::env(BROADCAST_TOP_SPEF)
 foreach tile $tiles {
     read_spef -path $tile $::env(BROADCAST_TILE_SPEF)
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    verdict 0 "broadcast timing" "no annotation count in: $annotation"
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {unannotated_drivers} counts]} {
+    verdict 0 "broadcast timing" $counts
     exit 1
 }
+lassign $counts unannotated open
 set drivers [llength [get_nets -hierarchical *]]
 if {$unannotated > 0.01 * $drivers} {
     verdict 0 "broadcast timing" "$unannotated of about $drivers drivers have no parasitics"

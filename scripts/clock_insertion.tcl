@@ -65,13 +65,14 @@ read_spef $::env(FIGURES_TOP_SPEF)
 foreach tile $tiles {
     read_spef -path $tile $::env(FIGURES_TILE_SPEF)
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    stop "no annotation count in: $annotation"
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {unannotated_drivers} counts]} {
+    stop $counts
 }
+lassign $counts unannotated open
 set nets [llength [get_nets -hierarchical *]]
 verdict [expr {$unannotated <= 0.01 * $nets}] "parasitics $corner" \
-    "$unannotated drivers without parasitics, of about $nets nets (limit 1%)"
+    "$unannotated drivers without parasitics, of about $nets nets (limit 1%), and $open open outputs"
 
 # CONSTRAINTS
 # Function mode as sign-off reads it, with both scan enables held low. Each

@@ -110,42 +110,14 @@ set_timing_derate -late 1.05 -net_delay
 
 # ANNOTATION
 # A driver that the SPEF files leave out is timed without wire, so more than
-# a few of them means the SPEF does not belong to the netlist. The timer also
-# lists outputs that drive no net, such as those of the spare cells, which
-# have no wire to annotate and are counted apart.
+# a few of them means the SPEF does not belong to the netlist.
 if {!$dry_run} {
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-        verdict 0 "flat timing" "no annotation count in: [string range $annotation 0 200]"
+    source [file join [file dirname [info script]] annotation.tcl]
+    if {[catch {unannotated_drivers} counts]} {
+        verdict 0 "flat timing" $counts
         finish
     }
-    set unannotated 0
-    set open 0
-    set names {}
-    set listing 0
-    foreach line [split $annotation "\n"] {
-        if {[string match "Found *" $line]} {
-            set listing [regexp {^Found \d+ unannotated drivers} $line]
-        } elseif {$listing && [string trim $line] ne ""} {
-            lappend names [string trim $line]
-        }
-    }
-    foreach name $names {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            verdict 0 "flat timing" "unannotated driver $name is no pin"
-            finish
-        }
-        if {[llength [get_nets -quiet -of_objects $pin]]} {
-            incr unannotated
-        } else {
-            incr open
-        }
-    }
-    if {$unannotated + $open != $listed} {
-        verdict 0 "flat timing" "$listed unannotated drivers counted, [expr {$unannotated + $open}] listed"
-        finish
-    }
+    lassign $counts unannotated open
     set drivers [llength [get_nets -hierarchical *]]
     verdict [expr {$unannotated <= 0.01 * $drivers}] "parasitics $mode $corner" \
         "$unannotated drivers without parasitics, of about $drivers nets (limit 1%), and $open open outputs"
