@@ -69,6 +69,17 @@ For integration:
      - 0.24%
      - 1.20%
 
+Release 2.1, spare cells
+------------------------
+
+Release 2.1 is release 2.0 with spare cells in the base layers of both levels (section Spare cells), built and signed off in run R70 from commit bf9042d, with R69's figures. For software nothing changes. For integration:
+
+* The outline, the pins and their shapes, the bumps and the grid are release 2.0's, and the views have the same pins and arcs. The tile's synthesized netlist is 2.0's. The top's was synthesized anew on the tile's new views (6,526 cells for the same RTL) and proved equal to the RTL.
+* The top's setup slack at 833.3 ps is +74.5 ps (R67: +94.6 ps), and its hold at FF +8.9 ps (R67: +0.56 ps), after a delay cell was placed ahead of each tile's ``scan_in`` pin. The port budgets are unchanged.
+* The chains hold the spare flops: each tile's two chains 1,929 and 1,930 flops, the engine's 17 chains 32,723 flops in all. Test patterns must take the new lengths and order from the routed netlists.
+* Power rises by about 0.1 mW a tile and 1 mW in all, and the static drop is unchanged within 0.01 point.
+* The spare lists come with the hand-off views (``mac_tile_spares.csv``, ``mac_engine_spares.csv``).
+
 Pins
 ----
 

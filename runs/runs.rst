@@ -380,3 +380,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,292.9 tile die, 90,897 top die
      - r68_operands.rst
+   * - R69
+     - tile, top
+     - df3cb79
+     - spare clusters in both levels (25 in the tile, 20 in the top) after one review of the plan; record runs, SIGNOFF PASS in all four configurations; the project's checks with the spare targets
+     - +56.3 tile, +74.5 top at 833.3 ps; flat +52.9
+     - 0
+     - +9.1 tile, +8.9 top; flat +9.1
+     - 2 tracks at the top's global route, 0 at the tile's
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r69_spares.rst
