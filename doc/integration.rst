@@ -388,7 +388,7 @@ The engine's LEF blocks M1 to M8 over the whole outline, with the Vt implant lay
 Hand-off views
 --------------
 
-``make handoff`` gathers both levels' views under ``build/handoff``, one folder for each level, with a generated ``MANIFEST`` that lists each file's size, hash and source. It first writes the engine's views and checks them (``make engine-views-check``). None of the files is committed. The manifest of R52 names commit d760846 and lists the ECO'd top's files.
+``make handoff`` gathers both levels' views and spare lists under ``build/handoff``, one folder for each level, with a generated ``MANIFEST`` that lists each file's size, hash and source. It first writes the engine's views and checks them (``make engine-views-check``). None of the files is committed. The manifest of R52 names commit d760846 and lists the ECO'd top's files.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,8 @@ What was not run
 ----------------
 
 * No chip-level run has used the views: no placement, no routing to the pins through the full blockage and no timing of the NPU with them.
-* The whole ``make signoff``, hand-off included, has run from a clean checkout three times: R40 and R42 for release 1.0, and R52 for release 1.1 (51 minutes 30 seconds of wall clock on this machine).
+* The whole ``make signoff``, hand-off included, has run from a clean checkout for each release: R40 and R42 for release 1.0, R52 for release 1.1, R67 and R68 for release 2.0, and R70 for release 2.1 (84 minutes of wall clock on this machine).
+* No change of function has been made in metal alone on release 2.1's databases, so the procedure in section Spare cells has not been run.
 * No test pattern generation. The scan check captures once on each clock but does not predict the captured values.
 * Sign-off's power and IR analyses count every SRAM twice (see Supply). No analysis with the SRAMs counted once was run, and 126.3 mW is derived from the sign-off figures.
 * The flat figures use the flow's SPEF. For R40 and R52 they were not repeated with sign-off's parasitics.

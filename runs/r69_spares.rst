@@ -24,17 +24,17 @@ Spares
    spares: 25 complete clusters of 25, 47.7 um2, 1.37% of the function's 3481.1 um2 and 0.85% of the rows
    spares: core: 25 clusters on clk, farthest function flop 16.6 um
    floorplan top: 8 tiles, 10 SRAMs, top flops by chain [110, 110, ..., 111, 90]
-   spares: 20 complete clusters of 20, 42.1 um2, 2.21% of the function's 1904.6 um2 and 0.14% of the rows
-   spares: column: 8 clusters on clk, farthest function flop 31.2 um
+   spares: 20 complete clusters of 20, 42.0 um2, 2.23% of the function's 1882.0 um2 and 0.14% of the rows
+   spares: column: 8 clusters on clk, farthest function flop 30.3 um
    spares: command: 1 clusters on clk, farthest function flop 25.5 um
-   spares: registers: 4 clusters on clk/pclk, farthest function flop 29.7 um
-   spares: reset: 2 clusters on clk/pclk, farthest function flop 23.0 um
+   spares: registers: 4 clusters on clk/pclk, farthest function flop 29.8 um
+   spares: reset: 2 clusters on clk/pclk, farthest function flop 22.9 um
    spares: result: 3 clusters on clk, farthest function flop 24.4 um
-   spares: spine: 2 clusters on clk, farthest function flop 15.2 um
+   spares: spine: 2 clusters on clk, farthest function flop 15.0 um
    spares 450 cells, 47.7 um2, 0.85% of the rows, not counted in the utilization
    PASS utilization: 58.02% (target 58% +/- 0.5 point)
 
-The tile's 25 clusters come from the 20 um reach, about three times the eight that the expected changes need. In the top the table of expected changes asks for 15 clusters, and the 40 um reach adds five in the SRAM column and one at the result port, where the load FIFOs' and feeders' 1,378 flops stand from the column out into the spine and the first tile channel. The top's spares are 2.2% of its own function cells, twice the 1% of the plan's estimate. The register file's four clusters are two on each clock, the reset synchronizers' two are one on each clock. Every cluster holds its kinds, every gate input is on a TIELO cell and every flop's D on a TIEHI cell, no tie holds more than 15 inputs, every spare flop is on its clock's tree and on a chain, and the spare lists find every gate, tie and tie net still dont_touch.
+The tile's 25 clusters come from the 20 um reach, about three times the eight that the expected changes need. In the top the table of expected changes asks for 15 clusters, and the 40 um reach adds five in the SRAM column and one at the result port, where the load FIFOs' and feeders' 1,378 flops stand from the column out into the spine and the first tile channel. The top's spares are 2.2% of its own function cells, twice the 1% of the plan's estimate (372 cells). The register file's four clusters are two on each clock, the reset synchronizers' two are one on each clock. Every cluster holds its kinds, every gate input is on a TIELO cell and every flop's D on a TIEHI cell, no tie holds more than 15 inputs, every spare flop is on its clock's tree and on a chain, and the spare lists find every gate, tie and tie net still dont_touch.
 
 The sign-off command needed no entry for the spares and printed no note about them in any of the four runs. Its notes differ from R67's only in the lines that a record run prints and a release run does not.
 

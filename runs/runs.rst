@@ -391,3 +391,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,292.9 tile die, 90,897 top die
      - r69_spares.rst
+   * - R70
+     - tile, top
+     - bf9042d
+     - release 2.1: ``make signoff`` from a clean checkout, SIGNOFF PASS in all four configurations, every project check at 833.3 ps with the spare targets, hand-off views and spare lists, in 84 minutes
+     - +56.3 tile, +74.5 top at 833.3 ps; flat +52.9
+     - 0
+     - +9.1 tile, +8.9 top; flat +9.1
+     - 2 tracks at the top's global route, 0 at the tile's
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r70_release_2_1.rst
