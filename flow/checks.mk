@@ -89,17 +89,22 @@ check-channels:
 # FLOORPLAN AND SPARES
 # Both hand-off layouts, spare clusters included.
 .PHONY: check-floorplan check-floorplan-spares-broken
+CHECK_FLOORPLAN_TOP_ARGS ?=
+
 check-floorplan:
 	python3 scripts/check_floorplan.py tile --def $(CHECK_TILE_DEF) --config $(TILE_CONFIG) --lef $(ASAP7_LEFS)
-	python3 scripts/check_floorplan.py top --def $(CHECK_TOP_DEF) --config $(ENGINE_CONFIG) --lef $(ENGINE_CHECK_LEFS)
+	python3 scripts/check_floorplan.py top --def $(CHECK_TOP_DEF) --config $(ENGINE_CONFIG) --lef $(ENGINE_CHECK_LEFS) \
+		$(CHECK_FLOORPLAN_TOP_ARGS)
 
 # The top's layout with the spine's spare clusters taken out, and the tile's
-# without the first cluster's first tie-low cell, must each fail.
+# without the first cluster's first tie-low cell, must each fail. The top is
+# the one before any metal-only change, whose spares are all unused.
 spares_without = awk '/^ *- $(1)/ { skip = 1 } skip { if (/;/) skip = 0; next } { print }'
+CHECK_SPARES_TOP_DEF = $(call check_newest,$(ENGINE_FINAL_DEF),$(ENGINE_PLACED_DEF))
 
 check-floorplan-spares-broken:
 	mkdir -p $(SELFTEST)
-	$(call spares_without,spare_spine_) $(CHECK_TOP_DEF) > $(SELFTEST)/no_spine_spares.def
+	$(call spares_without,spare_spine_) $(CHECK_SPARES_TOP_DEF) > $(SELFTEST)/no_spine_spares.def
 	$(call expect_failure,spares_spine,FAIL spares: region spine has no complete cluster,\
 		python3 scripts/check_floorplan.py top --def $(SELFTEST)/no_spine_spares.def --config $(ENGINE_CONFIG) \
 		--lef $(ENGINE_CHECK_LEFS))

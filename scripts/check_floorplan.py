@@ -327,7 +327,7 @@ def flop_region(level, name, x, tiles_west, tiles_east):
     return "spine"
 
 
-def check_spares(design, level, macros, faults, chained):
+def check_spares(design, level, macros, faults, chained, changed=False):
     parts = design.components
     pins_of = defaultdict(dict)
     loads = defaultdict(list)
@@ -357,8 +357,22 @@ def check_spares(design, level, macros, faults, chained):
             net = pins_of[owner].get("CLK" if master.startswith("ICG") else "A")
         return None, inversions
 
+    def tied(net, tie):
+        sources = [owner for owner, out in loads.get(net, []) if out in OUTPUT_PINS]
+        return len(sources) == 1 and parts.get(sources[0], {}).get("master", "").startswith(tie)
+
+    # A spare that a metal-only change used has left its ties, and its gate
+    # drives a load. Without --changed, every spare must still be untouched.
+    def is_used(name, kind, master):
+        pins = pins_of[name]
+        if kind == "flop":
+            return not tied(pins.get("D"), "TIEHI")
+        return any(not tied(pins.get(pin), "TIELO") for pin in macros[master]["inputs"]) or \
+            any(len(loads.get(pins.get(pin), [])) > 1 for pin in macros[master]["outputs"])
+
     # CLUSTERS
     clusters = defaultdict(lambda: defaultdict(list))
+    used = defaultdict(list)
     for name in parts:
         found = SPARE_NAME.match(Def.unescape(name))
         if found:
@@ -389,6 +403,20 @@ def check_spares(design, level, macros, faults, chained):
                         faults.append(f"spares: {name} holds more than {SPARE_TIE_FANOUT} inputs")
                     continue
                 pins = pins_of[name]
+                if changed and is_used(name, kind, master):
+                    used[(region, index)].append(name)
+                    for pin in macros[master]["inputs"]:
+                        if pin in ("SI", "SE", "CLK"):
+                            continue
+                        if pins.get(pin) is None:
+                            faults.append(f"spares: input {pin} of used {name} is open")
+                        elif tied(pins.get(pin), "TIE"):
+                            faults.append(f"spares: input {pin} of used {name} is still tied")
+                    if kind != "flop" and not any(len(loads.get(pins.get(pin), [])) > 1
+                                                  for pin in macros[master]["outputs"]):
+                        faults.append(f"spares: used {name} drives nothing")
+                    if kind != "flop":
+                        continue
                 for pin in macros[master]["inputs"]:
                     net = pins.get(pin)
                     if kind == "flop" and pin == "SI":
@@ -406,6 +434,8 @@ def check_spares(design, level, macros, faults, chained):
                         elif clock and clock != port:
                             faults.append(f"spares: cluster {region} {index} has flops of two clocks")
                         clock = port
+                    elif name in used[(region, index)]:
+                        continue
                     else:
                         tie = "TIEHI" if kind == "flop" else "TIELO"
                         sources = [owner for owner, out in loads.get(net, []) if out in OUTPUT_PINS]
@@ -418,17 +448,23 @@ def check_spares(design, level, macros, faults, chained):
         wanted = dict(SPARE_KINDS)
         for kind, count in SPARE_EXTRAS.get(region, {}).items() if level == "top" else ():
             wanted[kind] = wanted.get(kind, 0) + count
-        missing = [kind for kind, count in wanted.items() if len(kinds.get(kind, [])) < count]
-        if missing:
+        free = {kind: [name for name in names if name not in used[(region, index)]] for kind, names in kinds.items()}
+        missing = [kind for kind, count in wanted.items() if len(free.get(kind, [])) < count]
+        if missing and used[(region, index)]:
+            pass
+        elif missing:
             faults.append(f"spares: cluster {region} {index} lacks {', '.join(missing)}")
         else:
             members = [parts[name] for names in kinds.values() for name in names]
             complete[(region, index)] = (clock, [(part["x"], part["y"]) for part in members])
 
     # REGIONS
+    # After a metal-only change, no cell can be added, so the regions and reach
+    # that the used clusters served are reported instead of judged.
+    shortfalls = []
     for region in SPARE_REGIONS[level]:
         if not any(key[0] == region for key in complete):
-            faults.append(f"spares: region {region} has no complete cluster")
+            shortfalls.append(f"spares: region {region} has no complete cluster")
     for region in counts:
         if region not in SPARE_REGIONS[level]:
             faults.append(f"spares: cluster in unknown region {region}")
@@ -449,8 +485,13 @@ def check_spares(design, level, macros, faults, chained):
         farthest[region] = max(farthest[region], distance)
     for region, distance in sorted(farthest.items()):
         if distance > reach:
-            faults.append(f"spares: a function flop of region {region} lies {distance:.1f} um from a complete "
-                          f"cluster of its clock, more than {reach:g} um")
+            shortfalls.append(f"spares: a function flop of region {region} lies {distance:.1f} um from a complete "
+                              f"cluster of its clock, more than {reach:g} um")
+    if changed and used:
+        report = shortfalls
+    else:
+        faults.extend(shortfalls)
+        report = []
 
     # AREA
     function_area = sum(macros[part["master"]]["area"] for name, part in parts.items()
@@ -470,8 +511,14 @@ def check_spares(design, level, macros, faults, chained):
     for region in sorted(counts):
         clocks = sorted({complete[key][0] or "none" for key in complete if key[0] == region})
         kinds = " ".join(f"{kind} {counts[region][kind]}" for kind in SPARE_CELLS if counts[region][kind])
-        lines.append(f"spares: {region}: {sum(1 for key in clusters if key[0] == region)} clusters on "
-                     f"{'/'.join(clocks)}, farthest function flop {farthest.get(region, 0.0):.1f} um; {kinds}")
+        whole = sum(1 for key in complete if key[0] == region)
+        lines.append(f"spares: {region}: {sum(1 for key in clusters if key[0] == region)} clusters, {whole} complete, on "
+                     f"{'/'.join(clocks) or 'no clock'}, farthest function flop {farthest.get(region, 0.0):.1f} um; {kinds}")
+    for (region, index), names in sorted((key, names) for key, names in used.items() if names):
+        lines.append(f"spares: used in {region} {index}: {' '.join(sorted(Def.unescape(name) for name in names))}")
+    if changed:
+        lines.append(f"spares: {sum(len(names) for names in used.values())} cells used by the change")
+    lines.extend(f"{line} (after the change)" for line in report)
     return "\n".join(lines)
 
 
@@ -485,7 +532,7 @@ def lanes():
     return int(found.group(1))
 
 
-def check_top(design, settings, macros, faults):
+def check_top(design, settings, macros, faults, changed=False):
     left, bottom, right, top = design.die
     parts = design.components
     if abs(right - left - TOP_DIE_UM[0]) > 0.001 or abs(top - bottom - TOP_DIE_UM[1]) > 0.001:
@@ -549,7 +596,7 @@ def check_top(design, settings, macros, faults):
     check_layers(design, settings, TOP_TOP_LAYER, faults)
     check_supply_pins(design, "top", faults)
     lengths, chained = check_chains(design, faults, TOP_SCAN_CHAINS, settings, through_tiles=True)
-    spares = check_spares(design, "top", macros, faults, chained)
+    spares = check_spares(design, "top", macros, faults, chained, changed)
     return f"{len(tiles)} tiles, {len(activation) + len(weights)} SRAMs, top flops by chain {lengths}\n{spares}"
 
 
@@ -559,6 +606,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--changed", action="store_true",
+                        help="a metal-only change has used spare cells of the top")
     args = parser.parse_args()
 
     design = Def(args.def_file)
@@ -568,7 +617,7 @@ def main():
     if args.level == "tile":
         summary = check_tile(design, settings, macros, faults)
     else:
-        summary = check_top(design, settings, macros, faults)
+        summary = check_top(design, settings, macros, faults, args.changed)
 
     for fault in faults:
         print(f"FAIL {fault}")

@@ -1,10 +1,38 @@
 # SPARE CELL LIST
 # One line for each spare cell of the routed database: its cluster, the clock
 # of the cluster's flop, which a change made in metal would use, where it
-# stands, and whether it is still dont_touch. Every spare gate, tie cell and
-# tie net must be, so that no repair has moved or resized it.
+# stands, whether a metal-only change has used it, and whether it is still
+# dont_touch. Every unused spare gate, tie cell and tie net must be, so that
+# no repair has moved or resized it. A used spare has left its ties and may
+# have lost dont_touch.
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
+
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spare_used {inst kind} {
+    if {[string match tie* $kind]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {CLK SI SE} && ![tied $iterm]} {
+            return 1
+        }
+    }
+    return 0
+}
 
 proc spare_clock {net} {
     for {set hop 0} {$hop < 40 && $net ne "NULL"} {incr hop} {
@@ -34,8 +62,9 @@ foreach inst [$block getInsts] {
     if {![regexp {^spare_([a-z]+)_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> region cluster kind]} {
         continue
     }
-    lappend spares [list $inst $region $cluster $kind]
-    if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+    set used [spare_used $inst $kind]
+    lappend spares [list $inst $region $cluster $kind $used]
+    if {$kind ne "flop" && !$used && ![$inst isDoNotTouch]} {
         lappend loose [$inst getName]
     }
     if {[string match tie* $kind]} {
@@ -59,16 +88,18 @@ if {[llength $loose]} {
 }
 
 set out [open $::env(SPARE_LIST) w]
-puts $out "instance,cell,kind,region,cluster,clock,x_um,y_um,orientation,dont_touch"
+puts $out "instance,cell,kind,region,cluster,clock,x_um,y_um,orientation,used,dont_touch"
+set used_count 0
 foreach spare [lsort -dictionary -index 0 [lmap spare $spares {list [[lindex $spare 0] getName] {*}$spare}]] {
-    lassign $spare name inst region cluster kind
+    lassign $spare name inst region cluster kind used
+    incr used_count $used
     if {![dict exists $clocks $region$cluster]} {
         error "spare list: cluster $region $cluster has no flop"
     }
     lassign [$inst getLocation] x y
     puts $out [join [list $name [[$inst getMaster] getName] $kind $region $cluster [dict get $clocks $region$cluster] \
         [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] [$inst getOrient] \
-        [expr {[$inst isDoNotTouch] ? "yes" : "no"}]] ,]
+        [expr {$used ? "yes" : "no"}] [expr {[$inst isDoNotTouch] ? "yes" : "no"}]] ,]
 }
 close $out
-puts "spare list: [llength $spares] cells in [dict size $clocks] clusters"
+puts "spare list: [llength $spares] cells in [dict size $clocks] clusters, $used_count used"
