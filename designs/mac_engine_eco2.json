@@ -62,10 +62,9 @@
       "+test=chaining",
       "+test=buffers",
       "+test=reset_engine",
-      "+test=reset_apb",
+      "+test=reset_apb,pass_done",
       "+test=apb",
       "+test=errors",
-      "+test=pass_done",
       "+test=random +seed=1",
       "+test=vectors"
     ]
