@@ -389,5 +389,32 @@ foreach corner $::env(CORNERS) {
 
 # TIMING AFTER
 timing_lines after
+
+# NEW PATHS
+# Each new path with its stages: setup at the slow corner, hold at the fast.
+proc pin_of {inst_name pin} {
+    return [sta::find_pin "[[find_inst $inst_name] getName]/$pin"]
+}
+
+set paths {
+    max slow u_result.res_tlast$_SDFF_PP0_ CLK spare_registers_9_flop_0 D
+    max slow spare_registers_11_flop_0 CLK spare_registers_9_flop_0 D
+    max slow spare_registers_9_flop_0 CLK spare_registers_12_flop_0 D
+    max slow spare_registers_12_flop_1 CLK u_regs.prdata[6]$_SDFFE_PP0P_ D
+    min fast spare_registers_12_flop_0 CLK spare_registers_12_flop_1 D
+    min fast spare_registers_9_flop_0 CLK spare_registers_9_flop_0 D
+    min fast spare_registers_12_flop_1 CLK u_regs.prdata[6]$_SDFFE_PP0P_ D
+}
+set path_report $::env(REPORTS_DIR)/eco2_paths.txt
+file delete $path_report
+foreach {delay corner from from_pin to to_pin} $paths {
+    report_checks -from [pin_of $from $from_pin] -to [pin_of $to $to_pin] -path_delay $delay -corner $corner \
+        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 >> $path_report
+}
+foreach {delay corner to} {max slow spare_registers_11_flop_0 min fast spare_registers_11_flop_0 \
+        min fast u_regs.prdata[0]$_SDFFE_PP0P_ min fast u_regs.prdata[6]$_SDFFE_PP0P_} {
+    report_checks -to [pin_of $to D] -path_delay $delay -corner $corner \
+        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 >> $path_report
+}
 close $report
 puts "eco2: done"

@@ -80,6 +80,7 @@ crossing-check-fails: crossing-release-sources
 # synthesized release 1.0 copy.
 CROSSING_TOP_NETLIST ?= $(ENGINE_FINAL)/$(ENGINE).v
 CROSSING_TILE_NETLIST ?= $(TILE_FINAL)/$(TILE).v
+CROSSING_GATES_REVISION ?= 2
 
 # $(call crossing_gates,TOP_NETLIST,FOLDER)
 crossing_gates = python3 tests/crossing/gate_probes.py --netlist $(1) $(CROSSING_TILE_NETLIST) --top $(ENGINE) \
@@ -88,7 +89,7 @@ crossing_gates = python3 tests/crossing/gate_probes.py --netlist $(1) $(CROSSING
 .PHONY: crossing-check-gates crossing-check-gates-fails
 crossing-check-gates:
 	$(call crossing_gates,$(CROSSING_TOP_NETLIST),$(CROSSING_BUILD)/gates)
-	$(call crossing_pass,$(CROSSING_BUILD)/gates/files.f,2,$(CROSSING_BUILD)/gates/crossing.log)
+	$(call crossing_pass,$(CROSSING_BUILD)/gates/files.f,$(CROSSING_GATES_REVISION),$(CROSSING_BUILD)/gates/crossing.log)
 
 crossing-check-gates-fails: $(CROSSING_RELEASE_NETLIST)
 	$(call crossing_gates,$(CROSSING_RELEASE_NETLIST),$(CROSSING_BUILD)/gates_release)

@@ -72,6 +72,7 @@ $(ECO2_FINAL_DEF): $(ECO2_STAMPS)/layout
 	$(ECO2_FLOW) do-gds > $(ECO2_LOGS)/gds.log 2>&1 || { tail -20 $(ECO2_LOGS)/gds.log; exit 1; }
 	for corner in slow fast; do cp $(ECO2_RESULTS)/6_final_$$corner.spef $(ECO2_FINAL)/$(ENGINE)_$$corner.spef; done
 	for kind in odb v sdc gds; do cp $(ECO2_RESULTS)/6_final.$$kind $(ECO2_FINAL)/$(ENGINE).$$kind; done
+	cp $(ECO2_REPORTS)/eco2_paths.txt $(ECO2_FINAL)/paths.txt
 	cp $(ECO2_RESULTS)/6_final.def $@
 
 # EQUIVALENCE
@@ -182,6 +183,8 @@ HANDOFF_ENGINE_SDC = $(if $(ECO2_BUILT),$(ECO2_SDC),constraints/$(ENGINE).sdc)
 HANDOFF_ENGINE_SHIFT_SDC = $(if $(ECO2_BUILT),$(ECO2_SOURCES)/constraints/$(ENGINE)_shift.sdc,constraints/$(ENGINE)_shift.sdc)
 HANDOFF_ENGINE_WHAT = $(if $(ECO2_BUILT),routed top after ECO 2,routed top)
 ENGINE_VIEWS = $(if $(ECO2_BUILT),$(ECO2_BUILD)/views,$(ENGINE_BUILD)/views)
+CROSSING_TOP_NETLIST = $(if $(ECO2_BUILT),$(ECO2_FINAL),$(ENGINE_FINAL))/$(ENGINE).v
+CROSSING_GATES_REVISION = $(if $(ECO2_BUILT),3,2)
 
 # The ECO'd top's LEF against an abstract of release 2.1's routed top: every
 # pin must be the same. A LEF with one pin moved must fail.

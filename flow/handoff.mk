@@ -8,6 +8,8 @@ HANDOFF_TILE_BUILD ?= build/mac_tile
 # else the flow's results. Both name their files alike.
 HANDOFF_ENGINE_LAYOUT ?= $(strip $(if $(wildcard $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE).odb), \
     $(HANDOFF_ENGINE_BUILD)/final/$(ENGINE),$(HANDOFF_ENGINE_BUILD)/flow/results/asap7/$(ENGINE)/base/6_final))
+HANDOFF_ENGINE_SDC ?= $(ENGINE_SDC)
+HANDOFF_ENGINE_SHIFT_SDC ?= constraints/$(ENGINE)_shift.sdc
 HANDOFF_ENGINE_TILE = $(HANDOFF_ENGINE_BUILD)/tile
 HANDOFF_TILE_FINAL = $(HANDOFF_TILE_BUILD)/final
 HANDOFF_TILE_VIEWS = $(HANDOFF_TILE_BUILD)/views
@@ -38,11 +40,11 @@ engine-views: $(ENGINE_VIEWS)/$(ENGINE).lef
 	ls -l $(ENGINE_VIEW_FILES)
 
 $(ENGINE_VIEWS)/$(ENGINE).lef: $(addprefix $(HANDOFF_ENGINE_LAYOUT),.odb _slow.spef _fast.spef) \
-    $(addprefix $(HANDOFF_ENGINE_TILE)/mac_tile_,slow.lib typical.lib fast.lib) $(ENGINE_SDC) \
+    $(addprefix $(HANDOFF_ENGINE_TILE)/mac_tile_,slow.lib typical.lib fast.lib) $(HANDOFF_ENGINE_SDC) \
     flow/mac_engine/abstract.tcl flow/common/timing_view.tcl
 	rm -rf $(ENGINE_VIEWS)
 	mkdir -p $(ENGINE_VIEWS)
-	grep -v '^ *set_driving_cell' $(ENGINE_SDC) > $(ENGINE_VIEWS_SDC)
+	grep -v '^ *set_driving_cell' $(HANDOFF_ENGINE_SDC) > $(ENGINE_VIEWS_SDC)
 	! grep -q 'set_driving_cell' $(ENGINE_VIEWS_SDC)
 	$(call engine_view,ss,slow,slow)
 	$(call engine_view,tt,typical,slow)
@@ -67,13 +69,15 @@ endef
 # loaded into the timer with the LEF's pins, every pin must be timed, and each
 # corner must be faster than the one before it. The inputs that the Interface
 # specification has the engine ignore are read by no register and have no arcs.
+# Revision 3 reads apb_pwdata[6].
+HANDOFF_UNREAD_WRITE_DATA = $(if $(findstring ECO 2,$(HANDOFF_ENGINE_WHAT)),'apb_pwdata[31:7]','apb_pwdata[31:6]')
 VIEWS_CHECK = python3 scripts/check_views.py --macro $(ENGINE) \
     --edge west:M6 'act_*' 'wgt_*' 'cmd_*' rst_n --edge east:M4,M6 'res_*' \
     --edge south:M3,M5 'apb_*' pclk presetn 'scan_*' --edge north:M5 clk --corner clk:northeast:15 \
     --supply VDD:M9 VSS:M9 --open-supply M9 --blocked M1 M2 M3 M4 M5 M6 M7 M8 --clock clk:$(CLOCK_PERIOD_PS) pclk:5000 \
     --group load 'act_*' 'wgt_*' --group command 'cmd_*' --group result 'res_*' --group apb 'apb_*' \
     --group test 'scan_*' --group reset rst_n presetn \
-    --unread 'cmd_data[63:14]' 'wgt_tdata[127:112]' 'apb_paddr[1:0]' 'apb_pstrb[3:1]' 'apb_pwdata[31:6]' \
+    --unread 'cmd_data[63:14]' 'wgt_tdata[127:112]' 'apb_paddr[1:0]' 'apb_pstrb[3:1]' $(HANDOFF_UNREAD_WRITE_DATA) \
     --show 'res_tdata[0]' 'act_tdata[0]' cmd_valid apb_psel
 
 .PHONY: engine-views-check engine-views-check-fails
