@@ -49,10 +49,11 @@ load_ff = 4.0
 
 # A directed bench of the accumulators' saturation both ways and of the
 # drain's FP16 negation in every tile, which the top's bench does not reach
-# (R62). It counts for coverage and mutants.
+# (R62). It counts for coverage and mutants. Revision 3's copy expects
+# PASS_DONE once a pass has ended (eco/tests_engine.patch).
 [[extra_bench]]
 top = "mac_engine_arith_tb"
-files = ["tests/engine/mac_engine_arith_tb.sv"]
+files = ["build/eco2/src/tests/engine/mac_engine_arith_tb.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
