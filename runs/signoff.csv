@@ -50,6 +50,40 @@ mac_engine-eco,setup_slack_ns,0.089601
 mac_engine-eco,synth_cells,6489
 mac_engine-eco,timed_endpoints,11250
 mac_engine-eco,wire_length_um,238902
+mac_engine-eco2,bench_lanes,7
+mac_engine-eco2,bench_latency_cycles,9
+mac_engine-eco2,bench_macs_per_cycle,56
+mac_engine-eco2,cell_area_um2,1924.01
+mac_engine-eco2,core_area_um2,89517
+mac_engine-eco2,die_area_um2,90897.1
+mac_engine-eco2,excepted_endpoints,120
+mac_engine-eco2,exceptions,18
+mac_engine-eco2,hold_slack_ns,0.008899
+mac_engine-eco2,macs_per_lane_cycle,8
+mac_engine-eco2,max_delays_ns,0.9375
+mac_engine-eco2,period_ns,0.9375
+mac_engine-eco2,power_mw,157.445
+mac_engine-eco2,setup_slack_ns,0.179126
+mac_engine-eco2,synth_cells,6472
+mac_engine-eco2,timed_endpoints,13171
+mac_engine-eco2,wire_length_um,243528
+mac_engine-eco2-1200,bench_lanes,7
+mac_engine-eco2-1200,bench_latency_cycles,9
+mac_engine-eco2-1200,bench_macs_per_cycle,56
+mac_engine-eco2-1200,cell_area_um2,1924.01
+mac_engine-eco2-1200,core_area_um2,89517
+mac_engine-eco2-1200,die_area_um2,90897.1
+mac_engine-eco2-1200,excepted_endpoints,120
+mac_engine-eco2-1200,exceptions,18
+mac_engine-eco2-1200,hold_slack_ns,0.008899
+mac_engine-eco2-1200,macs_per_lane_cycle,8
+mac_engine-eco2-1200,max_delays_ns,0.8333
+mac_engine-eco2-1200,period_ns,0.8333
+mac_engine-eco2-1200,power_mw,173.341
+mac_engine-eco2-1200,setup_slack_ns,0.074926
+mac_engine-eco2-1200,synth_cells,6472
+mac_engine-eco2-1200,timed_endpoints,13171
+mac_engine-eco2-1200,wire_length_um,243528
 mac_tile,bench_lanes,7
 mac_tile,bench_latency_cycles,9
 mac_tile,bench_macs_per_cycle,56
