@@ -46,3 +46,41 @@ eco2-crossing-check: eco2-sources
 	mkdir -p $(ECO2_CROSSING_BUILD)
 	sed -E 's,^(rtl|tests)/,$(ECO2_SOURCES)/\1/,' $(ECO2_SOURCES)/tests/crossing/files.f > $(ECO2_CROSSING_BUILD)/files.f
 	$(call crossing_pass,$(ECO2_CROSSING_BUILD)/files.f,3,$(ECO2_CROSSING_BUILD)/revision3.log)
+
+# Revision 3's bench on the routed netlists: the ECO'd top with the routed
+# tile must pass the register runs (apb, pass_done), and release 2.1's routed
+# top must fail them on the ID's version and on PASS_DONE. The kit's cell
+# models, renamed for the flavours that the netlists use, come from the
+# gate-level latency check (make check-latency-gates), which must run first.
+ECO2_GATES_BUILD = $(ECO2_BENCH_BUILD)/gates
+ECO2_GATES_RUNS := apb pass_done
+ECO2_GATES_CELLS = $(LATENCY_BUILD)/cells_L.v $(LATENCY_BUILD)/cells_SL.v
+
+# $(call eco2_gates_list,TOP_NETLIST,FILE)
+define eco2_gates_list
+	@for file in $(ECO2_GATES_CELLS) $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	@mkdir -p $(dir $(2))
+	@printf '%s\n' $(ECO2_SOURCES)/rtl/mac_pkg.sv $(ECO2_GATES_CELLS) $(LATENCY_SRAM_MODELS) $(1) \
+		$(TILE_FINAL)/$(TILE).v $(ECO2_SOURCES)/tb/mac_tb_pkg.sv $(ECO2_SOURCES)/tb/mac_engine_tb.sv > $(2)
+endef
+
+.PHONY: eco2-bench-gates eco2-bench-gates-fails
+eco2-bench-gates: eco2-sources
+	rm -rf $(ECO2_GATES_BUILD)/eco2
+	$(call eco2_gates_list,$(ECO2_FINAL)/$(ENGINE).v,$(ECO2_GATES_BUILD)/eco2/files.f)
+	$(call eco2_bench,$(ECO2_GATES_BUILD)/eco2/files.f,$(ECO2_GATES_BUILD)/eco2) $(ECO2_GATES_RUNS)
+
+eco2-bench-gates-fails: eco2-sources
+	@rm -rf $(ECO2_GATES_BUILD)/release_2_1
+	$(call eco2_gates_list,$(ENGINE_FINAL)/$(ENGINE).v,$(ECO2_GATES_BUILD)/release_2_1/files.f)
+	@if $(call eco2_bench,$(ECO2_GATES_BUILD)/release_2_1/files.f,$(ECO2_GATES_BUILD)/release_2_1) $(ECO2_GATES_RUNS) \
+		> $(ECO2_GATES_BUILD)/release_2_1/runs.log 2>&1; then \
+		cat $(ECO2_GATES_BUILD)/release_2_1/runs.log; echo "$@: the bench passed on release 2.1's routed top"; exit 1; fi
+	@for line in $(ECO2_BENCH_EXPECTED); do \
+		grep -q "$$line" $(ECO2_GATES_BUILD)/release_2_1/tools/*.log \
+			|| { cat $(ECO2_GATES_BUILD)/release_2_1/runs.log; echo "$@: no '$$line' line"; exit 1; }; \
+	done
+	@echo "$@: failed as it should:"; tail -1 $(ECO2_GATES_BUILD)/release_2_1/runs.log | sed 's/^/    /'; \
+	for line in $(ECO2_BENCH_EXPECTED); do \
+		grep -h -m 1 "$$line" $(ECO2_GATES_BUILD)/release_2_1/tools/*.log | head -1 | sed 's/^/    /'; \
+	done

@@ -14,7 +14,8 @@
 SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final eco2-start-check eco2-layout eco2-closed \
     engine-floorplan-limits tile-equivalence engine-equivalence eco2-equivalence eco2-equivalence-fails eco2-wiring \
     eco2-wiring-fails checks checks-selftest eco2-floorplan-fails crossing-check crossing-check-fails \
-    crossing-check-gates crossing-check-gates-fails eco2-model-test eco2-bench eco2-bench-fails eco2-crossing-check \
+    crossing-check-gates crossing-check-gates-fails eco2-model-test eco2-bench eco2-bench-fails eco2-bench-gates \
+    eco2-bench-gates-fails eco2-crossing-check \
     broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff engine-bump-trial \
     eco2-lef-compare eco2-lef-compare-fails
 
