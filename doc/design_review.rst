@@ -9,6 +9,8 @@ Rows G-1 to G-11 belong to release 2.0, the 1.2 GHz grade at 833.3 ps on one lay
 
 Rows S-1 to S-11 belong to release 2.1 and its spare cells. They are the findings of one review of the spare plan, as the specification first stated it, by a reviewer who had no part in it and read the specification and the plan. Rows R-1 to R-4 are the findings of a review of release 2.0.
 
+Rows E-1 to E-9 belong to release 2.2, revision 3 made on release 2.1's routed top in metal alone. E-1 to E-3 were found by a review of the change's plan as the architecture first stated it. E-4 to E-9 are the findings of a second review, by a reviewer who had no part in the change and read the specification, the Interface specification, the integration notes and the change's plan at gate level. Cases that the second review worked without a fault are listed in run R71. Row F-1 is a finding of a review of release 2.1.
+
 The last column names the bench run (``test=NAME``) or flow run that must cover the case. It records coverage, not a result. Results are recorded in ``runs/``.
 
 .. list-table::
@@ -215,3 +217,43 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
      - low
      - The header is gone, and the comments stand at the code they explain.
      - The file
+   * - E-1. The constraints pick the first synchronizer stages by ``*u_flags_sync*stage1*`` and the clear mask by ``*u_regs*clear_mask*``, and the design file lists ``u_regs.flags`` and ``u_regs.clear_mask``, but the spare flops used keep their names (``spare_registers_N_flop_K``), since the frozen clock tree keys sinks by instance. The flag into stage 1 would be timed as a synchronous path (about -460 ps at 833.3 ps) and mask bit 6 into the flag for hold (about -90 ps at FF), and the crossing check would find two unlisted crossings.
+     - high
+     - The ECO's own constraints (``eco/constraints.patch``) name ``spare_registers_12_flop_0`` among the first stages and ``spare_registers_11_flop_0`` among the clear-mask cells, with the same reasons, and its design file adds a synchronizer crossing from the flag's spare and a qualified one from the mask's. Stage 1 is not the last flop of chain 16.
+     - The ECO configurations' slack, constrained, exceptions and crossings checks in both modes (R71, R72)
+   * - E-2. ``apb_pwdata[6]`` is listed as an allowed unread input, so the structure check would fail on an allowance that matches nothing, and an included file cannot be overridden. The port would also meet logic without a buffer, while no cell may be added.
+     - medium
+     - The ECO configurations use their own design file without that entry, and cluster 11's BUFx4, about 10 um from the pin, is the port's input buffer. The integration notes give the unused write data as bits 31:7.
+     - The ECO configurations' structure and electrical checks (R71, R72); the views check with ``apb_pwdata[31:7]`` unread
+   * - E-3. A spine flop as an extra stage on the pass-end event would set the flag at e+2 instead of e+1, so a clear completed at e+2 would leave the flag set in the netlist and clear in the RTL, and the stage register would have no match.
+     - medium
+     - The set path is one cycle, as in the RTL: ``res_tlast``'s QN through cluster 5's BUFx12, a NOR2 with ``valid_q``'s QN in cluster 6, cluster 6's BUFx12, about 230 um west to cluster 9.
+     - The equivalence with revision 3's RTL (``make eco2-equivalence``) and setup of that path at SS in both grades (R71, R72)
+   * - E-4. The used gates lose dont_touch, and the spare list failed on any spare gate without it, so ``make spare-lists`` and the hand-off would fail on the ECO'd database. The integration notes said the list shows which cells were used, while the list had no such column.
+     - medium
+     - The spare list marks a spare as used once an input other than its clock and scan pins has left its tie, and fails on a lost dont_touch among the unused spares alone. The ECO sets dont_touch on the tie nets again after routing.
+     - ``make spare-lists`` on the ECO'd top (18 used) and ``make spare-list-fails``
+   * - E-5. The claim that only the changed nets are routed again rested on nothing: the detailed router can move neighbours and clock trunks, and with +8.9 ps of hold at FF in release 2.1 a moved clock route could break hold anywhere.
+     - medium
+     - ``scripts/def_compare.py`` compares the ECO'd DEF with release 2.1's net by net and layer by layer, lists every net whose wiring changed and fails on a changed cell, pin, supply shape or held layer. Every mode and corner is timed again by sign-off.
+     - ``make eco2-wiring`` and ``make eco2-wiring-fails`` (R71: 44 nets whose pins changed and one neighbour, no clock net); the ECO configurations' slack and clocks checks
+   * - E-6. The plan's verification left out timing at both grades and modes, slew and load on the two long nets, DRC and LVS of the new GDS, the crossing, structure and views checks, and the new short paths from ``apb_pwrite`` into ``prdata[0]`` and ``prdata[6]`` and from ``apb_pstrb[0]`` into the mask, estimated at about +15 ps of hold.
+     - medium
+     - Whole sign-off runs of both ECO configurations on the re-streamed GDS, and the new endpoints' setup and hold reported by the ECO stage. The HB4xp67 cells of clusters 10, 11 and 12 stay in reserve for hold.
+     - ``make eco2-signoff`` (R72); the ECO stage's endpoint report (R71: +20.5 ps and +24.4 ps at FF into ``prdata[0]`` and ``prdata[6]``)
+   * - E-7. Release 2.1's bench checks ``ID`` version 2 and 6-bit ``FLAGS``, so it fails on revision 3 once a pass completes, the reference model has no ``PASS_DONE``, and the crossing bench checks ``ID`` against its revision argument.
+     - low
+     - Patches of the bench, the model and the crossing bench in ``eco/``, applied to the copy, with a directed run ``test=pass_done``.
+     - ``make eco2-bench``, ``make eco2-bench-fails``, ``make eco2-model-test`` and ``make eco2-crossing-check``
+   * - E-8. The Interface specification, the integration notes and the views check's unread list still described revision 2, and pattern generation that masks first stages by name would miss ``spare_registers_12_flop_0``.
+     - low
+     - The documents give revision 3, the views check takes ``apb_pwdata[31:7]`` as unread for the ECO'd top, and the integration notes name the spare first stage for pattern generation.
+     - ``make engine-views-check`` on the ECO'd top; the documents
+   * - E-9. The plan gave no register map for the equivalence check, while two of the four flops hold the complement under a spare's name.
+     - low
+     - ``eco/registers.map`` gives each flop's register and polarity, and the proof takes the renamed copy as its middle step.
+     - ``make eco2-equivalence`` (both steps equivalent) and ``make eco2-equivalence-fails``
+   * - F-1. CI placed the top at four threads and the release at eight, so CI's floorplan check and early sign-off judged a placement that was not the released one (21 spare clusters against 20).
+     - low
+     - CI places both levels at the release flow's pinned 8 threads, and its lanes are fitted to the machine's 15 cores around them.
+     - ``make ci``

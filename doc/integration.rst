@@ -3,7 +3,7 @@ Integration notes
 
 The Nantwich-MAC engine is delivered as one hardened macro, ``mac_engine``, of 429.408 x 211.680 um. The NPU holds four copies. Inside it, eight copies of the hardened tile ``mac_tile`` sit beside ten buffer SRAMs. The chip sees only the engine's ports, which are specified in the Interface specification, and the views listed under Hand-off views.
 
-Every figure below names the run it comes from. The delivered engine is that of release 1.1, ECO 1 on the routed top of release 1.0, built and signed off in run R52, one ``make signoff`` from a clean checkout of commit d760846. The tile of R52 is that of release 1.0 (R40) rebuilt. ECO 1 touches neither the tile, the pins, the clock tree nor the grid, so figures of those measured on release 1.0 in R40 still hold, and R52's checks found them unchanged where a check covers them. Figures marked flat were measured across the hierarchy, with the top's routed netlist, the tile's routed netlist in its eight places and each level's SPEF (``make integration-figures``). Times are at SS (0.63 V, 100 C) or FF, with the constraints' 5% OCV derate unless a row says otherwise.
+Every figure below names the run it comes from. Release 2.2 is the delivered engine, and the sections after its own keep the figures of the releases that they name. The engine of release 1.1 was ECO 1 on the routed top of release 1.0, built and signed off in run R52, one ``make signoff`` from a clean checkout of commit d760846. The tile of R52 is that of release 1.0 (R40) rebuilt. ECO 1 touches neither the tile, the pins, the clock tree nor the grid, so figures of those measured on release 1.0 in R40 still hold, and R52's checks found them unchanged where a check covers them. Figures marked flat were measured across the hierarchy, with the top's routed netlist, the tile's routed netlist in its eight places and each level's SPEF (``make integration-figures``). Times are at SS (0.63 V, 100 C) or FF, with the constraints' 5% OCV derate unless a row says otherwise.
 
 Revision 2 (release 1.1)
 ------------------------
@@ -68,6 +68,26 @@ For integration:
      - 0.21%
      - 0.24%
      - 1.20%
+
+Release 2.2, revision 3 (ECO 2)
+-------------------------------
+
+Release 2.2 is revision 3 of the register interface, made on release 2.1's routed top in metal and via layers alone with the top's spare cells (specification, section Revision 3 in metal alone), and built and signed off in run R72 from commit ba421b9. The tile is release 2.1's.
+
+For software:
+
+* ``FLAGS`` bit 6, ``PASS_DONE``, is set by the result beat that carries ``res_tlast``, at the ``clk`` edge after the beat, and reaches ``FLAGS`` through the same two-flop synchronizer as bits 5:0. It shows that at least one pass has driven all its results since the flag was last cleared, which ``STATUS.BUSY`` cannot show while passes follow one another. Software clears it by writing 1 to bit 6 with ``apb_pstrb[0]`` high, through the same clear handshake as the other flags, and ``rst_n`` clears it. ``presetn`` alone leaves it set. A pass cut by ``rst_n`` does not set it.
+* ``ID`` reads 0x4D43_0703. Software that must tell the revisions apart reads bits 7:0.
+* The write data that no register reads is now ``apb_pwdata[31:7]``. A ``FLAGS`` write with bit 6 set clears ``PASS_DONE``, so software that wrote 0xFF or all ones to clear the flags of revision 2 now also clears ``PASS_DONE``.
+* Nothing else changes at the ports, in the other register bits or in the cycle behaviour of the data path, and the latency stays 9 cycles in every tile and mode at both grades.
+
+For integration:
+
+* The GDS, netlist, SPEF, Liberty and SDC are those of the ECO'd top. The outline, the pins and their shapes, the LEF's pins (``make eco2-lef-compare``: 717 pins and the size, 429.408 x 211.68 um, equal to an abstract of release 2.1's routed top, R72), the bumps, the grid, the clock tree and every cell's place are release 2.1's. The base layers are unchanged, and of the metal and via masks M1 to M7 and V1 to V6 change while V7, M8, V8 and M9 do not (R71).
+* The SDC are the ECO's, which name the spare flops that hold ``PASS_DONE``'s first synchronizer stage (``spare_registers_12_flop_0``) and mask bit 6 (``spare_registers_11_flop_0``) in the crossing exceptions. A chip flow that picks first stages or the clear mask by name must name these two too.
+* The scan chains keep their order, length and polarity. Four spare flops now hold function: ``spare_registers_9_flop_0`` (``PASS_DONE``, inverted, chain 13), ``spare_registers_11_flop_0`` (mask bit 6, chain 16) and ``spare_registers_12_flop_0`` and ``_1`` (the synchronizer's first and second stage, chain 16). Pattern generation that masks the synchronizers' first stages in capture must mask ``spare_registers_12_flop_0`` as well. The captured values of these flops and of ``prdata[0]`` and ``prdata[6]`` differ from release 2.1's.
+* Timing at both grades and the port budgets are release 2.1's within half a picosecond: the top's setup slack is +179.1 ps at 937.5 ps and +74.9 ps at 833.3 ps against +178.7 and +74.5 ps, hold +8.9 ps as before and the same worst paths (R71, R72). The port budgets pass on the ECO'd top at both corners (``make integration-figures``, R72: the APB inputs' worst setup slack 2047.7 ps at SS, hold 12.3 ps at FF). Power and static drop change by less than 0.1 mW and 0.01 point (157.4 and 173.3 mW, 1.12% and 1.20% on the top, 1.14% and 1.27% across the levels, R72).
+* The spare lists mark the 18 used cells. The register file's and the spine's clusters are no longer complete, so a further change there has fewer cells at hand (R71).
 
 Release 2.1, spare cells
 ------------------------
@@ -377,8 +397,11 @@ A change that uses spares keeps the following:
 * A spare gate's inputs are tied low by its cluster's ``TIELOx1`` cells and its output is open. The change lifts the inputs that it needs off the tie net and leaves the rest tied. The ``TIEHIx1`` net of each cluster gives a constant 1.
 * A spare flop has its D on the tie-high net, SE on ``scan_en`` and CLK on its domain's clock tree, and it is a link of a scan chain (SI from the flop before it, QN to the flop after it). The change moves only D and adds loads to QN, so the flop keeps its scan and every chain keeps its length and polarity. The scan flop has QN only, so Q costs an inverter.
 * The spare flops hang on the ungated clock. A register that must stop with a clock gate either takes its enable as a mux of D and Q, or has its CLK moved to the nearest leaf net of that gate's tree.
-* Gates, ties and tie nets are dont_touch, so no repair has moved or resized them, and the database refuses to connect their pins until the flag is cleared. The change clears it on the cells and tie nets that it uses and on nothing else, and ``make spare-lists`` on the changed database then shows which cells were used.
+* Gates, ties and tie nets are dont_touch, so no repair has moved or resized them, and the database refuses to connect their pins until the flag is cleared. The change clears it on the cells and tie nets that it uses and on nothing else, and sets it again on the tie nets, which still tie the unused spares. ``make spare-lists`` on the changed database marks the used cells and still fails on a lost dont_touch among the rest.
 * The base layers stay as they are only if no placement, repair, filler removal or fill step runs. The change is routed incrementally: the new connections, the wires of each net whose pins changed removed, then global and detailed routing of those nets alone. The flops were left free for the tree builder, and the repair may have sized a few up (the list gives the cell).
+* The flops keep their spare names, because the frozen check and the clock tree key sinks by instance, so every constraint, crossing entry and pattern-generation rule that picks registers by name must name the spare as well.
+
+ECO 2 (release 2.2) is the first change made this way, and ``eco/metal.tcl`` is its script. The router's incremental mode rerouted one neighbour net beside the 44 nets whose pins changed (``make eco2-wiring``), and no cell moved.
 
 Abstract
 --------
@@ -422,9 +445,9 @@ Hand-off views
      - The project's constraints
      - The port budgets source the sign-off command's helper for the mean clock arrival, which a chip flow must supply or replace by the figures above.
 
-The engine's views take the function-mode constraints as the flow reads them, with ``scan_en`` and ``scan_mode`` free, so they carry arcs for both enables. The views leave out exceptions with ``-to`` or ``-through``, so ``scan_en`` is timed there in one ``clk`` cycle, and the chip's constraints must time it as the engine's shift mode does, settling within 3.75 ns. The inputs that the Interface specification has the engine ignore (``cmd_data[63:14]``, ``wgt_tdata[127:112]``, ``apb_paddr[1:0]``, ``apb_pstrb[3:1]``, ``apb_pwdata[31:6]``) are read by no register and have no arcs.
+The engine's views take the function-mode constraints as the flow reads them, with ``scan_en`` and ``scan_mode`` free, so they carry arcs for both enables. The views leave out exceptions with ``-to`` or ``-through``, so ``scan_en`` is timed there in one ``clk`` cycle, and the chip's constraints must time it as the engine's shift mode does, settling within 3.75 ns. The inputs that the Interface specification has the engine ignore (``cmd_data[63:14]``, ``wgt_tdata[127:112]``, ``apb_paddr[1:0]``, ``apb_pstrb[3:1]``, and ``apb_pwdata[31:7]`` from revision 3, ``apb_pwdata[31:6]`` before) are read by no register and have no arcs.
 
-The checks of the engine's views (R52) found the LEF's 715 signal pins on their edges and layers, the clock pin 7.0 um from the northeast corner, both supplies on M9 (84 ``VDD`` and 85 ``VSS`` shapes) under no obstruction, and M1 to M8 blocked. Each Liberty view loads into the timer with the LEF's 715 signal pins, times every pin but the 97 unread inputs, and is faster than the corner before it. At SS, with zero input slew and 4 fF on every output, the view gives 481.0 ps (early) and 499.4 ps (late) from ``clk`` to ``res_tdata[0]``, and at most 627.6 ps to any result output.
+The checks of the engine's views (R52) found the LEF's 715 signal pins on their edges and layers, the clock pin 7.0 um from the northeast corner, both supplies on M9 (84 ``VDD`` and 85 ``VSS`` shapes) under no obstruction, and M1 to M8 blocked. Each Liberty view loads into the timer with the LEF's 715 signal pins, times every pin but the 97 unread inputs (96 in release 2.2's views, which read ``apb_pwdata[6]``, R72), and is faster than the corner before it. At SS, with zero input slew and 4 fF on every output, the view gives 481.0 ps (early) and 499.4 ps (late) from ``clk`` to ``res_tdata[0]``, and at most 627.6 ps to any result output.
 
 A chip flow that keeps the engine as a block needs only the engine's views. A flow that flattens the engine must also take the tile's views and place the tiles as the engine's floorplan does.
 
@@ -432,8 +455,8 @@ What was not run
 ----------------
 
 * No chip-level run has used the views: no placement, no routing to the pins through the full blockage and no timing of the NPU with them.
-* The whole ``make signoff``, hand-off included, has run from a clean checkout for each release: R40 and R42 for release 1.0, R52 for release 1.1, R67 and R68 for release 2.0, and R70 for release 2.1 (84 minutes of wall clock on this machine).
-* No change of function has been made in metal alone on release 2.1's databases, so the procedure in section Spare cells has not been run.
+* The whole ``make signoff``, hand-off included, has run from a clean checkout for each release: R40 and R42 for release 1.0, R52 for release 1.1, R67 and R68 for release 2.0, R70 for release 2.1 and R72 for release 2.2 (84 minutes of wall clock each).
+* One change of function has been made in metal alone on release 2.1's databases (ECO 2, release 2.2), and no mask set has been made from it.
 * No test pattern generation. The scan check captures once on each clock but does not predict the captured values.
 * Sign-off's power and IR analyses count every SRAM twice (see Supply). No analysis with the SRAMs counted once was run, and 126.3 mW is derived from the sign-off figures.
 * The flat figures use the flow's SPEF. For R40 and R52 they were not repeated with sign-off's parasitics.

@@ -8,7 +8,7 @@ The MAC engine (``mac_engine``) computes blocks of dot products for the NPU. Act
 Revisions
 ---------
 
-The version field of ``ID`` gives the revision. Everything below holds for both revisions unless a register says otherwise.
+The version field of ``ID`` gives the revision. Everything below holds for every revision unless a register says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,12 @@ The version field of ``ID`` gives the revision. Everything below holds for both 
      - 1.1 (ECO 1)
      - 0x4D43_0702
      - ``STATUS.QUEUE_COUNT`` crosses into ``pclk`` in a code in which one bit changes per step, so a read never returns a count that the queue did not hold. Nothing else changes at the ports or in the registers.
+   * - 3
+     - 2.2 (ECO 2)
+     - 0x4D43_0703
+     - ``FLAGS.PASS_DONE`` (bit 6) tells software that a pass has driven all its results, which ``STATUS.BUSY`` cannot while passes follow one another. ``apb_pwdata[6]`` is read by ``FLAGS`` writes. Nothing else changes at the ports, in the other register bits or in the cycle behaviour of the data path.
 
-Release 2.0 is revision 2 (``ID`` 0x4D43_0702) in two speed grades, ``clk`` at 937.5 ps or at 833.3 ps (1.2 GHz). Nothing changes at the ports, in the registers or in the cycle behaviour between the grades or from release 1.1: every figure in cycles below, the read-to-update latency of 9 cycles among them, holds at both.
+Release 2.0 is revision 2 (``ID`` 0x4D43_0702) in two speed grades, ``clk`` at 937.5 ps or at 833.3 ps (1.2 GHz). Nothing changes at the ports, in the registers or in the cycle behaviour between the grades or from release 1.1: every figure in cycles below, the read-to-update latency of 9 cycles among them, holds at both. Release 2.1 is revision 2 with spare cells. Release 2.2 is revision 3 at both grades, made on release 2.1's layout in metal alone.
 
 Clocks and resets
 -----------------
@@ -321,8 +325,8 @@ Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` are ignored. Re
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D43_0702
-     - Bits 31:16 0x4D43, bits 15:8 LANES (7), bits 7:0 the revision (2; 1 in revision 1, which resets to 0x4D43_0701).
+     - 0x4D43_0703
+     - Bits 31:16 0x4D43, bits 15:8 LANES (7), bits 7:0 the revision (3; 0x4D43_0702 in revision 2 and 0x4D43_0701 in revision 1).
    * - 0x004
      - ``STATUS``
      - RO
@@ -343,7 +347,7 @@ Each bit is synchronized into ``pclk`` on its own through two flops, so a read s
 
 ``QUEUE_COUNT`` differs between the revisions while it changes:
 
-- In revision 2 the ``clk`` side sends the count as the queue's valid bits (00, 01 and 11 for 0, 1 and 2), in which one bit changes per step, and the ``pclk`` side turns them into the binary count after the second flop. A read therefore returns a count that the queue held in one of the two ``clk`` cycles around the sample. A reset of the ``clk`` domain empties a full queue in one cycle, so the code is then stepped from 11 through 10, which also reads as 2, to 00, one bit per cycle. In the two cycles after such a reset a read can thus return the count of one cycle earlier than at other times.
+- From revision 2 the ``clk`` side sends the count as the queue's valid bits (00, 01 and 11 for 0, 1 and 2), in which one bit changes per step, and the ``pclk`` side turns them into the binary count after the second flop. A read therefore returns a count that the queue held in one of the two ``clk`` cycles around the sample. A reset of the ``clk`` domain empties a full queue in one cycle, so the code is then stepped from 11 through 10, which also reads as 2, to 00, one bit per cycle. In the two cycles after such a reset a read can thus return the count of one cycle earlier than at other times.
 - In revision 1 both bits of the binary count cross as they are. From 1 to 2 or back both bits flip, so a read taken while the count changes can return 3, which the queue never holds, or 0 for a queue that held 1 or 2 on both sides of the sample.
 
 .. list-table::
@@ -407,6 +411,11 @@ FLAGS
    * - 5
      - ``PASS_LONG``
      - a pass read a step beyond the length of a burst in its bank
+   * - 6
+     - ``PASS_DONE``
+     - the result beat that carries ``res_tlast`` was driven (revision 3; reads 0 in revisions 1 and 2)
+
+``PASS_DONE`` is set by the result beat that carries ``res_tlast``, with ``res_tvalid`` high. If that beat is driven from edge b (beat L-1 of a pass whose last step is at edge e, so b = e+16+L-1), the flag is set in the ``clk`` domain at edge b+1, as the other flags are set at the edge after their event, and reaches ``FLAGS`` through the same two-flop synchronizer. A set flag means that at least one pass has driven all its results since the flag was last cleared. It is cleared by writing 1 to bit 6 with ``apb_pstrb[0]`` high, and by ``rst_n``. ``presetn`` alone leaves it as it is, as it does the other flags. A pass cut by ``rst_n`` drives no ``res_tlast``, since ``res_tvalid`` is low from the reset on, and sets nothing. The flag exists because ``STATUS.BUSY`` stays high while passes follow one another, so without it the registers cannot show that a pass has ended.
 
 A flag clear is carried into the ``clk`` domain by a four-phase request and acknowledge. The ``clk`` side acts only on the request's rising edge, so a ``presetn`` that drops the request clears nothing. A write to ``FLAGS`` completes only after the whole handshake has returned to idle, so a second write that follows at once starts a handshake of its own and no clear is lost. Only bits in byte lanes enabled by ``apb_pstrb`` are cleared. A read that follows a completed clear shows the flags as cleared unless an event has set them again. A flag that is set in the same cycle as its clear arrives stays set. The ``clk`` side of the handshake is not reset by ``rst_n``, so a ``FLAGS`` write also completes while the ``clk`` domain is in reset.
 
@@ -429,7 +438,7 @@ Where requests meet
    * - A ``FLAGS`` write follows another at once
      - The second write waits in its access phase until the first handshake ends. Both clears take effect.
    * - ``rst_n`` alone, in mid-traffic
-     - The ``clk`` domain clears as above. APB accesses continue, and ``STATUS`` shows ``ENGINE_RESET``.
+     - The ``clk`` domain clears as above, ``FLAGS`` with it. APB accesses continue, and ``STATUS`` shows ``ENGINE_RESET``. A pass cut by the reset drives no further beat, so it does not set ``PASS_DONE``.
    * - ``presetn`` alone, in mid-traffic
      - Passes, loads and results continue unchanged. An APB access in progress completes after the reset ends.
 

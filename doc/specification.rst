@@ -383,7 +383,61 @@ In the top, each region first gets the clusters of the table, at the function fl
 Hand-off
 ~~~~~~~~
 
-``make spare-lists`` writes one list per level from the routed database (instance, cell, kind, region, cluster, clock of the cluster's flop, location, dont_touch), and fails when a spare gate, tie or tie net has lost its dont_touch. ``make handoff`` puts the lists beside the views. The floorplan check counts the spares of each kind and region, their area and share, the largest distance from a function flop to a complete cluster of its clock in each region, the tie cells of every input and their load, the open outputs, and that each spare flop is on its domain's tree and on a chain. The integration notes give the procedure of a change in metal alone.
+``make spare-lists`` writes one list per level from the routed database (instance, cell, kind, region, cluster, clock of the cluster's flop, location, whether a change in metal used it, dont_touch), and fails when an unused spare gate, tie or tie net has lost its dont_touch. A spare counts as used once an input other than its clock and scan pins has left its tie. ``make handoff`` puts the lists beside the views. The floorplan check counts the spares of each kind and region, their area and share, the largest distance from a function flop to a complete cluster of its clock in each region, the tie cells of every input and their load, the open outputs, and that each spare flop is on its domain's tree and on a chain. After a change in metal alone (``--changed``) it also lists the used cells by cluster, fails on a used cell with an open or still tied input or no load, and reports rather than judges the regions and reach that the used clusters no longer serve, since no cell can be added. The integration notes give the procedure of a change in metal alone.
+
+Revision 3 in metal alone
+-------------------------
+
+Release 2.2 is revision 3 of the register interface (``FLAGS.PASS_DONE`` and ``ID`` 0x4D43_0703, Interface specification, section Revisions), made on release 2.1's routed top with its spare cells, by changing metal and via layers alone. The tile does not change. ``rtl/``, ``tb/`` and ``tests/cases`` stay release 2.1's and are locked. Revision 3 is a set of patches in ``eco/`` that make applies to a copy of the RTL, the reference model, the testbench, the crossing bench and the constraints under ``build/eco2/src``. make rebuilds release 2.1's routed tile and top and checks both DEFs byte for byte against the released ones (``eco/release_2_1.md5``) before the change starts.
+
+Change
+~~~~~~
+
+The spare flops have only QN, so the flag and the second synchronizer stage hold their register's complement. Enables are muxes on D, so no flop changes its clock and the tree stays as built.
+
+.. list-table:: Spare cells used, by cluster
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Function
+   * - spine 5 (367, 106 um)
+     - BUFx12
+     - drives ``u_result.res_tlast``'s QN west
+   * - spine 6 (241, 102 um)
+     - NOR2x1, BUFx12
+     - the pass end (``res_tlast & valid_q``) beside ``u_result.valid_q``, driven about 230 um west
+   * - registers 9 (51, 65 um), ``clk``
+     - SDFHx1, OA21x2, AO22x1, INVx2
+     - ``PASS_DONE`` held inverted: next = ~reset & (set | flag & ~(clear_now & mask))
+   * - registers 12 (27, 53 um), ``pclk``
+     - two SDFHx1
+     - the flag's two-flop synchronizer, the first stage ahead of the second in chain 16
+   * - registers 11 (23, 4 um), ``pclk``
+     - SDFHx1, BUFx4, NAND3x1, OA21x2, INVx2, NOR3x1, AO21x1
+     - clear mask bit 6, loaded with ``apb_pwdata[6] & apb_pstrb[0]`` on the mask's existing enable, with the BUFx4 as the port's input buffer; the ``FLAGS`` read term of ``prdata[6]``
+   * - registers 10 (28, 6 um)
+     - NOR2x1, AO21x1
+     - the ``ID`` read term of ``prdata[0]``, from the address decode that bit 1 already uses
+
+That is 14 gates and 4 flops. The inputs come from existing nets whose driver the script checks: the two result flops' QN, ``~reset`` and ``~clear_now`` near cluster 9, the mask enable, ``apb_pstrb[0]`` and ``apb_pwrite`` after their input buffers, the setup-phase load term and its complement, the ``FLAGS`` and ``ID`` address decodes, and the old D nets of ``prdata[0]`` and ``prdata[6]``. The set path has no added stage, so the flag sets at the edge after the beat, as in the RTL (E-3): about 370 um from ``res_tlast`` to the flag.
+
+``eco/metal.tcl`` releases dont_touch on the used cells and the tie nets that they leave, connects the cells, removes the wires of every net whose pins changed, and routes them by incremental global and detailed routing on M2 to M7. It removes no filler and runs no placement, repair or fill. It fails when a cell was added, removed, moved or resized, and sets dont_touch on the tie nets again, since they still tie the unused spares. The used cells stay without it. The stage writes the database, DEF, netlist, SPEF and, through the stock merge, the GDS.
+
+Constraints and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops keep their names, because the frozen check keys clock sinks by instance. The ECO's constraints are release 2.1's with the first synchronizer stage (``spare_registers_12_flop_0``) among the first-stage exceptions and the mask bit (``spare_registers_11_flop_0``) among the clear-mask exceptions, with the same reasons (E-1). The ECO's design file for sign-off is release 2.1's with ``apb_pwdata[6]`` no longer an unread input (E-2), a synchronizer crossing from the flag's spare and a qualified crossing from the mask's spare.
+
+Equivalence
+~~~~~~~~~~~
+
+Two of the four flops hold their register's complement under a spare's name, and the search for a relation between the registers of revision 3's RTL and the ECO'd netlist ran out of its budget. The proof takes a middle step instead: a copy of the ECO'd netlist with the four flops renamed to their registers (``eco/registers.map``), each inverted flop between two new inverters, is proved equal to revision 3's RTL, and the ECO'd netlist equal to the copy. The renaming changes no function, so the second step cannot be given a bad input of its own. The copy against release 2.1's RTL must fail at ``apb_prdata``.
+
+Sign-off
+~~~~~~~~
+
+``mac_engine-eco2`` (937.5 ps) and ``mac_engine-eco2-1200`` (833.3 ps) include the locked top limits and judge the ECO'd top with its own constraints and design file. Their ``[frozen]`` table starts from release 2.1's routed DEF and keeps ``base_layers``, ``pins``, ``outline``, ``ports`` and ``clock_tree``, and every shape on V7, M8, V8 and M9. Their goals are no cell added, removed, moved or resized, and a latency of exactly 9 cycles. The tile keeps release 2.1's configurations.
 
 Clock tree
 ----------
@@ -506,6 +560,12 @@ Each level has one layout and two sign-off configurations under ``signoff/``, on
    * - ``mac_tile-1200``, ``mac_engine-1200``
      - 833.3 ps
      - period at most 0.8333 ns, setup and hold slack not negative, latency exactly 9 cycles; the top's crossing bounds at most 0.8333 ns
+   * - ``mac_engine-eco2``
+     - 937.5 ps
+     - release 2.2's top: as ``mac_engine``, with the frozen table and no cell added, removed, moved or resized
+   * - ``mac_engine-eco2-1200``
+     - 833.3 ps
+     - release 2.2's top: as ``mac_engine-1200``, with the same frozen table and goals
 
 Both configurations of a level include the same locked limits (``signoff/mac_tile.limits.toml``, ``signoff/mac_engine.limits.toml``) and the same description of the layout, bench and budgets (``signoff/mac_tile.design.toml``, ``signoff/mac_engine.design.toml``). The grade's configurations read a copy of the design file in which every bench run has ``+period_ns=0.8333``, so that the workload gives power and IR drop at 1.2 GHz (G-8). The engine's testbench prints the throughput, the lane count and the read-to-update latency as figures for the sign-off goals.
 
@@ -523,4 +583,4 @@ The sign-off command does not judge everything across the hierarchy. The project
 Status
 ------
 
-The RTL of release 2.0 is frozen at commit 5c8f962 (release 1.0's was frozen at 5f6c6c9). A later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The tile's cell area and outline above are the frozen figures.
+The RTL of release 2.0 is frozen at commit 5c8f962 (release 1.0's was frozen at 5f6c6c9). ``rtl/`` is release 2.1's revision 2, locked, and revision 3 exists only as the patch ``eco/rtl.patch`` made on release 2.1's layout in metal. A later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The tile's cell area and outline above are the frozen figures.

@@ -402,3 +402,25 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,292.9 tile die, 90,897 top die
      - r70_release_2_1.rst
+   * - R71
+     - top
+     - 232c444 (layout), ba421b9 (records)
+     - ECO 2, revision 3 in metal alone on release 2.1's routed top: 14 spare gates and 4 spare flops, no cell changed, 45 nets routed again; record runs of ``mac_engine-eco2`` and ``mac_engine-eco2-1200``, SIGNOFF PASS; the project's checks on the ECO'd top
+     - +74.9 top at 833.3 ps, +179.1 at 937.5 ps; flat +52.9; set path +459.3
+     - 0
+     - +8.9 top; flat +9.1; new paths at least +16.0
+     - none (incremental route of the changed nets)
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r71_eco2.rst
+   * - R72
+     - tile, top
+     - ba421b9
+     - release 2.2: ``make signoff`` from a clean checkout, 34 of 34 steps, 2.1's DEFs matched, SIGNOFF PASS in ``mac_tile``, ``mac_tile-1200``, ``mac_engine-eco2`` and ``mac_engine-eco2-1200``, every project check, hand-off views and spare lists, in 84 minutes
+     - +56.3 tile, +74.9 top at 833.3 ps; flat +52.9
+     - 0
+     - +9.1 tile, +8.9 top; flat +9.1
+     - none (incremental route of the changed nets)
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r72_release_2_2.rst

@@ -4,31 +4,35 @@ The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 a
 
 ![Routed top without its supply nets: SRAM column on the west, two rows of four tiles about the spine, pins on the west, east and south edges and the clock pin at the northeast corner](doc/images/mac_engine.png)
 
-Release 2.1 (commit bf9042d, run R70) is the **signed-off** design: release 2.0's revision 2 in both speed grades, with spare cells in the base layers of both levels, so that a later change of function can be made in metal alone. One `make signoff` from a clean checkout of bf9042d gave SIGNOFF PASS for `mac_tile`, `mac_tile-1200`, `mac_engine` and `mac_engine-1200` with the release bars, and every project check passed at 833.3 ps, the spare targets among them. Release 2.0 (da8acf5) is rebuilt from its own commit in a clean clone, as R67 built it and as releases 1.1 and 1.0 were rebuilt (R65, R66); that rebuild was not repeated for 2.1.
+Release 2.2 (commit ba421b9, run R72) is the **signed-off** design: revision 3 of the register interface (`FLAGS.PASS_DONE`, `ID` 0x4D43_0703), made on release 2.1's routed top in metal and via layers alone with its spare cells (ECO 2), in both speed grades. The tile is release 2.1's. One `make signoff` from a clean checkout of ba421b9 rebuilt release 2.1's tile and top byte for byte, applied the change, and gave SIGNOFF PASS for `mac_tile`, `mac_tile-1200`, `mac_engine-eco2` and `mac_engine-eco2-1200` with the release bars, with no cell added, removed, moved or resized and the base layers, V7, M8, V8 and M9 unchanged, and every project check passed. Release 2.1 (bf9042d) was rebuilt from its own commit in a clean clone in R70; R72's first steps rebuilt its tile and top from ba421b9's unchanged sources and matched its routed DEFs byte for byte.
 
 ## Targets and measured results
 
-Release 2.1's figures are from the release run R70 on commit bf9042d, equal to the record runs of R69 on the same layouts. The 937.5 ps column is the specification's configuration and the 833.3 ps column the grade's, on the same layouts; the project's own checks run at 833.3 ps.
+Release 2.2's figures are from the release run R72 on commit ba421b9, equal to the record runs of R71 on the same layout. The 937.5 ps column is the specification's configuration and the 833.3 ps column the grade's; the project's own checks run at 833.3 ps, and flat timing at both.
 
 | Target (the specification's) | Limit | 937.5 ps | 833.3 ps | Run, commit |
 |---|---|---|---|---|
-| Tile setup at SS / hold at FF (sign-off, 5% OCV) | slack not negative | +160.5 / +9.1 ps | +56.3 / +9.1 ps | R70, bf9042d |
-| Top setup at SS / hold at FF (sign-off) | slack not negative | +178.7 / +8.9 ps | +74.5 / +8.9 ps | R70, bf9042d |
-| Flat timing across the hierarchy, setup at SS / hold at FF | slack not negative | not run at 937.5 ps (833.3 ps is the harder) | +52.9 / +9.1 ps | R70, bf9042d |
-| Read-to-update latency | at most 11 cycles, same everywhere; 9 held by goal | 9 cycles (bench) | 9 cycles (bench at 833.3 ps; gate level, 16 of 16 tile and mode pairs) | R70, bf9042d |
-| Clock insertion / skew, top's own flops (sign-off) | at most 595 ps / 100 ps | 383.5 / 19.3 ps | 383.5 / 19.3 ps | R70, bf9042d |
-| Clock insertion / skew, flat | at most 595 ps / 100 ps | same tree | 423.8 / 34.7 ps | R70, bf9042d |
-| SLVT share of cells, tile / top | at most 32% | same cells | 0.8% / 8.2% | R70, bf9042d |
-| Static IR drop, tile / top, worst rail | 1.0% / 2.0% | 0.21% / 1.12% | 0.24% / 1.20% | R70, bf9042d |
-| Static IR drop across the levels, worst tile and rail | 3% | 1.14% (VSS, tile 4) | 1.27% (VSS, tile 4) | R70, bf9042d |
-| Power at TT on the workload (SRAMs counted twice) | none | 11.2 mW tile / 157.4 mW top | 12.6 mW tile / 173.3 mW top | R70, bf9042d |
-| Tile utilization, outline fixed at RTL freeze | 58% within half a point | 58.02% of the rows, die 79.328 um square | same layout | R70, bf9042d |
-| Spare cells, tile / top | about 1% of the cells; every function flop within 20 um / 40 um of a complete cluster of its clock | 25 clusters, 47.7 um2, 1.37%, 16.6 um / 20 clusters, 42.0 um2, 2.23%, 30.3 um | same layouts | R70, bf9042d |
-| Engine outline, pins, channels | release 1.1's; channels at most 12 um | 429.408 x 211.68 um, pins as 1.1, widest channel 11.392 um | same layout | R70, bf9042d |
-| Scan shift and capture through every chain | every chain | tile 2 chains, top 17 chains (32,723 flops, spare flops included) | same | R70, bf9042d |
-| Mutants caught, design's bench (with the extra benches) | 26 of 30, 14 of 20 | tile 28 / 19, top 28 / 20 (30 / 19 and 30 / 20) | same | R70 (release runs count the design's bench alone), R62 |
+| Tile setup at SS / hold at FF (sign-off, 5% OCV) | slack not negative | +160.5 / +9.1 ps | +56.3 / +9.1 ps | R72, ba421b9 (the tile of R70) |
+| Top setup at SS / hold at FF (sign-off) | slack not negative | +179.1 / +8.9 ps | +74.9 / +8.9 ps | R72, ba421b9 |
+| Flat timing across the hierarchy, setup at SS / hold at FF | slack not negative | +157.1 / +9.1 ps | +52.9 / +9.1 ps | R72, ba421b9 |
+| New paths of revision 3, setup at SS / hold at FF | slack not negative, hold at least +5 ps | set path +563.5 ps (833.3 ps figure plus 104.2 ps of period) | set path +459.3 ps; new hold paths at least +16.0 ps | R71 |
+| Read-to-update latency | at most 11 cycles, same everywhere; 9 held by goal | 9 cycles (bench) | 9 cycles (bench at 833.3 ps; gate level, 16 of 16 tile and mode pairs) | R72, ba421b9 |
+| Clock insertion / skew, top's own flops (sign-off) | at most 595 ps / 100 ps | 383.5 / 19.3 ps | 383.5 / 19.3 ps | R72, ba421b9 |
+| Clock insertion / skew, flat | at most 595 ps / 100 ps | same tree | 423.8 / 34.7 ps | R72, ba421b9 |
+| SLVT share of cells, tile / top | at most 32% | same cells | 0.8% / 8.2% | R72, ba421b9 |
+| Static IR drop, tile / top, worst rail | 1.0% / 2.0% | 0.21% / 1.12% | 0.24% / 1.20% | R72, ba421b9 |
+| Static IR drop across the levels, worst tile and rail | 3% | 1.14% (VSS, tile 4) | 1.27% (VSS, tile 4) | R72, ba421b9 |
+| Power at TT on the workload (SRAMs counted twice) | none | 11.2 mW tile / 157.4 mW top | 12.6 mW tile / 173.3 mW top | R72, ba421b9 |
+| Metal-only change | no cell added, removed, moved or resized; base layers, M8, M9 and their vias kept | 0 cells changed; 18 spare cells used; 45 nets routed again (one neighbour); M1 to M7 and V1 to V6 changed | same layout | R72, ba421b9 |
+| Tile utilization, outline fixed at RTL freeze | 58% within half a point | 58.02% of the rows, die 79.328 um square | same layout | R72, ba421b9 |
+| Spare cells, tile / top | about 1% of the cells; every function flop within 20 um / 40 um of a complete cluster of its clock | 25 clusters, 1.37%, 16.6 um / 20 clusters, 2.23%; after the change 14 complete, the register file's and spine's used (reported, R71) | same layouts | R72, ba421b9 |
+| Engine outline, pins, channels | release 1.1's; channels at most 12 um | 429.408 x 211.68 um, LEF pins equal to release 2.1's, widest channel 11.392 um | same layout | R72, ba421b9 |
+| Scan shift and capture through every chain | every chain | tile 2 chains, top 17 chains (32,723 flops, the four used spare flops in chains 13 and 16) | same | R72, ba421b9 |
+| Mutants caught, design's bench | 26 of 30, 14 of 20 | tile 28 / 19, top 28 / 20 | same | R72 |
 
-Release 2.0's figures (R67, da8acf5), for comparison: tile +157.7 / +53.5 ps setup and +8.4 ps hold, top +198.8 / +94.6 ps and +0.56 ps, flat +49.8 / +7.9 ps, insertion 425.0 ps, skew 39.6 ps, SLVT 0.6% and 7.2%, IR drop 0.24% and 1.20% at 1.2 GHz, 172.3 mW. R69 records the spares' effect on each figure, with the worst paths.
+Release 2.1's figures (R70, bf9042d), for comparison: tile +160.5 / +56.3 ps setup and +9.1 ps hold, top +178.7 / +74.5 ps and +8.9 ps, flat +52.9 / +9.1 ps, insertion 423.8 ps, skew 34.7 ps, SLVT 0.8% and 8.2%, IR drop 1.20% on the top and 1.27% across the levels at 1.2 GHz, 173.3 mW. R71 records the change's effect on each figure.
+
+Release 2.0's figures (R67, da8acf5): tile +157.7 / +53.5 ps setup and +8.4 ps hold, top +198.8 / +94.6 ps and +0.56 ps, flat +49.8 / +7.9 ps, insertion 425.0 ps, skew 39.6 ps, SLVT 0.6% and 7.2%, IR drop 0.24% and 1.20% at 1.2 GHz, 172.3 mW.
 
 Release 1.1's figures at 937.5 ps, for comparison (R52 and its rebuild R65, d760846): tile +24.1 / +8.0 ps, top +89.6 / +6.7 ps, flat +19.5 / +7.0 ps, insertion 416.4 ps, skew 33.2 ps, SLVT tile 2.2% and top 7.4%, IR drop tile 0.22% and top 1.11%.
 
@@ -37,6 +41,17 @@ Release 1.1's figures at 937.5 ps, for comparison (R52 and its rebuild R65, d760
 The requirements estimated about 26,000 cells per tile and 10,000 of the top's own, about 218,000 in all, for six lanes per tile. Trial synthesis gave fewer cells than planned at every allowed lane count, so `LANES` is 7, the count nearest the planned size (R01). In release 2.1 each tile synthesizes at 833.3 ps to 20,561 cells (3,278.3 um2 with scan flops), and the top's own logic to 6,526, so the engine holds about 171,000 synthesized cells. The spare cells (450 in each tile, 372 in the top) come on top of these and are no part of the function. Seven lanes also give 56 MACs per cycle in place of 48, and the weight buffer needs four 256x32 SRAMs per bank, so the top holds ten buffer SRAMs in place of eight.
 
 ## Status
+
+Closed for release 2.2:
+
+* Revision 3 (Interface specification, section Revisions): `FLAGS.PASS_DONE`, set by the result beat with `res_tlast` and cleared by write 1 with `apb_pstrb[0]` or by `rst_n`, crossing into `pclk` through two flops, and `ID` 0x4D43_0703. `rtl/`, `tb/` and `tests/cases` stay release 2.1's and locked; revision 3 is a set of patches in `eco/` (RTL, model, bench, crossing bench, the engine's extra bench, constraints) that make applies to a copy.
+* Failing first: the patched bench fails on release 2.1's RTL, on `ID` and on `PASS_DONE`, and passes on revision 3's (13 of 13 runs, with the directed run `test=pass_done`); at gate level the bench's register runs (`apb`, `pass_done`) pass on the ECO'd routed top with the routed tiles and fail on release 2.1's routed top, on `ID` and on `PASS_DONE` (`make eco2-bench-gates` and `eco2-bench-gates-fails`, on R72's build, from commit f91a8e6); CI runs the RTL pair, the patched model's tests, the crossing check of revision 3 with 1,500 clears of the new flag through the late first stage, and the ECO configuration's lock, design, bench, coverage and mutant checks.
+* The change in metal alone (`eco/metal.tcl`, `make eco2-layout`) on release 2.1's routed top rebuilt byte for byte: 14 spare gates and 4 spare flops of the spine's and the register file's clusters, cluster 11's BUFx4 as `apb_pwdata[6]`'s input buffer, a one-cycle set path (+459.3 ps at 833.3 ps), no cell added, removed, moved or resized, 45 nets routed again incrementally (one of them a neighbour), V7, M8, V8 and M9 untouched (R71).
+* Sign-off configurations `mac_engine-eco2` and `mac_engine-eco2-1200`: the locked top limits, the ECO's own constraints and design file, and a frozen table on release 2.1's routed DEF that keeps the base layers, pins, outline, ports, clock tree and the untouched layers, with goals of no changed cell and a latency of 9.
+* Equivalence of the ECO'd netlist with revision 3's RTL in two steps, through a copy with the four flops renamed to their registers, and unequal to release 2.1's RTL. The wiring compared with release 2.1's net by net (`make eco2-wiring`), and the LEF's pins with an abstract of release 2.1's top.
+* The project's checks on the ECO'd top: flat timing at both grades, insertion and skew, scan, gate-level latency in 16 of 16 tile and mode pairs, the gate-level crossing check with revision 3, IR drop across the levels; the spare lists mark the 18 used cells and still fail on a lost dont_touch among the rest; the floorplan check lists the used cells and reports the clusters that stay complete (14 of 20).
+* Review of the change: rows E-1 to E-9 of the design review, and F-1 (CI now places both levels at the release's eight threads).
+* The specification (section Revision 3 in metal alone), the Interface specification's revision table, `FLAGS` and `ID`, and the integration notes' section for release 2.2.
 
 Closed for release 2.1:
 
@@ -63,9 +78,13 @@ Closed for release 2.0:
 Open:
 
 * The top's spares are 2.2% of its own function cells, against the plan's about 1%. The expected changes ask for 15 clusters and the 40 um reach adds five, because the load FIFOs' and feeders' 1,378 flops spread from the SRAM column into the spine and the first tile channel (R69). The tile's are 1.37%.
-* No change of function has been made in metal alone on release 2.1's databases. The procedure in the integration notes rests on the router's incremental mode and on the dont_touch behaviour seen in the review, not on a run.
+* After ECO 2 the register file's four clusters and the spine's two have used cells, so no complete cluster is left in those regions: a function flop of the register file now lies 94.8 um from a complete cluster of its clock and one of the spine 63.4 um, against the 40 um reach. A further change there has fewer cells at hand, and no cell can be added in metal alone (R71).
+* ECO 2 changes thirteen metal and via masks, M1 to M7 and V1 to V6: the router put the set path's long nets on M6 and M7. A change held below M6 was not tried, because the router's incremental mode does not take a lower top layer on a routed database.
 
 Known limits, as in release 2.0 where not said otherwise:
+
+* The direct equivalence proof of the ECO'd netlist with revision 3's RTL was inconclusive within its budget, because four registers sit under spare names, two of them inverted. The proof rests on a copy with the flops renamed (`eco/registers.map`) as its middle step, which no bad map can make fail, since the renaming changes no function. The sign-off command's own equiv and rtl checks pass without it.
+* The gate-level crossing check forces the status synchronizers' first stages alone; the new first stage of `PASS_DONE` is taken late only at RTL (`make eco2-crossing-check`).
 
 * One control mutant of the tile survives: the reset value of a lane's NaN flag inverted (`rtl/mac_lane.sv`, line 251). After a reset the lane's last mode is INT16, so the next FP16 pass restarts and loads the flag afresh, and INT16 results ignore it. By that reasoning no test can observe it, but the sign-off command's prover did not settle it.
 * The extra benches count in CI's mutant runs but not at a release, where the sign-off command counts the design's bench alone (28 of 30 at both levels).
@@ -89,8 +108,9 @@ The repository carries no tags: a release is named by the commit that was signed
 | 1.1 (revision 2, ECO 1) | d760846 | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 30 checks passed (`mac_engine-eco`) | R52, `make signoff` with the release bars from a clean checkout |
 | 2.0 (revision 2, 937.5 and 833.3 ps) | da8acf5 | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` | SIGNOFF PASS, 30 checks passed, in `mac_engine` and in `mac_engine-1200` | R67, `make signoff` with the release bars from a clean checkout |
 | 2.1 (2.0 with spare cells) | bf9042d | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` | SIGNOFF PASS, 30 checks passed, in `mac_engine` and in `mac_engine-1200` | R70, `make signoff` with the release bars from a clean checkout |
+| 2.2 (revision 3, ECO 2 in metal alone) | ba421b9 | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` (release 2.1's tile) | SIGNOFF PASS, 31 checks passed, in `mac_engine-eco2` and in `mac_engine-eco2-1200` | R72, `make signoff` with the release bars from a clean checkout |
 
-Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/` (and, for 2.1, a row of `tools/README.rst`). A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42, R52 and R67 were, and as R65 and R66 rebuilt releases 1.1 and 1.0. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.1; in a clean clone the lock check has nothing to compare and passes as not applicable.
+Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/` (and, for 2.1, a row of `tools/README.rst`). Release 2.2's run rebuilds release 2.1's tile and top from the same commit and checks their routed DEFs against 2.1's digests before the change. A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42, R52 and R67 were, and as R65 and R66 rebuilt releases 1.1 and 1.0. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.1; in a clean clone the lock check has nothing to compare and passes as not applicable.
 
 ## Building and testing
 
@@ -98,7 +118,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, the crossing check on revision 2 and on release 1.0's encoding at 833.3 ps, and both levels' flows through placement at 833.3 ps with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side, in about 16 minutes. `make signoff` rebuilds from a clean checkout the tile and the top to GDS at 833.3 ps, runs the sign-off command on both with their release bars in both grades' configurations, proves the routed netlists equal to their RTL, runs the project's checks and their bad inputs, and gathers the hand-off views and spare lists of both levels under `build/handoff` (84 minutes for R70, 54 of them in the top's two sign-off runs side by side). `make integration-figures` measures the figures of the integration notes.
+It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches) and of revision 3 (`mac_engine-eco2`), the bench of the 1.2 GHz grade with every run at 833.3 ps, revision 3's model tests and bench on its RTL and, as a check that must fail, on release 2.1's, the crossing check on revisions 2 and 3 and on release 1.0's encoding at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side, in about 22 minutes. `make signoff` rebuilds from a clean checkout the tile and release 2.1's top to GDS at 833.3 ps, checks both routed DEFs against release 2.1's digests, makes ECO 2 on the top in metal alone, runs the sign-off command on the tile and the ECO'd top with their release bars in both grades' configurations, proves the routed netlists equal to their RTL, compares the ECO's wiring with 2.1's, runs the project's checks and revision 3's checks with their bad inputs, and gathers the hand-off views and spare lists of both levels under `build/handoff` (84 minutes for R72). `make integration-figures` measures the figures of the integration notes.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, `patch` and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
@@ -106,14 +126,16 @@ It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 pl
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | RTL of revision 2, one module per file |
+| `rtl/` | RTL of revision 2, one module per file, locked |
+| `eco/` | revision 3 as patches to copies of the RTL, model, benches and constraints, the metal-only change's script, release 2.1's DEF digests and the register map of the equivalence proof |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb/` | the top-level testbench of revision 2, the tile's unit bench, the gate-level latency bench and the open items |
 | `model/` | the reference model and its test-vector generator |
 | `tests/` | test inputs written by the project (`tests/cases/`), the extra benches of the tile's drain and operands and of the engine's arithmetic, the four-state reset check, the crossing check and the checks' bad inputs |
 | `constraints/` | SDC by level and mode, for both grades |
 | `flow/` | floorplan, power grid, scan, clock, routing and ECO scripts and the make targets |
-| `signoff/` | sign-off configurations of both grades, their shared design files and the locked limits |
+| `signoff/` | sign-off configurations of both grades and of revision 3's top, their design files and the locked limits |
+| `designs/` | design descriptions of the grade's and revision 3's configurations |
 | `scripts/` | the project's own checks and measurements |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, run records and the sign-off figures |
