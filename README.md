@@ -110,7 +110,7 @@ The repository carries no tags: a release is named by the commit that was signed
 | 2.1 (2.0 with spare cells) | bf9042d | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` | SIGNOFF PASS, 30 checks passed, in `mac_engine` and in `mac_engine-1200` | R70, `make signoff` with the release bars from a clean checkout |
 | 2.2 (revision 3, ECO 2 in metal alone) | ba421b9 | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` (release 2.1's tile) | SIGNOFF PASS, 31 checks passed, in `mac_engine-eco2` and in `mac_engine-eco2-1200` | R72, `make signoff` with the release bars from a clean checkout |
 
-Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/` (and, for 2.1, a row of `tools/README.rst`). Release 2.2's run rebuilds release 2.1's tile and top from the same commit and checks their routed DEFs against 2.1's digests before the change. A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42, R52 and R67 were, and as R65 and R66 rebuilt releases 1.1 and 1.0. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.1; in a clean clone the lock check has nothing to compare and passes as not applicable.
+Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/` (and, for 2.1, a row of `tools/README.rst`; for 2.2, commit f91a8e6 also adds the gate-level bench steps to `make signoff`, run on R72's build). Release 2.2's run rebuilds release 2.1's tile and top from the same commit and checks their routed DEFs against 2.1's digests before the change. A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42, R52 and R67 were, and as R65 and R66 rebuilt releases 1.1 and 1.0. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.1; in a clean clone the lock check has nothing to compare and passes as not applicable.
 
 ## Building and testing
 
