@@ -57,35 +57,6 @@ define equivalence
 		|| { tail -30 equivalence.log; exit 1; }
 	tail -5 $(5)/equivalence.log
 endef
-# $(call netlist_equivalence,TOP,GOLDEN,CANDIDATE,BOXES,LIBERTY,FOLDER,REMOVED_PORTS,CONSTANTS,CLOCKS,RESETS)
-# Two netlists of kit cells, so the job reads no word cells. The arguments
-# after FOLDER are those of equivalence.
-define netlist_equivalence
-	rm -rf $(6)
-	mkdir -p $(6)/in
-	python3 scripts/drop_ports.py $(2) $(6)/in/golden.v $(7)
-	python3 scripts/drop_ports.py $(3) $(6)/in/netlist.v $(7)
-	cp $(4) $(6)/in/boxes.v
-	{ echo "input_paths:"; \
-	  echo "  - ['in/golden.v', 'in/boxes.v']"; \
-	  echo "  - ['in/netlist.v', 'in/boxes.v']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(or $(9),clk),'$(clock)'))]"; \
-	  $(if $(word 2,$(or $(9),clk)),echo "control_rule: off";) \
-	  $(if $(10),echo "reset: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(10))))}"; echo "reset_cycles: 4";) \
-	  echo "constants: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(8))))}"; \
-	  echo "threads: $(TOOL_THREADS)"; \
-	  echo "budget_wall_s: 540"; \
-	  echo "report_json: 'report.json'"; } > $(6)/job.yaml
-	cd $$(realpath $(6)) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
-		|| { tail -30 equivalence.log; exit 1; }
-	tail -5 $(6)/equivalence.log
-endef
-
 empty :=
 space := $(empty) $(empty)
 comma := ,
