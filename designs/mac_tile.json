@@ -51,7 +51,7 @@
       "+test=chaining",
       "+test=buffers",
       "+test=reset_engine",
-      "+test=reset_apb",
+      "+test=reset_apb,pass_done",
       "+test=apb",
       "+test=errors",
       "+test=random +seed=1",

@@ -51,7 +51,7 @@
       "+test=chaining +period_ns=0.8333",
       "+test=buffers +period_ns=0.8333",
       "+test=reset_engine +period_ns=0.8333",
-      "+test=reset_apb +period_ns=0.8333",
+      "+test=reset_apb,pass_done +period_ns=0.8333",
       "+test=apb +period_ns=0.8333",
       "+test=errors +period_ns=0.8333",
       "+test=random +seed=1 +period_ns=0.8333",

@@ -4,18 +4,15 @@
 # ends with the count of passed and failed steps.
 # Both levels are placed at the release flow's pinned thread counts, because
 # the placement depends on the count. Around that lane's 8 threads the other
-# two lanes take 4 and 3 of the machine's 15 cores, and once the layouts are
-# done their lane judges revision 3's function on 8. The top is placed on
+# two lanes take 4 and 3 of the machine's 15 cores. The top is placed on
 # views of the placed tile, so ci-engine follows ci-tile in its lane. The
 # simulator takes as many threads as there are cores, which no variable
-# limits, so its short runs go ahead of tile-function in the lane of 3. That
-# lane first makes revision 3's patched copy, which the second lane's
-# eco2-function reads much later.
+# limits, so its short runs go ahead of tile-function in the lane of 3.
 CI_LANES := \
     "SIGNOFF_CORES=4 engine-function" \
-    "TOOL_THREADS=4 SIGNOFF_CORES=4 ci-tile ci-engine SIGNOFF_CORES=8 eco2-function engine-function-1200" \
-    "SIGNOFF_CORES=3 eco2-sources model-test tile-unit stuck-negation stuck-negation-fails xcheck xcheck-fails \
-        crossing-check crossing-check-fails eco2-model-test eco2-bench eco2-bench-fails eco2-crossing-check tile-function"
+    "TOOL_THREADS=4 SIGNOFF_CORES=4 ci-tile ci-engine SIGNOFF_CORES=8 engine-function-1200" \
+    "SIGNOFF_CORES=3 model-test tile-unit stuck-negation stuck-negation-fails xcheck xcheck-fails \
+        crossing-check crossing-check-fails tile-function"
 
 .PHONY: ci
 ci:
@@ -25,6 +22,15 @@ ci:
 .PHONY: model-test
 model-test:
 	python3 -m pytest -q model
+
+# DESIGN BENCH ON RTL
+# Every run of the locked bench in the simulator, at the default period.
+BENCH_BUILD := build/bench
+
+.PHONY: bench
+bench:
+	rm -rf $(BENCH_BUILD)
+	BUILD_DIR=$(BENCH_BUILD) sh tb/run.sh tools
 
 # TILE UNIT BENCH
 # The tile alone against the unit bench's own model, every beat and cycle.

@@ -5,8 +5,9 @@
 # that the queue held in the clk cycles around its sample. Short rst_n pulses
 # now and then empty a full queue, and from revision 2 the code at the
 # synchronizer input must change by one bit per clk cycle through them too.
-# Revision 2 must pass, and release 1.0, which crossed the count in binary,
-# must fail. The clk period, and with it the window in which a bit resolves
+# FLAGS.PASS_DONE is set by passes that end and cleared through the late
+# first stage as well. Revision 3 must pass, and release 1.0, which crossed
+# the count in binary, must fail. The clk period, and with it the window in which a bit resolves
 # late, is the speed grade's.
 CROSSING_BUILD := $(CHECKS_BUILD)/crossing
 CROSSING_BENCH := mac_engine_crossing_tb
@@ -68,7 +69,7 @@ $(CROSSING_RELEASE)/applied: $(CROSSING_RELEASE)/stamps/sources
 
 .PHONY: crossing-check crossing-check-fails
 crossing-check:
-	$(call crossing_pass,tests/crossing/files.f,2,$(CROSSING_BUILD)/revision2.log)
+	$(call crossing_pass,tests/crossing/files.f,3,$(CROSSING_BUILD)/revision3.log)
 
 crossing-check-fails: crossing-release-sources
 	$(call crossing_failure,$(CROSSING_RELEASE)/files.f,1,$(CROSSING_BUILD)/release.log)
@@ -80,7 +81,7 @@ crossing-check-fails: crossing-release-sources
 # synthesized release 1.0 copy.
 CROSSING_TOP_NETLIST ?= $(ENGINE_FINAL)/$(ENGINE).v
 CROSSING_TILE_NETLIST ?= $(TILE_FINAL)/$(TILE).v
-CROSSING_GATES_REVISION ?= 2
+CROSSING_GATES_REVISION ?= 3
 
 # $(call crossing_gates,TOP_NETLIST,FOLDER)
 crossing_gates = python3 tests/crossing/gate_probes.py --netlist $(1) $(CROSSING_TILE_NETLIST) --top $(ENGINE) \

@@ -1,6 +1,6 @@
 # ENGINE
 ENGINE := mac_engine
-ENGINE_RTL := rtl/mac_pkg.sv rtl/mac_sync.sv rtl/mac_sram_256x128.sv rtl/mac_sram_256x32.sv \
+ENGINE_RTL := rtl/mac_pkg.sv rtl/mac_sync.sv rtl/mac_clock_gate.sv rtl/mac_sram_256x128.sv rtl/mac_sram_256x32.sv \
     rtl/mac_load.sv rtl/mac_cmd.sv rtl/mac_feeder.sv rtl/mac_result.sv rtl/mac_regs.sv rtl/mac_engine.sv
 ENGINE_SDC := constraints/$(ENGINE).sdc
 ENGINE_THREADS ?= 8   # the layout repeats exactly only at a fixed thread count
@@ -145,7 +145,8 @@ $(ENGINE_STAMPS)/cts: $(ENGINE_PLACED) engine-check-inputs
 		$(ENGINE_CTS_SCRIPTS)
 
 $(ENGINE_STAMPS)/grt: $(ENGINE_CTS) engine-check-inputs
-	$(STAMP) $@ $(ENGINE_CTS) $(ENGINE_RESULTS)/4_cts.sdc flow/$(ENGINE)/config.mk flow/common/post_grt.tcl
+	$(STAMP) $@ $(ENGINE_CTS) $(ENGINE_RESULTS)/4_cts.sdc flow/$(ENGINE)/config.mk flow/common/post_grt.tcl \
+		flow/common/power_recovery.tcl
 
 $(ENGINE_STAMPS)/route: $(ENGINE_GRT) engine-check-inputs
 	$(STAMP) $@ $(ENGINE_GRT) $(ENGINE_RESULTS)/5_1_grt.sdc flow/$(ENGINE)/config.mk
@@ -211,6 +212,8 @@ $(ENGINE_GRT): $(ENGINE_STAMPS)/grt
 	$(call engine_stage,grt,do-5_1_grt)
 	awk '/^Total/ { overflow = $$NF } END { exit overflow > $(ENGINE_GRT_OVERFLOW) }' $(ENGINE_LOGS)/grt.log || \
 		{ echo "global route ends with more than $(ENGINE_GRT_OVERFLOW) tracks of overflow"; rm -f $@; exit 1; }
+	$(call engine_stage,recover,run RUN_SCRIPT=$(CURDIR)/flow/common/power_recovery.tcl RUN_LOG_NAME_STEM=5_1_recover)
+	grep -q "^power recovery: done" $(ENGINE_LOGS)/recover.log || { rm -f $@; exit 1; }
 
 engine-route: $(ENGINE_ROUTED)
 	grep -h "DRT-0199" $(ENGINE_LOGS)/route.log | tail -1

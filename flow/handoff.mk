@@ -69,15 +69,13 @@ endef
 # loaded into the timer with the LEF's pins, every pin must be timed, and each
 # corner must be faster than the one before it. The inputs that the Interface
 # specification has the engine ignore are read by no register and have no arcs.
-# Revision 3 reads apb_pwdata[6].
-HANDOFF_UNREAD_WRITE_DATA = $(if $(findstring ECO 2,$(HANDOFF_ENGINE_WHAT)),'apb_pwdata[31:7]','apb_pwdata[31:6]')
 VIEWS_CHECK = python3 scripts/check_views.py --macro $(ENGINE) \
     --edge west:M6 'act_*' 'wgt_*' 'cmd_*' rst_n --edge east:M4,M6 'res_*' \
     --edge south:M3,M5 'apb_*' pclk presetn 'scan_*' --edge north:M5 clk --corner clk:northeast:15 \
     --supply VDD:M9 VSS:M9 --open-supply M9 --blocked M1 M2 M3 M4 M5 M6 M7 M8 --clock clk:$(CLOCK_PERIOD_PS) pclk:5000 \
     --group load 'act_*' 'wgt_*' --group command 'cmd_*' --group result 'res_*' --group apb 'apb_*' \
     --group test 'scan_*' --group reset rst_n presetn \
-    --unread 'cmd_data[63:14]' 'wgt_tdata[127:112]' 'apb_paddr[1:0]' 'apb_pstrb[3:1]' $(HANDOFF_UNREAD_WRITE_DATA) \
+    --unread 'cmd_data[63:14]' 'wgt_tdata[127:112]' 'apb_paddr[1:0]' 'apb_pstrb[3:1]' 'apb_pwdata[31:7]' \
     --show 'res_tdata[0]' 'act_tdata[0]' cmd_valid apb_psel
 
 .PHONY: engine-views-check engine-views-check-fails

@@ -1,23 +1,18 @@
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the tile to GDS and its sign-off by both grades'
 # configurations, an ECO round and a second sign-off when the first leaves
-# violations, the tile's views, release 2.1's top to GDS on those views,
-# checked byte for byte against the released DEFs, ECO 2 on it in metal alone
-# and the ECO'd top's sign-off by both grades' configurations of the ECO, the
-# engine floorplan's limits, then the equivalence of the routed netlists, the
-# wiring that the ECO changed, the project's own checks and their bad inputs
-# at the grade's period on the ECO'd top, revision 3's bench and crossing
-# checks, the broadcast figures, the worst paths, the pictures and the
-# hand-off views with the LEF compared with release 2.1's.
+# violations, the tile's views, the top to GDS on those views and its
+# sign-off with an ECO round in the same way, the engine floorplan's limits,
+# then the equivalence of the routed netlists, the project's own checks and
+# their bad inputs at the grade's period, the crossing check on both
+# revisions, the broadcast figures, the worst paths, the pictures and the
+# hand-off views.
 # Each step runs even when an earlier one failed, and the last line counts
 # them.
-SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final eco2-start-check eco2-layout eco2-closed \
-    engine-floorplan-limits tile-equivalence engine-equivalence eco2-equivalence eco2-equivalence-fails eco2-wiring \
-    eco2-wiring-fails checks checks-selftest eco2-floorplan-fails crossing-check crossing-check-fails \
-    crossing-check-gates crossing-check-gates-fails eco2-model-test eco2-bench eco2-bench-fails eco2-bench-gates \
-    eco2-bench-gates-fails eco2-crossing-check \
-    broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff engine-bump-trial \
-    eco2-lef-compare eco2-lef-compare-fails
+SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed engine-floorplan-limits \
+    tile-equivalence engine-equivalence checks checks-selftest crossing-check crossing-check-fails \
+    crossing-check-gates crossing-check-gates-fails broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff \
+    engine-bump-trial
 
 .PHONY: signoff
 signoff:
@@ -69,6 +64,7 @@ endef
 # GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both
 # levels, gathered under fixed names with a MANIFEST of their sources.
 HANDOFF ?= build/handoff
+HANDOFF_ENGINE_WHAT = routed top
 
 .PHONY: handoff
 handoff: engine-views-check $(SPARE_LISTS)
@@ -92,8 +88,8 @@ handoff: engine-views-check $(SPARE_LISTS)
 	$(call handoff_file,$(ENGINE),$(ENGINE).v,$(HANDOFF_ENGINE_LAYOUT).v,$(HANDOFF_ENGINE_WHAT) with the tiles and SRAMs as instances)
 	$(call handoff_file,$(ENGINE),$(ENGINE)_slow.spef,$(HANDOFF_ENGINE_LAYOUT)_slow.spef,$(HANDOFF_ENGINE_WHAT) extracted for the slow corner without the tiles' insides)
 	$(call handoff_file,$(ENGINE),$(ENGINE)_fast.spef,$(HANDOFF_ENGINE_LAYOUT)_fast.spef,$(HANDOFF_ENGINE_WHAT) extracted for the fast corner without the tiles' insides)
-	$(call handoff_file,$(ENGINE),$(ENGINE).sdc,$(HANDOFF_ENGINE_SDC),function mode constraints which source the sign-off command's sdc.tcl)
-	$(call handoff_file,$(ENGINE),$(ENGINE)_shift.sdc,$(HANDOFF_ENGINE_SHIFT_SDC),shift mode constraints which source the sign-off command's sdc.tcl)
+	$(call handoff_file,$(ENGINE),$(ENGINE).sdc,constraints/$(ENGINE).sdc,function mode constraints which source the sign-off command's sdc.tcl)
+	$(call handoff_file,$(ENGINE),$(ENGINE)_shift.sdc,constraints/$(ENGINE)_shift.sdc,shift mode constraints which source the sign-off command's sdc.tcl)
 	$(call handoff_file,$(TILE),$(TILE)_spares.csv,$(HANDOFF_TILE_BUILD)/spares.csv,spare cells of final/$(TILE).odb)
 	$(call handoff_file,$(ENGINE),$(ENGINE)_spares.csv,$(HANDOFF_ENGINE_BUILD)/spares.csv,spare cells of the $(HANDOFF_ENGINE_WHAT))
 	$(foreach level,$(TILE) $(ENGINE),$(foreach mode,$(level) $(level)_shift,$(foreach grade,937.5 833.3, \

@@ -68,7 +68,7 @@ $(TILE_STAMPS)/cts: $(TILE_PLACED) tile-check-inputs
 
 $(TILE_STAMPS)/grt: $(TILE_CTS) tile-check-inputs
 	$(STAMP) $@ $(TILE_CTS) $(TILE_RESULTS)/4_cts.sdc $(TILE_CONFIG) \
-		$(addprefix flow/common/,post_grt.tcl timing_report.tcl)
+		$(addprefix flow/common/,post_grt.tcl power_recovery.tcl timing_report.tcl)
 
 $(TILE_STAMPS)/route: $(TILE_GRT) tile-check-inputs
 	$(STAMP) $@ $(TILE_GRT) $(TILE_RESULTS)/5_1_grt.sdc $(TILE_CONFIG)
@@ -159,6 +159,8 @@ $(TILE_GRT): $(TILE_STAMPS)/grt
 	$(call tile_stage,grt,do-5_1_grt)
 	awk '/^Total/ { overflow = $$NF } END { exit overflow != 0 }' $(TILE_LOGS)/grt.log || \
 		{ echo "global route ends with overflow"; rm -f $@; exit 1; }
+	$(call tile_stage,recover,run RUN_SCRIPT=$(CURDIR)/flow/common/power_recovery.tcl RUN_LOG_NAME_STEM=5_1_recover)
+	grep -q "^power recovery: done" $(TILE_LOGS)/recover.log || { rm -f $@; exit 1; }
 
 tile-route: $(TILE_ROUTED)
 	grep -h "DRT-0199" $(TILE_LOGS)/route.log | tail -1

@@ -38,6 +38,7 @@ RESULT_SATURATED = 1 << 2
 ACT_BURST_LONG = 1 << 3
 WGT_BURST_LONG = 1 << 4
 PASS_LONG = 1 << 5
+PASS_DONE = 1 << 6
 
 # STATUS bits
 ENGINE_RESET = 1 << 0
@@ -277,6 +278,9 @@ class Engine:
             self._clear()
             self.schedule = {e: b for e, b in self.schedule.items() if e < edge - 1}
         else:
+            beat = self.schedule.get(edge - 1)
+            if beat is not None and beat[2]:
+                self.flags |= PASS_DONE
             self.flags |= self.act.write(edge)
             self.flags |= self.wgt.write(edge)
             self._start(edge)
@@ -361,8 +365,10 @@ class Engine:
             value |= HEAD_WGT_BANK if head.wgt_bank else 0
         return value
 
-    def clear_flags(self, mask):
-        self.flags &= ~mask
+    def clear_flags(self, mask, strobe=0xF):
+        """FLAGS write between two edges. A flag that the next edge sets stays set."""
+        if strobe & 1:
+            self.flags &= ~mask
 
 
 # STREAM HELPERS

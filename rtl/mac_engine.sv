@@ -96,6 +96,7 @@ module mac_engine
   mac_load #(.DATA_BITS(128)) u_act_load (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .tdata         (act_tdata),
     .tvalid        (act_tvalid),
     .tready        (act_ready_q),
@@ -114,6 +115,7 @@ module mac_engine
   mac_load #(.DATA_BITS(WGT_BITS)) u_wgt_load (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .tdata         (wgt_tdata[WGT_BITS-1:0]),
     .tvalid        (wgt_tvalid),
     .tready        (wgt_ready_q),
@@ -249,6 +251,7 @@ module mac_engine
   mac_feeder u_feeder (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .step_valid    (step_valid),
     .step_first    (step_first),
     .step_last     (step_last),
@@ -485,7 +488,7 @@ module mac_engine
 
   // REGISTER FILE
   logic [11:1]  status;
-  logic [5:0]   flag_set;
+  logic [6:0]   flag_set;
 
   assign status[1] = busy;
   assign status[3:2] = queue_valid;
@@ -504,6 +507,10 @@ module mac_engine
   assign flag_set[3] = act_burst_long;
   assign flag_set[4] = wgt_burst_long;
   assign flag_set[5] = pass_long;
+
+  // A pass has driven all its results: the beat that carries res_tlast.
+  // res_tvalid is low in reset, so a pass cut by rst_n sets nothing.
+  assign flag_set[6] = res_tvalid & res_tlast;
 
   mac_regs u_regs (
     .clk      (clk),

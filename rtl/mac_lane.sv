@@ -208,19 +208,21 @@ module mac_lane
   // A negative addend is held as its ones' complement with addend_carry set, and
   // the accumulator's carry input completes the negation. Only FP16 addends are
   // negative, and their magnitude stays below 2^72, so the negation never wraps.
-  logic [ACC_BITS-1:0] extended;
-
-  assign extended = {addend_mode ? 8'b0 : {8{aligned[71]}}, aligned};
-
+  // Bits 79:72 are eight copies of one fill bit, so one flop holds them.
   logic [ACC_BITS-1:0] addend_ones;    // ones' complement when negative
+  logic [71:0]         addend_low;
+  logic                addend_fill;
   logic                addend_carry;
   logic                addend_nan;
 
   always_ff @(posedge stage_clk[8]) begin
-    addend_ones <= extended ^ {ACC_BITS{aligned_sign}};
+    addend_low <= aligned ^ {72{aligned_sign}};
+    addend_fill <= (addend_mode ? 1'b0 : aligned[71]) ^ aligned_sign;
     addend_carry <= aligned_sign;
     addend_nan <= aligned_nan;
   end
+
+  assign addend_ones = {{8{addend_fill}}, addend_low};
 
   // ACCUMULATOR
   // A restart adds the addend to zero. Saturation takes its sign from the addend

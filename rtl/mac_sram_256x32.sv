@@ -10,9 +10,23 @@ module mac_sram_256x32 (
 );
 
   // Test mode blocks every access, so scan patterns leave the contents alone.
+  // The macro's clock runs only in cycles with an access, and test mode
+  // stops it in shift and capture as well.
+  logic access;
+  logic macro_clk;
+
+  assign access = chip_enable & ~test_mode;
+
+  mac_clock_gate #(.STRONG(1'b1)) u_clock_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
-    .ce_in   (chip_enable & ~test_mode),
+    .clk     (macro_clk),
+    .ce_in   (access),
     .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),

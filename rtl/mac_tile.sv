@@ -35,8 +35,30 @@ module mac_tile
 
   always_ff @(posedge clk) begin
     reset_in <= reset;
+  end
+
+  // The operands load only with a valid step. The enable comes from a port,
+  // so each 16-bit operand has its own gate: a gate with few sinks stands low
+  // in the tree, and its enable is due later than that of one gate for all.
+  logic [LANES:0] operand_clk;
+
+  for (genvar word = 0; word <= LANES; word++) begin : gen_operand_gate
+    mac_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (step_valid),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clk[word])
+    );
+  end
+
+  always_ff @(posedge operand_clk[LANES]) begin
     act_in <= act_data;
-    wgt_in <= wgt_data;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_weight_in
+    always_ff @(posedge operand_clk[lane]) begin
+      wgt_in[16*lane +: 16] <= wgt_data[16*lane +: 16];
+    end
   end
 
   // STAGE CONTROL
@@ -162,6 +184,9 @@ module mac_tile
                    result_valid && result_first |-> $past(shadow_load, 6));
   assert property (@(posedge clk) disable iff (!reset_seen || reset_in !== 1'b0)
                    result_valid && result_last |-> $past(shadow_load, 5 + LANES));
+
+  // The operand registers load only after a valid step.
+  assert property (@(posedge clk) disable iff (!reset_seen) !$past(step_valid) |-> $stable(act_in) && $stable(wgt_in));
 
   // Shadow copies of two passes must be at least LANES cycles apart, so the drain finishes
   // one pass before the next overwrites the shadow registers.

@@ -83,7 +83,7 @@ names = [
     "apb_pwdata[31]", "apb_pwdata[30]", "apb_pwdata[29]", "apb_pwdata[28]", "apb_pwdata[27]", "apb_pwdata[26]", "apb_pwdata[25]", "apb_pwdata[24]",
     "apb_pwdata[23]", "apb_pwdata[22]", "apb_pwdata[21]", "apb_pwdata[20]", "apb_pwdata[19]", "apb_pwdata[18]", "apb_pwdata[17]", "apb_pwdata[16]",
     "apb_pwdata[15]", "apb_pwdata[14]", "apb_pwdata[13]", "apb_pwdata[12]", "apb_pwdata[11]", "apb_pwdata[10]", "apb_pwdata[9]", "apb_pwdata[8]",
-    "apb_pwdata[7]", "apb_pwdata[6]",
+    "apb_pwdata[7]",
     "apb_pstrb[3]", "apb_pstrb[2]", "apb_pstrb[1]",
 ]
 reason = "reserved command bits 63 to 14, weight bits 127 to 112 above 16 times the seven lanes, apb_paddr[1:0], and the write data and byte strobes that no register has, all ignored by the interface specification"

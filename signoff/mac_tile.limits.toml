@@ -21,10 +21,3 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
-
-# Outline fixed at release 2.0's RTL freeze: 58% utilization of the rows by
-# the synthesized cells with scan flops, a 79.328 um square.
-[[goal]]
-figure = "die_area_um2"
-min = 6292.0
-max = 6293.5

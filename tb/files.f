@@ -16,5 +16,6 @@ rtl/mac_engine.sv
 sim/fakeram_256x128.v
 sim/fakeram7_256x32.v
 sim/ICGx2_ASAP7_75t_L.v
+sim/ICGx5_ASAP7_75t_L.v
 tb/mac_tb_pkg.sv
 tb/mac_engine_tb.sv

@@ -21,6 +21,7 @@ package mac_tb_pkg;
   localparam int ACT_BURST_LONG = 3;
   localparam int WGT_BURST_LONG = 4;
   localparam int PASS_LONG = 5;
+  localparam int PASS_DONE = 6;
 
   // STATUS bits
   localparam int ENGINE_RESET = 0;
@@ -30,7 +31,7 @@ package mac_tb_pkg;
   localparam int HEAD_ACT_BANK = 10;
   localparam int HEAD_WGT_BANK = 11;
 
-  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'(LANES), 8'h02};
+  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'(LANES), 8'h03};
 
   localparam int ACT = 0;
   localparam int WGT = 1;
@@ -181,7 +182,9 @@ package mac_tb_pkg;
   class engine_model;
     longint now;
     bit sampled[2];                    // rst_n at the last two edges, newest first
-    logic [5:0] flags;
+    logic [6:0] flags;
+    logic [6:0] clear_mask;            // FLAGS clear taken at the next edge
+    bit clear_due;
     int errors;
     int passes;
 
@@ -206,6 +209,8 @@ package mac_tb_pkg;
       now = 0;
       last_beat = -1;
       sampled = '{0, 0};
+      clear_mask = '0;
+      clear_due = 0;
       errors = 0;
       passes = 0;
       for (int port = 0; port < 2; port++)
@@ -299,6 +304,9 @@ package mac_tb_pkg;
         clear_state();
         drop_beats(now - 1);
       end else begin
+        // a flag set at the edge of its clear stays set
+        if (clear_due) flags &= ~clear_mask;
+        if (schedule.exists(now - 1) && schedule[now - 1].last) flags[PASS_DONE] = 1;
         write(ACT);
         write(WGT);
         start();
@@ -309,6 +317,7 @@ package mac_tb_pkg;
         if (act_fire) accept(ACT, act_data, act_last, act_dest);
         if (wgt_fire) accept(WGT, wgt_data, wgt_last, wgt_dest);
       end
+      clear_due = 0;
       now++;
     endfunction
 

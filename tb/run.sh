@@ -1,12 +1,14 @@
 #!/bin/sh
 # Usage: tb/run.sh verilator|tools [TEST ...]
 # "tools" compiles and runs each test with the simulation call of tools/tools.mk.
+# ROOT_DIR and FILE_LIST run a bench copied elsewhere from the project's root.
 set -u
-cd "$(dirname "$0")/.." || exit 2
+cd "${ROOT_DIR:-$(dirname "$0")/..}" || exit 2
 
 mode=${1:-verilator}
 [ $# -gt 0 ] && shift
 build=${BUILD_DIR:-build/tb}
+files=${FILE_LIST:-tb/files.f}
 period=0.9375
 top=mac_engine_tb
 
@@ -22,7 +24,8 @@ runs="+test=workload
 +test=apb
 +test=errors
 +test=random +seed=1
-+test=vectors"
++test=vectors
++test=pass_done"
 
 if [ $# -gt 0 ]; then
   selected=""
@@ -44,7 +47,7 @@ mkdir -p "$build/$mode"
 case $mode in
   verilator)
     if ! verilator --binary --timing -j 4 --top-module $top -Wno-fatal -Wno-lint -Wno-style \
-        -f tb/files.f --Mdir "$build/verilator" -o sim > "$build/verilator/build.log" 2>&1; then
+        -f "$files" --Mdir "$build/verilator" -o sim > "$build/verilator/build.log" 2>&1; then
       tail -20 "$build/verilator/build.log"
       echo "0 passed, $(printf '%s\n' "$runs" | wc -l) failed"
       exit 1
@@ -76,8 +79,8 @@ while IFS= read -r plusargs; do
     timeout 300 "$build/verilator/sim" $plusargs +period_ns=$period > "$log" 2>&1
   else
     timeout 900 make -s -f tools/tools.mk \
-      --eval 'bench_run: ; $(call simulate,tb/files.f,$(TOP),1,$(PLUSARGS))' bench_run \
-      TOP=$top PLUSARGS="$plusargs +period_ns=$period" > "$log" 2>&1
+      --eval 'bench_run: ; $(call simulate,$(FILES),$(TOP),1,$(PLUSARGS))' bench_run \
+      FILES="$files" TOP=$top PLUSARGS="$plusargs +period_ns=$period" > "$log" 2>&1
   fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -12,12 +12,23 @@ foreach scene {slow fast} {
 
 # TREE CELLS
 set tree_cells 0
+set tree_masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clkbuf* [$inst getName]]} {
         incr tree_cells
+        dict incr tree_masters [[$inst getMaster] getName]
     }
 }
 puts $handle "tree buffers $tree_cells"
+dict for {master count} $tree_masters {
+    puts $handle "  $master $count"
+}
+
+# CLOCK NETWORK POWER
+# The slow corner with the timer's default activity: the clock group does not
+# depend on the data, so it compares trees, not the sign-off figure.
+with_output_to_variable power [list report_power -scene slow -digits 3]
+puts $handle [string trim $power]
 close $handle
 
 set handle [open $clock_report]

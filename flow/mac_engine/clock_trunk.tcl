@@ -7,14 +7,37 @@ set clk_net [$block findNet clk]
 set tile_pins {}
 set sram_pins {}
 set flop_pins {}
+
+# A clock gate whose output drives an SRAM's clock pin.
+proc sram_gate {iterm} {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return 0
+    }
+    foreach load [$gated getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gated_nets {}
 foreach iterm [$clk_net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "mac_tile"} {
         lappend tile_pins $iterm
-    } elseif {[$master isBlock]} {
+    } elseif {[$master isBlock] || [sram_gate $iterm]} {
         lappend sram_pins $iterm
     } else {
         lappend flop_pins $iterm
+        if {[string match ICG* [$master getName]]} {
+            lappend gated_nets [[[$iterm getInst] findITerm GCLK] getNet]
+        }
     }
 }
 if {[llength $tile_pins] != 8} {
@@ -130,13 +153,24 @@ foreach side {west east} stages [list $west_stages $east_stages] \
 }
 
 # SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own, clocked well
-# ahead of the flops. They are left open here and joined to the leaves of the
-# top's tree after it is built.
+# Each SRAM's clock comes through its clock gate. The tree builder would put
+# the gates on a tree of their own, clocked well ahead of the flops. Their
+# clock pins are left open here and joined to the leaves of the top's tree
+# after it is built.
 foreach iterm $sram_pins {
     $iterm disconnect
 }
 global_connect
+
+# GATED BRANCHES
+# The tree builder takes a list of nets and builds nothing behind a clock
+# gate that the list leaves out, so the feeder's and the load FIFOs' gated
+# nets join the list, with up to 240 flops each.
+set gated_names [lmap net $gated_nets {$net getName}]
+set ::env(CTS_ARGS) [string map [list "-clk_nets \{" "-clk_nets \{[join $gated_names] "] $::env(CTS_ARGS)]
+if {[llength $gated_names] != 9 || [string first [lindex $gated_names 0] $::env(CTS_ARGS)] < 0} {
+    error "clock trunk: [llength $gated_names] gated clock nets, expected 9, in $::env(CTS_ARGS)"
+}
 
 # NON-DEFAULT RULE
 # The trunk above the leaf buffers gets double width and spacing. The stubs
@@ -150,4 +184,4 @@ detailed_placement
 
 puts "clock trunk: [llength $::clock_trunk_cells] buffers, tiles on [llength $column_xs] columns,\
     [llength $west_pins] flops on the west tree after $west_stages delay stages, [llength $east_pins] on the east tree\
-    after $east_stages, [llength $sram_pins] SRAM clock pins open"
+    after $east_stages, [llength $sram_pins] SRAM clock gates open, [llength $gated_names] gated nets listed"

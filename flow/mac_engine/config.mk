@@ -115,6 +115,16 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_CLK_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_grt.tcl
 
+# POWER RECOVERY
+# After global routing, in a session of its own on ideal clocks, followed by
+# a repair on the propagated clocks (flow/common/power_recovery.tcl). The
+# sizing keeps nothing unless every path ends above the margin plus about 1%
+# of the period, and the operand gates' enables stand at about 16 ps on global
+# routes, which no sizing changes, so the margin is 5 ps. The repair after it
+# brings the propagated slack back to zero, and sign-off's extraction read
+# about 9 ps better than global routes in release 2.2 (R73).
+export POWER_RECOVERY_MARGIN_PS = 5
+
 # FINISHING
 # The tile's GDS is merged in. The kit's SRAMs have none and stay black boxes.
 export ADDITIONAL_GDS = $(ENGINE_TILE_GDS)

@@ -1,8 +1,9 @@
-# SRAM CLOCK PINS
-# An SRAM's clock pin loads 25 fF, as much as a whole leaf of flops, so each
-# SRAM gets a leaf buffer of its own beside the leaf buffer of its nearest
-# flop on the top's clk tree, driven from the same net. It is then clocked
-# with the flops that it talks to, and their leaf keeps its slew.
+# SRAM CLOCK GATES
+# An SRAM's clock pin loads 25 fF, as much as a whole leaf of flops. Its clock
+# gate, an ICGx5 that drives the pin alone, takes the place of a leaf buffer:
+# its clock pin joins the net that drives the leaf buffer of the SRAM's
+# nearest flop on the top's clk tree. The SRAM pin is then clocked with the
+# flops that it talks to, one cell after the leaf's parent as they are.
 set block [ord::get_db_block]
 
 proc clock_port_of {net} {
@@ -15,7 +16,12 @@ proc clock_port_of {net} {
         if {$driver eq "NULL"} {
             return ""
         }
-        set net [[[$driver getInst] findITerm A] getNet]
+        # Flops behind a clock gate are no neighbours: their leaf is gated.
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
     }
     return ""
 }
@@ -45,17 +51,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-set sram_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set joined 0
 foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    set pin [$inst findITerm clk]
-    if {[$pin getNet] ne "NULL"} {
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
         continue
     }
-    lassign [$pin getAvgXY] found pin_x pin_y
+    set sram_pin ""
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set sram_pin $load
+        }
+    }
+    if {$sram_pin eq ""} {
+        error "post cts: [$inst getName] has an open clock pin and drives no SRAM"
+    }
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
     foreach flop $clk_flops {
@@ -68,21 +82,16 @@ foreach inst [$block getInsts] {
     }
     set leaf [[clock_driver $best] getInst]
     set parent [[$leaf findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $sram_cell "clkbuf_sram_$joined"]
-    lassign [$leaf getLocation] leaf_x leaf_y
-    $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block "clknet_sram_$joined"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
+    $clock_pin connect $parent
     puts "post cts: [$inst getName] clock beside [$leaf getName] on [$parent getName]"
     incr joined
 }
 global_connect
 detailed_placement
-puts "post cts: $joined SRAM clock pins on leaf buffers of their own"
+puts "post cts: $joined SRAM clock gates on the leaves' parent nets"
+if {$joined != 10} {
+    error "post cts: $joined SRAM clock gates joined, expected 10"
+}
 
 # REPAIR AND REPORTS
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl

@@ -16,4 +16,5 @@ rtl/mac_engine.sv
 sim/fakeram_256x128.v
 sim/fakeram7_256x32.v
 sim/ICGx2_ASAP7_75t_L.v
+sim/ICGx5_ASAP7_75t_L.v
 tests/xcheck/mac_engine_xcheck_tb.sv

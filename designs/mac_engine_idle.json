@@ -1,0 +1,77 @@
+{
+  "top": "mac_engine",
+  "files": [
+    "rtl/mac_pkg.sv",
+    "rtl/mac_sync.sv",
+    "rtl/mac_clock_gate.sv",
+    "rtl/mac_prefix_adder.sv",
+    "rtl/mac_lane.sv",
+    "rtl/mac_drain.sv",
+    "rtl/mac_tile.sv",
+    "rtl/mac_sram_256x128.sv",
+    "rtl/mac_sram_256x32.sv",
+    "rtl/mac_load.sv",
+    "rtl/mac_cmd.sv",
+    "rtl/mac_feeder.sv",
+    "rtl/mac_result.sv",
+    "rtl/mac_regs.sv",
+    "rtl/mac_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mac_engine_idle_tb",
+    "files": [
+      "tests/power/mac_engine_idle_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mac_model.py",
+  "macros": [
+    "mac_tile",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mac_engine/config.mk",
+    "sdc": [
+      "constraints/mac_engine.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,17 @@
+// Behavioural model of the kit's integrated clock gate, for simulation only.
+module ICGx5_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  // ACTIVE-LOW LATCH
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch <= ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
