@@ -96,7 +96,6 @@ module mac_engine
   mac_load #(.DATA_BITS(128)) u_act_load (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (scan_en),
     .tdata         (act_tdata),
     .tvalid        (act_tvalid),
     .tready        (act_ready_q),
@@ -115,7 +114,6 @@ module mac_engine
   mac_load #(.DATA_BITS(WGT_BITS)) u_wgt_load (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (scan_en),
     .tdata         (wgt_tdata[WGT_BITS-1:0]),
     .tvalid        (wgt_tvalid),
     .tready        (wgt_ready_q),
@@ -251,7 +249,6 @@ module mac_engine
   mac_feeder u_feeder (
     .clk           (clk),
     .reset         (reset),
-    .scan_en       (scan_en),
     .step_valid    (step_valid),
     .step_first    (step_first),
     .step_last     (step_last),

@@ -4,7 +4,6 @@ module mac_feeder
 (
   input  logic                     clk,
   input  logic                     reset,
-  input  logic                     scan_en,
 
   // STEP TAGS, EDGE 0
   input  logic                     step_valid,
@@ -82,22 +81,12 @@ module mac_feeder
     end
   end
 
-  // Operands load only on valid steps, through a clock gate, so idle steps
-  // neither toggle the broadcast wires nor clock the operand flops. The valid
-  // bits and tags above stay on the free clock, because a gated valid bit
-  // would hold its last 1.
-  logic operand_clk;
-
-  mac_clock_gate u_operand_gate (
-    .clk         (clk),
-    .enable      (read_valid),
-    .test_enable (scan_en),
-    .gated_clk   (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    feed_act <= read_act_zero ? '0 : act_read_data[read_act_bank];
-    feed_wgt <= read_wgt_zero ? '0 : wgt_read_data[read_wgt_bank];
+  // Operands load only on valid steps, so idle steps do not toggle the broadcast wires.
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      feed_act <= read_act_zero ? '0 : act_read_data[read_act_bank];
+      feed_wgt <= read_wgt_zero ? '0 : wgt_read_data[read_wgt_bank];
+    end
   end
 
   // ASSERTIONS

@@ -4,7 +4,6 @@ module mac_load #(
 ) (
   input  logic                      clk,
   input  logic                      reset,
-  input  logic                      scan_en,
 
   // STREAM
   input  logic [DATA_BITS-1:0]      tdata,
@@ -120,27 +119,15 @@ module mac_load #(
     end
   end
 
-  // Each entry has its own clock gate, enabled by registered state alone: the
-  // first free slot or a pop. A port's tvalid never reaches an enable, because
-  // a gate's enable is due earlier than a register's D.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    mac_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (target[i] | pop),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
       if (target[i]) begin
         entry_data[i] <= tdata;
         entry_address[i] <= beat_address;
         entry_bank[i] <= beat_bank;
         entry_last[i] <= tlast;
         entry_write[i] <= ~beyond;
-      end else begin
+      end else if (pop) begin
         entry_data[i] <= upper_data[i];
         entry_address[i] <= upper_address[i];
         entry_bank[i] <= upper_bank[i];

@@ -26,7 +26,6 @@ proc sram_gate {iterm} {
     return 0
 }
 
-set gated_nets {}
 foreach iterm [$clk_net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "mac_tile"} {
@@ -35,9 +34,6 @@ foreach iterm [$clk_net getITerms] {
         lappend sram_pins $iterm
     } else {
         lappend flop_pins $iterm
-        if {[string match ICG* [$master getName]]} {
-            lappend gated_nets [[[$iterm getInst] findITerm GCLK] getNet]
-        }
     }
 }
 if {[llength $tile_pins] != 8} {
@@ -162,16 +158,6 @@ foreach iterm $sram_pins {
 }
 global_connect
 
-# GATED BRANCHES
-# The tree builder takes a list of nets and builds nothing behind a clock
-# gate that the list leaves out, so the feeder's and the load FIFOs' gated
-# nets join the list, with up to 240 flops each.
-set gated_names [lmap net $gated_nets {$net getName}]
-set ::env(CTS_ARGS) [string map [list "-clk_nets \{" "-clk_nets \{[join $gated_names] "] $::env(CTS_ARGS)]
-if {[llength $gated_names] != 9 || [string first [lindex $gated_names 0] $::env(CTS_ARGS)] < 0} {
-    error "clock trunk: [llength $gated_names] gated clock nets, expected 9, in $::env(CTS_ARGS)"
-}
-
 # NON-DEFAULT RULE
 # The trunk above the leaf buffers gets double width and spacing. The stubs
 # into the tiles' narrow M3 pins keep the default rule.
@@ -184,4 +170,4 @@ detailed_placement
 
 puts "clock trunk: [llength $::clock_trunk_cells] buffers, tiles on [llength $column_xs] columns,\
     [llength $west_pins] flops on the west tree after $west_stages delay stages, [llength $east_pins] on the east tree\
-    after $east_stages, [llength $sram_pins] SRAM clock gates open, [llength $gated_names] gated nets listed"
+    after $east_stages, [llength $sram_pins] SRAM clock gates open"
