@@ -11,6 +11,8 @@ Rows S-1 to S-11 belong to release 2.1 and its spare cells. They are the finding
 
 Rows E-1 to E-9 belong to release 2.2, revision 3 made on release 2.1's routed top in metal alone. E-1 to E-3 were found by a review of the change's plan as the architecture first stated it. E-4 to E-9 are the findings of a second review, by a reviewer who had no part in the change and read the specification, the Interface specification, the integration notes and the change's plan at gate level. Cases that the second review worked without a fault are listed in run R71. Row F-1 is a finding of a review of release 2.1.
 
+Rows P-1 to P-5 belong to release 3.0, the power recovery of revision 3. They are the faults that a review of the plan showed, worked against the power breakdown of a rebuild of release 2.2 and the kit's SRAM and clock gate views, each fixed in the plan before design work. Rows R3-1 to R3-5 are the findings of a review of the change itself (RTL and flow) by a reviewer who had no part in it and read the specification, the Interface specification and the change's plan. Rows H-1 to H-3 are findings of a review of release 2.2.
+
 The last column names the bench run (``test=NAME``) or flow run that must cover the case. It records coverage, not a result. Results are recorded in ``runs/``.
 
 .. list-table::
@@ -257,3 +259,55 @@ The last column names the bench run (``test=NAME``) or flow run that must cover 
      - low
      - CI places both levels at the release flow's pinned 8 threads, and its lanes are fitted to the machine's 15 cores around them.
      - ``make ci``
+   * - P-1. Sign-off's engine power takes each tile's power from the tile's own run, which is the busy workload, so an idle figure measured that way counts 100.9 mW of busy tiles, and half of release 2.2's figure would lie below the tiles alone.
+     - high
+     - The idle figure comes from an idle run of its own on both layouts (``tests/power``), in which the engine takes each tile's power from the tile's own idle run and the SRAMs count by their views alone.
+     - ``make idle-power`` on both layouts (R73, R74)
+   * - P-2. A clock gate on a load FIFO entry enabled by an accepted beat keeps beat 0 in entry 0 while the FIFO is full and pops, and one enabled by ``tvalid`` moves the port's path from a register's D to a gate's enable, about 90 ps earlier, near -10 ps at 833.3 ps.
+     - high
+     - FIFO entries may be gated only by registered state (a pop or the first free slot), never by a port's ``tvalid``. In release 3.0 they keep their enable muxes (R3-1).
+     - ``test=buffers`` and the workload on RTL and netlists; the load ports' budgets at both grades
+   * - P-3. A gated valid bit or step tag holds its last 1: after the last step of a K = 256 pass every tile would add the held word again and the result port would send beats with no command.
+     - medium
+     - Only operand fields are gated. Valid bits and tags stay on the free clock.
+     - The locked bench on RTL and netlists; equivalence of the routed netlists with the RTL
+   * - P-4. The standard ICGx2 at an SRAM's 25 fF clock pin gives about 96 to 107 ps of transition at TT against 60 ps, and about 88 ps of delay at SS that the plan could not balance.
+     - medium
+     - Each SRAM wrapper's gate is an ICGx5 that drives the macro's pin alone. The top's clock scripts join the gate's clock pin to the net that drives the leaf buffer of the SRAM's nearest flop, so the SRAM pin is clocked with the flops it talks to.
+     - Sign-off's electrical and clocks checks; the top's clock group report (SRAM pins 411.9 to 430.2 ps against a 399.8 ps mean of the west flops, R74); the flat insertion and skew check
+   * - P-5. A tile tree grown toward the 100 ps skew limit would break the port-register bound (41.7 ps at 833.3 ps) and the lane's hold from ``aligned`` into the addend (+8.4 ps in R67).
+     - medium
+     - The tile tree keeps its 30 ps skew bound. The power work is in buffer sizes below a BUFx12 root and in sizing the logic down.
+     - Sign-off's port-register and hold checks at both grades
+   * - R3-1. The top's tree builder takes a list of nets and builds nothing behind a gate that the list leaves out, so the feeder's gate (240 flops) and each FIFO entry's gate (123 or 139 flops) would drive their flops directly, far beyond an ICGx2's slew.
+     - high
+     - The gated nets were added to the list. The gated flops then landed 241 ps after the tiles' clock pins (562 ps of insertion), because each gate stood at a leaf of the west tree with a tree of its own below it. The feeder's operands and the FIFO entries keep their enable muxes in release 3.0, and only the SRAM gates, which drive one pin each, stay at the top.
+     - The top's clock report (R74); sign-off's clocks and electrical checks
+   * - R3-2. With the gate inside each SRAM wrapper the SRAM clock pins are no longer on ``clk``, so the top's clock scripts found no SRAM pin, filed the gates as flops and skipped every SRAM without an error.
+     - medium
+     - ``clock_trunk.tcl`` finds the SRAM gates by the block pin on their output and leaves their clock pins open, and ``post_cts.tcl`` joins each to the parent net of the nearest ungated leaf, taking no flop behind a clock gate as a neighbour, and fails unless all ten are joined.
+     - The top's clock stage log ("10 SRAM clock gates") and clock group report
+   * - R3-3. The power recovery step sized nothing: the paths from the tile's ``step_valid`` port into the operand gates' enables stood at about 16 ps on global routes, and the repair keeps no change unless every path ends above its margin.
+     - low
+     - The recovery runs in a session of its own after global routing with a 5 ps margin, followed by a repair on propagated clocks (``flow/common/power_recovery.tcl``); 7,278 cells of the tile were resized.
+     - The recovery report of each level (R74); sign-off's power at both grades
+   * - R3-4. The Interface specification said that ``scan_en`` is the test enable of every clock gate, while the SRAM gates tie it to 0, and the specification listed only the lane and drain gates.
+     - low
+     - Both documents list every gate, its enable and its test enable, and what it does in reset, shift and capture.
+     - The documents
+   * - R3-5. No run tells the tile's operand gates from gates that are always open, because the operands only change in the cycle after a valid step, except after a reset that cuts a pass.
+     - low
+     - An assertion in ``mac_tile`` holds ``act_in`` and ``wgt_in`` stable unless ``step_valid`` was high. The sign-off command simulates mutants without assertions, so the mutant rests on its prover.
+     - ``test=reset_engine`` with the assertion; sign-off's mutant check
+   * - H-1. ``make signoff`` needed pytest and neither installed nor checked it, so a release run on a machine without it stopped at the model's tests.
+     - low
+     - ``make signoff`` first runs ``release-tools``, which installs pytest as CI does and checks every command that the steps use.
+     - ``make release-tools``
+   * - H-2. ECO 2 changed thirteen masks, and no route held below M6 was tried.
+     - low
+     - The integration notes' procedure for a change in metal alone asks for a mask budget in the change's plan and a layer-limited route first.
+     - The next metal-only change's wiring compare
+   * - H-3. The gate-level crossing check forced the status synchronizers' first stages alone, not ``PASS_DONE``'s.
+     - low
+     - With revision 3 in the RTL the check also finds ``u_regs.flags[6]`` and its first stage by name, forces that stage late as it does the others, and refuses a netlist in which the stage has another name.
+     - ``make crossing-check-gates`` (224 late samples of ``PASS_DONE``'s first stage, R74) and ``make crossing-check-gates-pass-done-fails``

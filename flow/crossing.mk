@@ -83,15 +83,26 @@ CROSSING_TOP_NETLIST ?= $(ENGINE_FINAL)/$(ENGINE).v
 CROSSING_TILE_NETLIST ?= $(TILE_FINAL)/$(TILE).v
 CROSSING_GATES_REVISION ?= 3
 
-# $(call crossing_gates,TOP_NETLIST,FOLDER)
-crossing_gates = python3 tests/crossing/gate_probes.py --netlist $(1) $(CROSSING_TILE_NETLIST) --top $(ENGINE) \
+# $(call crossing_gates,TOP_NETLIST,FOLDER,REVISION)
+crossing_gates = python3 tests/crossing/gate_probes.py --netlist $(1) $(CROSSING_TILE_NETLIST) --top $(ENGINE) --revision $(3) \
     --cells $(LATENCY_CELLS) --models $(LATENCY_SRAM_MODELS) --work $(2)
 
-.PHONY: crossing-check-gates crossing-check-gates-fails
+.PHONY: crossing-check-gates crossing-check-gates-fails crossing-check-gates-pass-done-fails
 crossing-check-gates:
-	$(call crossing_gates,$(CROSSING_TOP_NETLIST),$(CROSSING_BUILD)/gates)
+	$(call crossing_gates,$(CROSSING_TOP_NETLIST),$(CROSSING_BUILD)/gates,$(CROSSING_GATES_REVISION))
 	$(call crossing_pass,$(CROSSING_BUILD)/gates/files.f,$(CROSSING_GATES_REVISION),$(CROSSING_BUILD)/gates/crossing.log)
 
 crossing-check-gates-fails: $(CROSSING_RELEASE_NETLIST)
-	$(call crossing_gates,$(CROSSING_RELEASE_NETLIST),$(CROSSING_BUILD)/gates_release)
+	$(call crossing_gates,$(CROSSING_RELEASE_NETLIST),$(CROSSING_BUILD)/gates_release,1)
 	$(call crossing_failure,$(CROSSING_BUILD)/gates_release/files.f,1,$(CROSSING_BUILD)/gates_release/crossing.log)
+
+# Without PASS_DONE's first stage under its own name, as in release 2.2's
+# metal-only change, the check must refuse the netlist rather than leave the
+# stage unforced.
+crossing-check-gates-pass-done-fails:
+	@mkdir -p $(CROSSING_BUILD)/gates_renamed
+	sed 's/\\u_regs\.u_flags_sync\.stage1\[6\]\$$_DFF_P_ /spare_registers_12_flop_0 /' $(CROSSING_TOP_NETLIST) \
+		> $(CROSSING_BUILD)/gates_renamed/$(ENGINE).v
+	@! grep -q 'u_flags_sync\.stage1\[6\]' $(CROSSING_BUILD)/gates_renamed/$(ENGINE).v
+	$(call expect_failure,crossing_pass_done_renamed,FAIL crossing: no first-stage flop for FLAGS bit 6,\
+		$(call crossing_gates,$(CROSSING_BUILD)/gates_renamed/$(ENGINE).v,$(CROSSING_BUILD)/gates_renamed,3))

@@ -14,9 +14,22 @@ SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed en
     crossing-check-gates crossing-check-gates-fails broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff \
     engine-bump-trial
 
-.PHONY: signoff
-signoff:
+# Every command and Python module that the steps use is checked before the
+# first step, and pytest is installed as CI installs it.
+RELEASE_COMMANDS := make python3 verilator signoff openroad sta klayout patch md5sum \
+    $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
+
+.PHONY: signoff release-tools
+signoff: release-tools
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+release-tools:
+	python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet pytest
+	@for command in $(RELEASE_COMMANDS); do \
+		command -v $$command > /dev/null || { echo "release-tools: missing $$command"; exit 1; }; \
+	done
+	@python3 -c "import pytest, tomllib" || { echo "release-tools: missing a Python module"; exit 1; }
+	@echo "release-tools: $(words $(RELEASE_COMMANDS)) commands and pytest found"
 
 # Both levels are judged with the release bars, so an open item fails, and
 # their figures are compared with runs/signoff.csv. The sign-off command

@@ -23,3 +23,10 @@ lef = "build/engine/tile/mac_tile.lef"
 gds = "build/mac_tile/final/mac_tile.gds"
 lib = { slow = "build/engine/tile/mac_tile_slow.lib", typical = "build/engine/tile/mac_tile_typical.lib", fast = "build/engine/tile/mac_tile_fast.lib" }
 report = "build/signoff/mac_tile/report.json"
+
+# POWER
+# Release 3.0's target at 937.5 ps on the locked workload, 10% below
+# release 2.2's.
+[[goal]]
+figure = "power_mw"
+max = 141.7

@@ -46,3 +46,10 @@ lef = "build/engine/tile/mac_tile.lef"
 gds = "build/mac_tile/final/mac_tile.gds"
 lib = { slow = "build/engine/tile/mac_tile_slow.lib", typical = "build/engine/tile/mac_tile_typical.lib", fast = "build/engine/tile/mac_tile_fast.lib" }
 report = "build/signoff/mac_tile-1200/report.json"
+
+# POWER
+# Release 3.0's target at 833.3 ps on the locked workload, 10% below
+# release 2.2's.
+[[goal]]
+figure = "power_mw"
+max = 156.0

@@ -26,3 +26,10 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+# POWER
+# Release 3.0's target at 833.3 ps on the locked workload, 10% below
+# release 2.2's.
+[[goal]]
+figure = "power_mw"
+max = 11.35

@@ -119,11 +119,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_grt.tcl
 # After global routing, in a session of its own on ideal clocks, followed by
 # a repair on the propagated clocks (flow/common/power_recovery.tcl). The
 # sizing keeps nothing unless every path ends above the margin plus about 1%
-# of the period, and the operand gates' enables stand at about 16 ps on global
-# routes, which no sizing changes, so the margin is 5 ps. The repair after it
-# brings the propagated slack back to zero, and sign-off's extraction read
-# about 9 ps better than global routes in release 2.2 (R73).
-export POWER_RECOVERY_MARGIN_PS = 5
+# of the period, and the tile's operand gates' enables stand at about 16 ps
+# on global routes, which no sizing changes. The repair's own 1% (8.3 ps) is
+# the margin, and sign-off's extraction read about 9 ps better than global
+# routes in release 2.2 (R73), so about 17 ps remain at sign-off.
+export POWER_RECOVERY_MARGIN_PS = 0
 
 # FINISHING
 # The tile's GDS is merged in. The kit's SRAMs have none and stay black boxes.

@@ -56,14 +56,16 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mac_tile/place.tcl
 
 # CLOCK TREE
 # BUFx12 at the root, and buffers sized to their load below it: a tree of
-# BUFx12 alone spent 2.09 of the tile's 12.62 mW (R73). The skew bound keeps
+# BUFx12 alone spent 2.09 of the tile's 12.62 mW (R73). Leaves of up to 30
+# sinks, in place of about 18, saved another 0.1 mW (R74). The skew bound keeps
 # the builder from spending skew on data paths, which the top would see as
 # port skew.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts.tcl
 export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-    -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -max_skew 30
+    -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -max_skew 30 \
+    -sink_clustering_size 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -76,11 +78,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # After global routing, in a session of its own on ideal clocks, followed by
 # a repair on the propagated clocks (flow/common/power_recovery.tcl). The
 # sizing keeps nothing unless every path ends above the margin plus about 1%
-# of the period, and the operand gates' enables stand at about 16 ps on global
-# routes, which no sizing changes, so the margin is 5 ps. The repair after it
-# brings the propagated slack back to zero, and sign-off's extraction read
-# about 9 ps better than global routes in release 2.2 (R73).
-export POWER_RECOVERY_MARGIN_PS = 5
+# of the period, and the tile's operand gates' enables stand at about 16 ps
+# on global routes, which no sizing changes. The repair's own 1% (8.3 ps) is
+# the margin, and sign-off's extraction read about 9 ps better than global
+# routes in release 2.2 (R73), so about 17 ps remain at sign-off.
+export POWER_RECOVERY_MARGIN_PS = 0
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_grt.tcl
 
 # FINISHING

@@ -11,6 +11,9 @@ BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "mac_engine_cro
 DUT = "mac_engine_crossing_tb.dut"
 STATUS_PATTERN = re.compile(r"u_regs\.status_q\[(\d+)\](\$\S*)?")
 FIRST_PATTERN = re.compile(r"u_regs\.u_status_sync\.stage1\[(\d+)\](\$\S*)?")
+FLAG_PATTERN = re.compile(r"u_regs\.flags\[(\d+)\](\$\S*)?")
+FLAG_FIRST_PATTERN = re.compile(r"u_regs\.u_flags_sync\.stage1\[(\d+)\](\$\S*)?")
+PASS_DONE_BIT = 6
 COUNT_BITS = (2, 3)
 RESET_BIT = 0
 
@@ -26,8 +29,14 @@ def flops(instances, pattern):
     return found
 
 
-def probe_module(status, first):
+def probe_module(status, first, pass_done):
+    """pass_done is (flag flop, first-stage flop) of FLAGS.PASS_DONE, or None before revision 3.
+    Its first stage is forced late like the status bits, as index WIDTH - 1."""
     path = lambda name, pin: f"{DUT}.{reference(name)}.{pin}"  # noqa: E731
+    first = dict(first)
+    done_index = max(first) + 1
+    if pass_done:
+        first[done_index] = pass_done[1]
     lines = [
         "// Probes of the crossing check into the routed top, with the late first stage forced in.",
         "`timescale 1ns / 1fs",
@@ -35,7 +44,9 @@ def probe_module(status, first):
         "  input  logic       pclk,",
         "  output logic [1:0] queue_code,",
         "  output logic       engine_reset,",
-        "  output int         late_samples",
+        "  output int         late_samples,",
+        "  output logic       pass_done,",
+        "  output int         pass_done_late_samples",
         ");",
         "",
         "  realtime source_period;                  // the speed grade's clk period (+period_ns)",
@@ -49,6 +60,11 @@ def probe_module(status, first):
         lines.append(f"  assign queue_code[{index}] = {invert}{path(name, pin)};")
     name, pin = status[RESET_BIT]
     lines.append(f"  assign engine_reset = {'~' if pin == 'QN' else ''}{path(name, pin)};")
+    if pass_done:
+        name, pin = pass_done[0]
+        lines.append(f"  assign pass_done = {'~' if pin == 'QN' else ''}{path(name, pin)};")
+    else:
+        lines.append("  assign pass_done = 1'b0;")
     lines += ["", "  // FIRST STAGE INPUTS", "  logic [WIDTH-1:0] first_input;", ""]
     for bit in range(max(first) + 1):
         if bit in first:
@@ -64,6 +80,7 @@ def probe_module(status, first):
         "  initial begin",
         "    if (!$value$plusargs(\"period_ns=%f\", source_period)) source_period = 0.9375;",
         "    late_samples = 0;",
+        "    pass_done_late_samples = 0;",
         "    for (int index = 0; index < WIDTH; index++) changed_at[index] = -1.0e9;",
         "  end",
         "",
@@ -105,6 +122,7 @@ def probe_module(status, first):
         "      late[index] = $realtime - changed_at[index] < source_period && $urandom_range(1) == 0;",
         "      value[index] = old_value[index];",
         f"      if (late[index] && index inside {{{', '.join(map(str, COUNT_BITS))}}}) late_samples++;",
+        f"      if (late[index] && index == {done_index if pass_done else -1}) pass_done_late_samples++;",
         "    end",
         "    #(FORCE_DELAY);",
         "    for (int index = 0; index < WIDTH; index++) if (holding[index]) free(index);",
@@ -125,6 +143,7 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="the kit's Verilog cell models")
     parser.add_argument("--models", nargs="+", required=True, help="SRAM models")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--revision", type=int, required=True, help="register interface revision")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -140,8 +159,17 @@ def main():
         for bit in COUNT_BITS:
             if bit not in first:
                 raise CheckError(f"no first-stage flop for STATUS bit {bit}")
+        pass_done = None
+        if args.revision >= 3:
+            flags = flops(modules[args.top], FLAG_PATTERN)
+            flag_first = flops(modules[args.top], FLAG_FIRST_PATTERN)
+            if PASS_DONE_BIT not in flags:
+                raise CheckError(f"no flop for u_regs.flags[{PASS_DONE_BIT}] (PASS_DONE)")
+            if PASS_DONE_BIT not in flag_first:
+                raise CheckError(f"no first-stage flop for FLAGS bit {PASS_DONE_BIT} (PASS_DONE)")
+            pass_done = (flags[PASS_DONE_BIT], flag_first[PASS_DONE_BIT])
         probes = os.path.join(args.work, "crossing_probes.sv")
-        open(probes, "w").write(probe_module(status, first))
+        open(probes, "w").write(probe_module(status, first, pass_done))
         cells = write_cell_models(args.cells, modules, args.work)
     except CheckError as error:
         print(f"FAIL crossing: {error}")
@@ -149,7 +177,8 @@ def main():
 
     sources = [probes, BENCH] + cells + args.models + args.netlist
     open(os.path.join(args.work, "files.f"), "w").write("\n".join(os.path.abspath(path) for path in sources) + "\n")
-    print(f"probes: status_q bits {sorted(status)}, first-stage flops of bits {sorted(first)}")
+    print(f"probes: status_q bits {sorted(status)}, first-stage flops of bits {sorted(first)}"
+          + (f", PASS_DONE's first stage {pass_done[1][0]}" if pass_done else ""))
     return 0
 
 
