@@ -3,7 +3,7 @@ Integration notes
 
 The Nantwich-MAC engine is delivered as one hardened macro, ``mac_engine``, of 429.408 x 211.680 um. The NPU holds four copies. Inside it, eight copies of the hardened tile ``mac_tile`` sit beside ten buffer SRAMs. The chip sees only the engine's ports, which are specified in the Interface specification, and the views listed under Hand-off views.
 
-Every figure below names the run it comes from. Release 2.2 is the delivered engine, and the sections after its own keep the figures of the releases that they name. The engine of release 1.1 was ECO 1 on the routed top of release 1.0, built and signed off in run R52, one ``make signoff`` from a clean checkout of commit d760846. The tile of R52 is that of release 1.0 (R40) rebuilt. ECO 1 touches neither the tile, the pins, the clock tree nor the grid, so figures of those measured on release 1.0 in R40 still hold, and R52's checks found them unchanged where a check covers them. Figures marked flat were measured across the hierarchy, with the top's routed netlist, the tile's routed netlist in its eight places and each level's SPEF (``make integration-figures``). Times are at SS (0.63 V, 100 C) or FF, with the constraints' 5% OCV derate unless a row says otherwise.
+Every figure below names the run it comes from. Release 3.0 (section Release 3.0, power recovery) is in progress and not signed off. Release 2.2 is the delivered engine, and the sections after its own keep the figures of the releases that they name. The engine of release 1.1 was ECO 1 on the routed top of release 1.0, built and signed off in run R52, one ``make signoff`` from a clean checkout of commit d760846. The tile of R52 is that of release 1.0 (R40) rebuilt. ECO 1 touches neither the tile, the pins, the clock tree nor the grid, so figures of those measured on release 1.0 in R40 still hold, and R52's checks found them unchanged where a check covers them. Figures marked flat were measured across the hierarchy, with the top's routed netlist, the tile's routed netlist in its eight places and each level's SPEF (``make integration-figures``). Times are at SS (0.63 V, 100 C) or FF, with the constraints' 5% OCV derate unless a row says otherwise.
 
 Revision 2 (release 1.1)
 ------------------------
@@ -68,6 +68,16 @@ For integration:
      - 0.21%
      - 0.24%
      - 1.20%
+
+Release 3.0, power recovery
+---------------------------
+
+Release 3.0 is revision 3 as ordinary RTL, laid out again in new base layers with clock gates on the SRAMs and the tiles' operand registers, smaller clock buffers in the tile and logic sized down after routing (specification, section Scan and clock gating). For software nothing changes from release 2.2: the ports, registers, ``ID`` (0x4D43_0703) and the latency of 9 cycles are the same. For integration:
+
+* The SRAM clock gates have their test enable tied low and are closed while ``scan_mode`` is high, so scan patterns never clock a buffer SRAM. ``scan_en`` remains the test enable of every other gate.
+* The flops and cells of both levels are new, so spare lists, scan chain contents and instance names of release 2.2 do not carry over. The ECO'd names of release 2.2 (``spare_registers_*``) are gone, and ``PASS_DONE``'s first synchronizer stage is ``u_regs.u_flags_sync.stage1[6]``, which the crossing exceptions pick up by name with the other stages.
+* The idle engine (both clocks running, no transfer on any port, after reset) draws much less, because the SRAM clock pins no longer toggle without an access (run R74).
+* Release 2.2 is rebuilt from commit ba421b9 in a clean clone with ``build/`` a link to an empty folder, by ``make signoff``.
 
 Release 2.2, revision 3 (ECO 2)
 -------------------------------
@@ -400,8 +410,9 @@ A change that uses spares keeps the following:
 * Gates, ties and tie nets are dont_touch, so no repair has moved or resized them, and the database refuses to connect their pins until the flag is cleared. The change clears it on the cells and tie nets that it uses and on nothing else, and sets it again on the tie nets, which still tie the unused spares. ``make spare-lists`` on the changed database marks the used cells and still fails on a lost dont_touch among the rest.
 * The base layers stay as they are only if no placement, repair, filler removal or fill step runs. The change is routed incrementally: the new connections, the wires of each net whose pins changed removed, then global and detailed routing of those nets alone. The flops were left free for the tree builder, and the repair may have sized a few up (the list gives the cell).
 * The flops keep their spare names, because the frozen check and the clock tree key sinks by instance, so every constraint, crossing entry and pattern-generation rule that picks registers by name must name the spare as well.
+* The change's plan states a mask budget: the metal and via layers that it may change. The first route is held to that budget by the router's layer limits, and the masks that the result changes are counted from the wiring compare before any wider route is tried (H-2).
 
-ECO 2 (release 2.2) is the first change made this way, and ``eco/metal.tcl`` is its script. The router's incremental mode rerouted one neighbour net beside the 44 nets whose pins changed (``make eco2-wiring``), and no cell moved.
+ECO 2 (release 2.2) is the first change made this way, and ``eco/metal.tcl`` at commit ba421b9 is its script. It changed thirteen masks, and no route held below M6 was tried. The router's incremental mode rerouted one neighbour net beside the 44 nets whose pins changed (``make eco2-wiring``), and no cell moved.
 
 Abstract
 --------

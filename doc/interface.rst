@@ -186,7 +186,7 @@ Test ports
    * - ``scan_en``
      - 1
      - in
-     - Scan shift enable. Also the test enable of every clock gate.
+     - Scan shift enable. Also the test enable of every clock gate of the tiles' lanes, drains and operand registers. The SRAMs' clock gates have their test enable tied low and are closed while ``scan_mode`` is high.
    * - ``scan_mode``
      - 1
      - in

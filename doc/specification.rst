@@ -190,6 +190,29 @@ The design is full scan. The ASAP7 scan flop (SDFH) has only a QN output, so the
 
 Every lane's pipeline stages and its accumulator sit behind ``mac_clock_gate`` instances, one per stage, and the drain's stages are gated the same way. A gate is enabled by the stage-valid pipeline OR the synchronized reset, and its test enable is ``scan_en``. The reset term is needed because a gate that stays closed would otherwise let an idle lane keep its accumulator through a reset (DR-6).
 
+From release 3.0 two more kinds of gate save the clock power of registers and macros that have nothing to load. Neither changes a value that any port or register shows, because each gate is open in every cycle in which its registers or macro took a new value before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Test enable
+     - In reset, shift and capture
+     - Why the function is unchanged
+   * - Tile operands, one ``ICG`` per 16-bit word of ``act_in`` and ``wgt_in`` (eight)
+     - The tile's ``step_valid`` input, a register output of the top's broadcast register
+     - ``scan_en``
+     - Closed in reset unless a valid step arrives, which cannot happen because the top's broadcast register is reset. Open in shift. In capture it follows ``step_valid``.
+     - The top's operand registers change only with a valid step, and the tile took them only in the next cycle, so ``act_in`` and ``wgt_in`` held the same values before. No lane stage reads them without a valid step. An assertion holds them stable otherwise.
+   * - Each SRAM, an ``ICGx5`` in ``mac_sram_256x128`` and ``mac_sram_256x32`` (ten)
+     - The access, ``chip_enable`` AND NOT ``scan_mode``, the same term as the macro's ``ce_in``
+     - Tied low
+     - Follows the access in reset, as the macro's ``ce_in`` did. Closed in shift and capture, since ``scan_mode`` is high there, so no scan pattern clocks a macro.
+     - The macro does nothing in a cycle without ``ce_in`` and holds its read data, so it needs no clock edge there.
+
+Valid bits and step tags stay on the free clock, because a gated valid bit would hold its last 1 (P-3). The feeder's operand register and the load FIFO entries keep their enable muxes: gated, their flops landed 241 ps after the tiles' clock pins in the top's tree (R3-1, R74). The SRAM gate is an ``ICGx5`` because the macro's clock pin loads 25 fF, and an ``ICGx2`` there would exceed the 60 ps clock transition (P-4). It drives the pin alone and takes the place of a leaf buffer, so the SRAM pin, not the gate, is balanced with the flops it talks to.
+
 .. list-table::
    :header-rows: 1
 
@@ -388,7 +411,7 @@ Hand-off
 Revision 3 in metal alone
 -------------------------
 
-Release 2.2 is revision 3 of the register interface (``FLAGS.PASS_DONE`` and ``ID`` 0x4D43_0703, Interface specification, section Revisions), made on release 2.1's routed top with its spare cells, by changing metal and via layers alone. The tile does not change. ``rtl/``, ``tb/`` and ``tests/cases`` stay release 2.1's and are locked. Revision 3 is a set of patches in ``eco/`` that make applies to a copy of the RTL, the reference model, the testbench, the crossing bench and the constraints under ``build/eco2/src``. make rebuilds release 2.1's routed tile and top and checks both DEFs byte for byte against the released ones (``eco/release_2_1.md5``) before the change starts.
+Release 2.2 is revision 3 of the register interface (``FLAGS.PASS_DONE`` and ``ID`` 0x4D43_0703, Interface specification, section Revisions), made on release 2.1's routed top with its spare cells, by changing metal and via layers alone. The tile does not change. In release 2.2 revision 3 was a set of patches in ``eco/`` that make applied to a copy of the RTL, the reference model, the testbench, the crossing bench and the constraints. From release 3.0 revision 3 is ordinary RTL, and ``eco/`` and the ECO 2 flow are no longer on main. This section describes release 2.2, which is rebuilt from commit ba421b9 in a clean clone.
 
 Change
 ~~~~~~
@@ -442,7 +465,9 @@ Sign-off
 Clock tree
 ----------
 
-``clk`` enters at the northeast corner. A trunk on M6 and M7 with double width and spacing runs south to the spine and then west along it, tapping each tile's clock pin, the SRAM clock pins and the top's own flops. The SRAMs and the top flops get local trees matched to the tile trees, so that skew stays within the specification's 100 ps across the ``clk`` domain.
+``clk`` enters at the northeast corner. A trunk on M6 and M7 with double width and spacing runs south to the spine and then west along it, tapping each tile's clock pin, the SRAM clock gates and the top's own flops. The top flops get local trees matched to the tile trees, and each SRAM's clock gate joins the net that drives the leaf buffer of the SRAM's nearest flop, so that skew stays within the specification's 100 ps across the ``clk`` domain.
+
+The tile's tree has a BUFx12 root and buffers sized to their load below it (BUFx4, BUFx6f, BUFx8, BUFx12), with leaves of up to 30 sinks and a skew bound of 30 ps. Release 2.2's tree of BUFx12 alone spent 2.09 of the tile's 12.62 mW at 833.3 ps (R73).
 
 The insertion budget is split between the levels:
 
@@ -583,4 +608,4 @@ The sign-off command does not judge everything across the hierarchy. The project
 Status
 ------
 
-The RTL of release 2.0 is frozen at commit 5c8f962 (release 1.0's was frozen at 5f6c6c9). ``rtl/`` is release 2.1's revision 2, locked, and revision 3 exists only as the patch ``eco/rtl.patch`` made on release 2.1's layout in metal. A later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The tile's cell area and outline above are the frozen figures.
+The RTL of release 2.0 is frozen at commit 5c8f962 (release 1.0's was frozen at 5f6c6c9). From release 3.0 ``rtl/`` is revision 3 with the clock gates of the power recovery (section Scan and clock gating), and the testbench of revision 3 is locked. The tile's outline is fixed again at release 3.0's RTL freeze, once its layouts are signed off. A later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/``. The tile's cell area and outline above are the frozen figures.
