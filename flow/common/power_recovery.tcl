@@ -2,14 +2,16 @@
 # Cells on paths with slack are sized down on global-route parasitics. The
 # sizing runs in a session of its own with ideal clocks: once the clocks had
 # been propagated in a session, the repair sized no cell at any margin (R74).
-# The margin therefore also covers the skew of the built tree, and a setup
-# and hold repair on the propagated clocks follows.
+# A setup and hold repair on the propagated clocks follows, since ideal
+# clocks leave out the built tree's skew.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
 set margin $::env(POWER_RECOVERY_MARGIN_PS)
 with_output_to_variable before [list report_power -scene slow -digits 3]
+# Threshold swaps stay off: with them and the flow's dont_use list the repair
+# sized nothing either. Leakage is 0.3% of the tile's power at TT.
 repair_timing -recover_power 100 -setup_margin $margin -skip_vt_swap
 
 # PROPAGATED CLOCKS
