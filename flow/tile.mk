@@ -251,8 +251,10 @@ tile-signoff: $(TILE_FINAL_DEF)
 TILE_ECO := $(TILE_BUILD)/eco
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/$(TILE)/eco
 TILE_ECO_SPEFS := slow $(CURDIR)/$(TILE_SIGNOFF)/parasitics/SS.spef fast $(CURDIR)/$(TILE_SIGNOFF)/parasitics/FF.spef
+# Release 3.0 holds every path at +5 ps of hold or more at FF, so a hold
+# slack under that is a violation for the ECO round too.
 ECO_SETUP_LIMIT ?= 0
-ECO_HOLD_LIMIT ?= 0
+ECO_HOLD_LIMIT ?= 5
 
 $(TILE_STAMPS)/eco: tile-check-inputs
 	$(STAMP) $@ $(TILE_SIGNOFF)/report.json $(filter %.spef,$(TILE_ECO_SPEFS)) $(TILE_FINAL_DEF) \

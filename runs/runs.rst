@@ -424,3 +424,25 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,292.9 tile die, 90,897 top die
      - r72_release_2_2.rst
+   * - R73
+     - tile, top
+     - ba421b9
+     - release 2.2 rebuilt in a clean clone beside the new lock: power by group and unit at both grades, idle figure 46.33 mW; 32 of 34 steps, the lock failing in all four configurations
+     - +56.3 tile, +74.9 top at 833.3 ps
+     - 0
+     - +9.1 tile, +8.9 top
+     - as R72
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r73_power_start.rst
+   * - R74
+     - tile, top
+     - 826259d
+     - release 3.0's layouts with the clock gates, sized tree and power recovery: SIGNOFF PASS in all four configurations with ``--record`` and the power goals (tile 11.28 / 10.04 mW, top 153.3 / 139.7 mW), idle 11.57 mW; flat hold -4.3 ps
+     - +26.3 tile, +54.1 top at 833.3 ps; flat +23.6
+     - 0
+     - +8.7 tile, +4.5 top; flat -4.3
+     - 0 at the tile's global route, 1 track at the top's
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r74_power_layouts.rst

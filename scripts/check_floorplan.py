@@ -423,7 +423,9 @@ def check_spares(design, level, macros, faults, chained, changed=False):
                         if name not in chained:
                             faults.append(f"spares: {name} is on no scan chain")
                     elif kind == "flop" and pin == "SE":
-                        if root(net) != ("scan_en", 0):
+                        # The repair may build scan_en's tree of inverter pairs.
+                        port, inversions = root(net)
+                        if port != "scan_en" or inversions % 2:
                             faults.append(f"spares: {name} has no scan enable")
                     elif kind == "flop" and pin == "CLK":
                         port, inversions = root(net)

@@ -4,9 +4,42 @@ The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 a
 
 ![Routed top without its supply nets: SRAM column on the west, two rows of four tiles about the spine, pins on the west, east and south edges and the clock pin at the northeast corner](doc/images/mac_engine.png)
 
+Release 3.0 is **in progress and not signed off**: revision 3 as ordinary RTL, laid out again in new base layers with less power at both grades (clock gates on the SRAMs and the tiles' operand registers, smaller clock buffers in the tile, cells sized down after routing). Its layouts of commit 826259d gave SIGNOFF PASS in all four configurations, `mac_tile`, `mac_tile-1200`, `mac_engine` and `mac_engine-1200`, with the power goals (run R74, not with the release bars), but no `make signoff` from a clean checkout of a release commit has been run, so release 2.2 stays the signed-off design. Open items are listed under Status.
+
 Release 2.2 (commit ba421b9, run R72) is the **signed-off** design: revision 3 of the register interface (`FLAGS.PASS_DONE`, `ID` 0x4D43_0703), made on release 2.1's routed top in metal and via layers alone with its spare cells (ECO 2), in both speed grades. The tile is release 2.1's. One `make signoff` from a clean checkout of ba421b9 rebuilt release 2.1's tile and top byte for byte, applied the change, and gave SIGNOFF PASS for `mac_tile`, `mac_tile-1200`, `mac_engine-eco2` and `mac_engine-eco2-1200` with the release bars, with no cell added, removed, moved or resized and the base layers, V7, M8, V8 and M9 unchanged, and every project check passed. Release 2.1 (bf9042d) was rebuilt from its own commit in a clean clone in R70; R72's first steps rebuilt its tile and top from ba421b9's unchanged sources and matched its routed DEFs byte for byte.
 
 ## Targets and measured results
+
+### Release 3.0 (in progress)
+
+Release 3.0's figures are from R74 on commit 826259d, in this checkout, not from a release run. Release 2.2's are R73's rebuild of ba421b9, equal to R72's. Power is sign-off's on the locked workload at TT, and the engine's counts the specification's SRAM estimates (28.0 mW) as before.
+
+| Target | Release 2.2 | Release 3.0 target | Release 3.0 measured | Run, commit |
+|---|---|---|---|---|
+| Tile power, 833.3 ps | 12.62 mW | at most 11.35 mW | 11.28 mW | R74, 826259d |
+| Tile power, 937.5 ps | 11.22 mW | at most 10.10 mW | 10.04 mW | R74, 826259d |
+| Engine power, 833.3 ps | 173.3 mW | at most 156.0 mW | 153.3 mW | R74, 826259d |
+| Engine power, 937.5 ps | 157.4 mW | at most 141.7 mW | 139.7 mW | R74, 826259d |
+| Idle engine, 833.3 ps, SRAMs by their views alone | 46.33 mW (R73) | at most 23.16 mW | 11.57 mW | R74, 826259d |
+| Tile setup at SS / hold at FF, 833.3 ps | +56.3 / +9.1 ps | not negative, hold at least +5 ps | +26.3 / +8.7 ps | R74, 826259d |
+| Tile setup at SS, 937.5 ps | +160.5 ps | not negative | +130.5 ps | R74, 826259d |
+| Top setup at SS / hold at FF, 833.3 ps | +74.9 / +8.9 ps | not negative, hold at least +5 ps | +54.1 / +4.5 ps (below the +5 ps bar) | R74, 826259d |
+| Top setup at SS, 937.5 ps | +179.1 ps | not negative | +158.3 ps | R74, 826259d |
+| Tile utilization, outline | 58.02%, 79.328 um square | 58% +/- 0.5 point | 57.75%, 79.328 um square (6,292.93 um2), unchanged | R74, 826259d |
+| Engine die | 429.408 x 211.68 um | unchanged | 429.408 x 211.68 um | R74, 826259d |
+| Mutants caught, tile | 28 of 30 / 19 of 20 | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | R74, 826259d |
+
+| Flat timing at 833.3 ps, setup at SS / hold at FF | +52.9 / +9.1 ps | not negative, hold at least +5 ps | +23.6 / **-4.3 ps** (`wgt_tdata[53]` to a load FIFO entry) | R74, 826259d |
+| Flat clock insertion / skew | 423.8 / 34.7 ps | at most 595 / 100 ps | 447.5 / 48.5 ps | R74, 826259d |
+| SLVT share, tile / top | 0.8% / 8.2% | at most 32% | 2.6% / 3.7% | R74, 826259d |
+| Static IR drop, tile / top / across the levels (833.3 ps) | 0.24% / 1.20% / 1.27% | 1.0% / 2.0% / 3% | 0.25% / 1.02% / 1.19% | R74, 826259d |
+| Latency, gate level | 9 cycles, 16 of 16 | exactly 9 | 9 cycles, 16 of 16 tile and mode pairs | R74, 826259d |
+| Scan shift and capture | 17 chains | every chain | tile 2 chains (3,810 flops), top 17 chains (32,335 flops) | R74, 826259d |
+| Mutants caught, top | 28 of 30 / 20 of 20 | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | R74, 826259d |
+
+The flat hold miss and the top's +4.5 ps are the one failing figure of release 3.0 (section Status).
+
+### Release 2.2
 
 Release 2.2's figures are from the release run R72 on commit ba421b9, equal to the record runs of R71 on the same layout. The 937.5 ps column is the specification's configuration and the 833.3 ps column the grade's; the project's own checks run at 833.3 ps, and flat timing at both.
 
@@ -42,7 +75,25 @@ The requirements estimated about 26,000 cells per tile and 10,000 of the top's o
 
 ## Status
 
-Closed for release 2.2:
+Release 3.0, done so far (R73, R74):
+
+* Revision 3 is ordinary RTL, model, constraints and extra benches, and the bench of revision 3 is locked. `eco/`, the ECO 2 flow and the `mac_engine-eco2` configurations left main; release 2.2 is rebuilt from ba421b9 in a clean clone.
+* The starting figures of release 2.2 by group and unit at both grades, and its idle figure from an idle run of its own (`make idle-power`, 46.33 mW), in R73.
+* Clock gates (specification, section Scan and clock gating): an ICGx5 on each SRAM's clock, enabled by the access and closed in test mode, joined to the leaves' parent nets so that the SRAM pin is the balanced sink; one gate per 16-bit word of the tiles' operand registers; the addend's eight sign copies in one flop. The tile's clock tree uses buffers sized to their load under a BUFx12 root, with leaves of up to 30 sinks and its 30 ps skew bound. A power recovery stage sizes cells down after global routing and repairs setup and hold on the propagated clocks after it.
+* Both levels laid out and judged with `--record` (R74): the tile passes in both grades with its power goals, 11.28 and 10.04 mW against 11.35 and 10.10; the top passes in both grades with its power goals, 153.3 and 139.7 mW against 156.0 and 141.7, with the SRAM views down from 33.8 to 24.9 mW. The idle engine draws 11.57 mW, a quarter of release 2.2's.
+* Review of the change by a reviewer with no part in it (rows R3-1 to R3-5 of the design review), with P-1 to P-5 and the findings H-1 to H-3 of release 2.2: `make signoff` checks its tools and installs pytest first, the integration notes ask a metal-only change for a mask budget and a layer-limited route first, and the gate-level crossing check forces `PASS_DONE`'s first stage and refuses a netlist without it.
+
+Open for release 3.0:
+
+* Hold at FF below the +5 ps bar: sign-off reads +4.5 ps on the top and the flat check -4.3 ps on `wgt_tdata[53]` into a weight FIFO entry (`make checks` fails on it), while the top's ECO round, with sign-off's parasitics and the project's constraints, reads +9.4 ps and repairs nothing. The difference between the three readings was not found; release 2.2 held +9.1 ps flat. Listed in `tb/pending`.
+* No `make signoff` from a clean checkout of a release commit has run, so release 3.0 has no verdict with the release bars, and the project's checks on its layouts listed under Targets are not recorded.
+* The feeder's operand register and the load FIFO entries keep their enable muxes. Behind clock gates their flops landed 241 ps after the tiles' clock pins in the top's tree (R74), so the top's share of the operand measure is not made.
+* The tile's operand gates save clock power only when idle, and their enables from the `step_valid` port are the tile's worst paths on global routes (about +16 ps at 833.3 ps), which limits the sizing's margin to 0 ps. The single gate that they replaced was not tried with the final recovery settings.
+* The tile's setup slack at 833.3 ps fell from +56.3 to +26.3 ps, spent by the sizing. No measure of fewer flops beyond the addend's sign copies was made.
+* The power recovery runs in a session of its own on ideal clocks, because in a session with propagated clocks the router's repair sized nothing (R74, `tools/log_excerpts.rst`).
+
+
+Closed for release 2.2 (the layouts of commit ba421b9):
 
 * Revision 3 (Interface specification, section Revisions): `FLAGS.PASS_DONE`, set by the result beat with `res_tlast` and cleared by write 1 with `apb_pstrb[0]` or by `rst_n`, crossing into `pclk` through two flops, and `ID` 0x4D43_0703. `rtl/`, `tb/` and `tests/cases` stay release 2.1's and locked; revision 3 is a set of patches in `eco/` (RTL, model, bench, crossing bench, the engine's extra bench, constraints) that make applies to a copy.
 * Failing first: the patched bench fails on release 2.1's RTL, on `ID` and on `PASS_DONE`, and passes on revision 3's (13 of 13 runs, with the directed run `test=pass_done`); at gate level the bench's register runs (`apb`, `pass_done`) pass on the ECO'd routed top with the routed tiles and fail on release 2.1's routed top, on `ID` and on `PASS_DONE` (`make eco2-bench-gates` and `eco2-bench-gates-fails`, on R72's build, from commit f91a8e6); CI runs the RTL pair, the patched model's tests, the crossing check of revision 3 with 1,500 clears of the new flag through the late first stage, and the ECO configuration's lock, design, bench, coverage and mutant checks.
@@ -118,7 +169,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches) and of revision 3 (`mac_engine-eco2`), the bench of the 1.2 GHz grade with every run at 833.3 ps, revision 3's model tests and bench on its RTL and, as a check that must fail, on release 2.1's, the crossing check on revisions 2 and 3 and on release 1.0's encoding at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side, in about 22 minutes. `make signoff` rebuilds from a clean checkout the tile and release 2.1's top to GDS at 833.3 ps, checks both routed DEFs against release 2.1's digests, makes ECO 2 on the top in metal alone, runs the sign-off command on the tile and the ECO'd top with their release bars in both grades' configurations, proves the routed netlists equal to their RTL, compares the ECO's wiring with 2.1's, runs the project's checks and revision 3's checks with their bad inputs, and gathers the hand-off views and spare lists of both levels under `build/handoff` (84 minutes for R72). `make integration-figures` measures the figures of the integration notes.
+It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the crossing check of revision 3 and on release 1.0's encoding at 833.3 ps, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side (13 of 13 steps in 18.5 minutes on 826259d, from a fresh clone with an empty HOME). `make signoff` checks its tools, rebuilds both levels from a clean checkout to GDS at 833.3 ps, runs the sign-off command on each with its release bars in both grades' configurations with an ECO round where one is needed, proves the routed netlists equal to their RTL, runs the project's checks with their bad inputs, the bench, the crossing checks at RTL and gate level and the idle power, and gathers the hand-off views and spare lists of both levels under `build/handoff`. `make idle-power` measures the idle engine, and `make integration-figures` the figures of the integration notes. Release 2.2 is rebuilt from commit ba421b9 in a clean clone, with `build/` a link to an empty folder, by `make signoff`.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, `patch` and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
@@ -126,16 +177,15 @@ It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 pl
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | RTL of revision 2, one module per file, locked |
-| `eco/` | revision 3 as patches to copies of the RTL, model, benches and constraints, the metal-only change's script, release 2.1's DEF digests and the register map of the equivalence proof |
-| `sim/` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | the top-level testbench of revision 2, the tile's unit bench, the gate-level latency bench and the open items |
+| `rtl/` | RTL of revision 3, one module per file |
+| `sim/` | simulation models of the SRAM macros and the clock-gate cells |
+| `tb/` | the top-level testbench of revision 3 (locked), the tile's unit bench, the gate-level latency bench and the open items |
 | `model/` | the reference model and its test-vector generator |
-| `tests/` | test inputs written by the project (`tests/cases/`), the extra benches of the tile's drain and operands and of the engine's arithmetic, the four-state reset check, the crossing check and the checks' bad inputs |
+| `tests/` | test inputs written by the project (`tests/cases/`), the extra benches of the tile's drain and operands and of the engine's arithmetic, the four-state reset check, the crossing check, the idle power bench and the checks' bad inputs |
 | `constraints/` | SDC by level and mode, for both grades |
 | `flow/` | floorplan, power grid, scan, clock, routing and ECO scripts and the make targets |
-| `signoff/` | sign-off configurations of both grades and of revision 3's top, their design files and the locked limits |
-| `designs/` | design descriptions of the grade's and revision 3's configurations |
+| `signoff/` | sign-off configurations of both grades, the idle measurement configurations, their design files and the locked limits |
+| `designs/` | design descriptions of the grade's and the idle measurement's configurations |
 | `scripts/` | the project's own checks and measurements |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, run records and the sign-off figures |
