@@ -93,7 +93,7 @@ Open for release 3.0:
 * The power recovery runs in a session of its own on ideal clocks, because in a session with propagated clocks the router's repair sized nothing (R74, `tools/log_excerpts.rst`).
 
 
-Closed for release 2.2 (the layouts of commit ba421b9):
+Closed for release 2.2 (the layouts of commit ba421b9, whose make targets and `eco/` files named below are found at that commit):
 
 * Revision 3 (Interface specification, section Revisions): `FLAGS.PASS_DONE`, set by the result beat with `res_tlast` and cleared by write 1 with `apb_pstrb[0]` or by `rst_n`, crossing into `pclk` through two flops, and `ID` 0x4D43_0703. `rtl/`, `tb/` and `tests/cases` stay release 2.1's and locked; revision 3 is a set of patches in `eco/` (RTL, model, bench, crossing bench, the engine's extra bench, constraints) that make applies to a copy.
 * Failing first: the patched bench fails on release 2.1's RTL, on `ID` and on `PASS_DONE`, and passes on revision 3's (13 of 13 runs, with the directed run `test=pass_done`); at gate level the bench's register runs (`apb`, `pass_done`) pass on the ECO'd routed top with the routed tiles and fail on release 2.1's routed top, on `ID` and on `PASS_DONE` (`make eco2-bench-gates` and `eco2-bench-gates-fails`, on R72's build, from commit f91a8e6); CI runs the RTL pair, the patched model's tests, the crossing check of revision 3 with 1,500 clears of the new flag through the late first stage, and the ECO configuration's lock, design, bench, coverage and mutant checks.
@@ -134,8 +134,7 @@ Open:
 
 Known limits, as in release 2.0 where not said otherwise:
 
-* The direct equivalence proof of the ECO'd netlist with revision 3's RTL was inconclusive within its budget, because four registers sit under spare names, two of them inverted. The proof rests on a copy with the flops renamed (`eco/registers.map`) as its middle step, which no bad map can make fail, since the renaming changes no function. The sign-off command's own equiv and rtl checks pass without it.
-* The gate-level crossing check forces the status synchronizers' first stages alone; the new first stage of `PASS_DONE` is taken late only at RTL (`make eco2-crossing-check`).
+* Release 2.2 only: the direct equivalence proof of the ECO'd netlist with revision 3's RTL was inconclusive within its budget, and rested on a copy with the flops renamed. In release 3.0 revision 3 is RTL, and the routed netlists are proved equal to it directly.
 
 * One control mutant of the tile survives: the reset value of a lane's NaN flag inverted (`rtl/mac_lane.sv`, line 251). After a reset the lane's last mode is INT16, so the next FP16 pass restarts and loads the flag afresh, and INT16 results ignore it. By that reasoning no test can observe it, but the sign-off command's prover did not settle it.
 * The extra benches count in CI's mutant runs but not at a release, where the sign-off command counts the design's bench alone (28 of 30 at both levels).
@@ -160,6 +159,7 @@ The repository carries no tags: a release is named by the commit that was signed
 | 2.0 (revision 2, 937.5 and 833.3 ps) | da8acf5 | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` | SIGNOFF PASS, 30 checks passed, in `mac_engine` and in `mac_engine-1200` | R67, `make signoff` with the release bars from a clean checkout |
 | 2.1 (2.0 with spare cells) | bf9042d | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` | SIGNOFF PASS, 30 checks passed, in `mac_engine` and in `mac_engine-1200` | R70, `make signoff` with the release bars from a clean checkout |
 | 2.2 (revision 3, ECO 2 in metal alone) | ba421b9 | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` (release 2.1's tile) | SIGNOFF PASS, 31 checks passed, in `mac_engine-eco2` and in `mac_engine-eco2-1200` | R72, `make signoff` with the release bars from a clean checkout |
+| 3.0 (revision 3, power recovery) | not yet signed off | SIGNOFF PASS, 27 checks passed, in `mac_tile` and `mac_tile-1200`, on 826259d's layout with `--record` | SIGNOFF PASS, 29 checks passed, in `mac_engine` and `mac_engine-1200`, the same way | R74, not a release run; flat hold open |
 
 Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/` (and, for 2.1, a row of `tools/README.rst`; for 2.2, commit f91a8e6 also adds the gate-level bench steps to `make signoff`, run on R72's build). Release 2.2's run rebuilds release 2.1's tile and top from the same commit and checks their routed DEFs against 2.1's digests before the change. A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42, R52 and R67 were, and as R65 and R66 rebuilt releases 1.1 and 1.0. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.1; in a clean clone the lock check has nothing to compare and passes as not applicable.
 
