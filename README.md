@@ -28,7 +28,6 @@ Release 3.0's figures are from R74 on commit 826259d, in this checkout, not from
 | Tile utilization, outline | 58.02%, 79.328 um square | 58% +/- 0.5 point | 57.75%, 79.328 um square (6,292.93 um2), unchanged | R74, 826259d |
 | Engine die | 429.408 x 211.68 um | unchanged | 429.408 x 211.68 um | R74, 826259d |
 | Mutants caught, tile | 28 of 30 / 19 of 20 | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | R74, 826259d |
-
 | Flat timing at 833.3 ps, setup at SS / hold at FF | +52.9 / +9.1 ps | not negative, hold at least +5 ps | +23.6 / **-4.3 ps** (`wgt_tdata[53]` to a load FIFO entry) | R74, 826259d |
 | Flat clock insertion / skew | 423.8 / 34.7 ps | at most 595 / 100 ps | 447.5 / 48.5 ps | R74, 826259d |
 | SLVT share, tile / top | 0.8% / 8.2% | at most 32% | 2.6% / 3.7% | R74, 826259d |
