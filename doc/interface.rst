@@ -61,7 +61,7 @@ Port handshakes follow the synchronized reset. While the ``clk`` domain is in re
 A reset of one domain clears only that domain.
 
 * ``rst_n`` empties both banks of both buffers, the load FIFOs and the command queue, stops a running pass, clears every accumulator, shadow register and sticky flag, and ends the result stream. Beats of a pass that was cut by the reset never appear after it, so a result packet that was cut has no ``res_tlast``. A load burst that was cut is lost. The stream sources share the engine's reset and restart with whole bursts. APB reads during the reset show ``STATUS.ENGINE_RESET`` set.
-* ``presetn`` clears the APB state machine and abandons a flag clear that has not completed, which may or may not have taken effect. Passes, buffers, accumulators and every ``clk``-domain flag are left as they are. The status synchronizers into ``pclk`` are not reset, so the first read after ``presetn`` is released returns the true status. An access whose access phase is still held when the domain leaves reset is then carried out in full, as a new access.
+* ``presetn`` clears the APB state machine and abandons a flag clear that has not completed, which may or may not have taken effect. Passes, buffers, accumulators and every ``clk``-domain flag are left as they are. The status synchronizers into ``pclk`` are not reset, so the first read after ``presetn`` is released returns the true status. An access whose access phase is still held when the domain leaves reset is then carried out in full, as a new access whose setup phase is the first edge at which the domain is out of reset, so a read or a write other than to ``FLAGS`` completes one cycle later.
 
 Ports
 -----
@@ -343,7 +343,7 @@ An access to any other offset, and a write to ``ID`` or ``STATUS``, completes wi
 STATUS
 ~~~~~~
 
-Each bit is synchronized into ``pclk`` on its own through two flops, so a read shows the ``clk``-domain state of two to three ``pclk`` cycles before the read data is registered. Bits read together may come from different ``clk`` cycles. ``FLAGS`` reaches the register file the same way.
+Each bit is synchronized into ``pclk`` on its own through two flops, so a read shows the ``clk``-domain state of two to three ``pclk`` cycles before the read data is registered. The read data is registered at the edge that samples the setup phase. ``STATUS`` bits pass one ``clk`` register before their synchronizer, so a ``STATUS`` read shows the state of one ``clk`` cycle earlier still. Bits read together may come from different ``clk`` cycles. ``FLAGS`` reaches the register file the same way.
 
 ``QUEUE_COUNT`` differs between the revisions while it changes:
 
@@ -373,10 +373,10 @@ Each bit is synchronized into ``pclk`` on its own through two flops, so a read s
      - Weight banks 1 and 0 are loaded.
    * - 8
      - ``WAIT_ACT``
-     - The head pass waits for its activation bank.
+     - The head pass waits for its activation bank: the head pass's activation bank is empty. A bank whose last write is at the next edge counts as loaded, and one that a pass releases at the next edge as empty.
    * - 9
      - ``WAIT_WGT``
-     - The head pass waits for its weight bank.
+     - The head pass waits for its weight bank: the head pass's weight bank is empty. A bank whose last write is at the next edge counts as loaded, and one that a pass releases at the next edge as empty.
    * - 10
      - ``HEAD_ACT_BANK``
      - Activation bank of the head pass (0 with an empty queue).
@@ -445,6 +445,6 @@ Where requests meet
 Errors
 ------
 
-* A burst of more than 256 beats: beats after the 256th are accepted and dropped, the bank is loaded with length 256 at ``TLAST``, and ``ACT_BURST_LONG`` or ``WGT_BURST_LONG`` is set.
+* A burst of more than 256 beats: beats after the 256th are accepted and dropped, the bank is loaded with length 256 at ``TLAST``, and ``ACT_BURST_LONG`` or ``WGT_BURST_LONG`` is set. The dropped beats take no FIFO entry. The ``TLAST`` beat passes the FIFO without a write and makes the bank loaded at the edge at which it would have been written.
 * A pass longer than the burst in one of its banks: the pass still takes K steps. For each step k at or beyond that bank's length, that buffer's operands are zero, and ``PASS_LONG`` is set.
 * Reserved command bits and unused weight bits are ignored.

@@ -188,7 +188,7 @@ Scan and clock gating
 
 The design is full scan. The ASAP7 scan flop (SDFH) has only a QN output, so the chains invert. It has no asynchronous reset either, which is why both resets are used as synchronous resets. The scan flops are swapped in after the floorplan.
 
-Every lane's pipeline stages and its accumulator sit behind ``mac_clock_gate`` instances, one per stage, and the drain's stages are gated the same way. A gate is enabled by the stage-valid pipeline OR the synchronized reset, and its test enable is ``scan_en``. The reset term is needed because a gate that stays closed would otherwise let an idle lane keep its accumulator through a reset (DR-6).
+Every lane's pipeline stages and its accumulator sit behind ``mac_clock_gate`` instances, one per stage, and a lane's gate is enabled by the stage-valid pipeline OR the synchronized reset. The drain's stages are gated by its beat-valid pipeline alone, since its valid bits are on the free clock and reset. Their test enable is ``scan_en``. The reset term is needed because a gate that stays closed would otherwise let an idle lane keep its accumulator through a reset (DR-6).
 
 From release 3.0 two more kinds of gate save the clock power of registers and macros that have nothing to load. Neither changes a value that any port or register shows, because each gate is open in every cycle in which its registers or macro took a new value before.
 
