@@ -46,11 +46,12 @@ set_input_delay {*}$outside -max 600 [get_ports reset]
 set_input_delay {*}$outside -min 40 [get_ports reset]
 
 # SCAN ENABLE
-# scan_en is static in function mode: the scan protocol lowers it 10 ns ahead
-# of the capture edge, and the shift mode times it at the 10 ns test period.
-# Sign-off therefore holds it low here. The flow leaves it free so that the
-# shift paths get hold repair, and gives its setup four clk cycles, which the
-# 10 ns settling time of the protocol covers at either grade.
+# scan_en is static in function mode: the scan protocol changes it at least
+# 1 ns after a test clock edge and at least 3.75 ns before the next one, and
+# the shift mode times it at the 10 ns test period. Sign-off therefore holds
+# it low here. The flow leaves it free so that the shift paths get hold
+# repair, and gives its setup four clk cycles (3.33 ns at 833.3 ps, 3.75 ns at
+# 937.5 ps), no more than the 3.75 ns that the protocol leaves it to settle.
 set_input_delay {*}$outside -max 600 [get_ports scan_en]
 set_input_delay {*}$outside -min 40 [get_ports scan_en]
 if {[info exists ::env(SIGNOFF_MODE)]} {

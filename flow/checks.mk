@@ -171,6 +171,14 @@ check-scripts-selftest:
 	$(call expect_failure,clock_insertion,FAIL insertion,$(call flat_small,1))
 	$(call expect_failure,flat_no_flops,FAIL flat timing: .* cells have no Liberty view,$(call flat_small,1,$(filter-out %_SEQ_LVT_SS_nldm_220123.lib,$(ASAP7_SS_LIBS))))
 	$(call expect_failure,clock_skew,FAIL skew,$(call flat_small,1))
+	$(call expect_failure,eco_agreement_off,func fast hold: .* differs (off by 0.60 ps),python3 scripts/eco_agreement.py \
+		tests/scripts/eco/signoff.txt tests/scripts/eco/judged_off.txt)
+	$(call expect_failure,eco_agreement_short,func fast hold: sign-off 4.53 ps. not judged,python3 scripts/eco_agreement.py \
+		tests/scripts/eco/signoff.txt tests/scripts/eco/judged_short.txt)
+	$(call expect_failure,eco_agreement_garbled,agreement: unread line,python3 scripts/eco_agreement.py \
+		tests/scripts/eco/signoff.txt tests/scripts/eco/judged_garbled.txt)
+	$(call expect_failure,signoff_slacks_short,lacks hold_slack_func_FF_ns,python3 scripts/signoff_slacks.py \
+		tests/scripts/eco/report_short.json func)
 	$(call expect_failure,vt_mix,FAIL vt_mix heavy,python3 scripts/vt_mix.py heavy=tests/scripts/vt_heavy.v)
 	$(call expect_failure,vt_mix_unreadable,FAIL vt_mix missing,python3 scripts/vt_mix.py missing=$(SELFTEST)/none.v)
 	$(call expect_failure,utilization,FAIL utilization,python3 scripts/utilization.py \

@@ -241,37 +241,79 @@ $(ENGINE_FINAL_DEF): $(ENGINE_STAMPS)/final
 
 # ECO
 # The tile's repair round, on the top's hand-off layout with sign-off's own
-# parasitics. It changes nothing unless the last sign-off run of that layout
-# left setup, hold, slew, load or fanout violations. The grade's sign-off run
-# is the stricter, so the round reads its report and parasitics.
+# parasitics: judged by sign-off's timer in each of sign-off's modes at SS and
+# FF, stopped unless that judgement agrees with sign-off's figures, and
+# changing nothing unless the judgement shows setup or hold under the limits
+# or the router finds slew, load or fanout violations. The grade's sign-off
+# run is the stricter, so the round reads its report and parasitics.
 ENGINE_SIGNOFF := build/signoff/$(ENGINE)-1200
 ENGINE_SIGNOFF_SPEC := build/signoff/$(ENGINE)
 ENGINE_ECO := $(ENGINE_BUILD)/eco
 ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/$(ENGINE)/eco
 ENGINE_ECO_SPEFS := slow $(CURDIR)/$(ENGINE_SIGNOFF)/parasitics/SS.spef fast $(CURDIR)/$(ENGINE_SIGNOFF)/parasitics/FF.spef
+# The modes and SDC files of sign-off's configurations, in their order.
+ENGINE_ECO_MODES := func $(CURDIR)/constraints/$(ENGINE).sdc shift $(CURDIR)/constraints/$(ENGINE)_shift.sdc
+ENGINE_ECO_LIBS_slow = $(ASAP7_SS_LIBS) $(ENGINE_SRAM_LIBS) $(ENGINE_TILE_LIB_SLOW)
+ENGINE_ECO_LIBS_fast = $(ASAP7_FF_LIBS) $(ENGINE_SRAM_LIBS) $(ENGINE_TILE_LIB_FAST)
+ENGINE_ECO_LEFS = $(ASAP7_LEFS) $(ENGINE_SRAM_LEFS) $(ENGINE_TILE_LEF)
 
 $(ENGINE_STAMPS)/eco: engine-check-inputs
 	$(STAMP) $@ $(ENGINE_SIGNOFF)/report.json $(filter %.spef,$(ENGINE_ECO_SPEFS)) $(ENGINE_FINAL_DEF) \
-		flow/common/eco.tcl --text "$(ECO_SETUP_LIMIT) $(ECO_HOLD_LIMIT)"
+		$(filter %.sdc,$(ENGINE_ECO_MODES)) flow/common/eco.tcl flow/common/eco_judge.tcl \
+		scripts/signoff_slacks.py scripts/eco_agreement.py --text "$(ECO_SETUP_LIMIT) $(ECO_HOLD_LIMIT)"
 
-.PHONY: engine-eco
+# $(call engine_eco_judge,OUT,ENV): sign-off's figures, and the judgement of
+# each mode at each corner in a session of its own.
+define engine_eco_judge
+	python3 scripts/judged.py $(ENGINE_SIGNOFF)/report.json $(ENGINE_FINAL_DEF)
+	python3 scripts/signoff_slacks.py $(ENGINE_SIGNOFF)/report.json $(filter-out %.sdc,$(ENGINE_ECO_MODES)) \
+		> $(ENGINE_ECO)/signoff_slacks.txt
+	rm -f $(1)
+	set -- $(ENGINE_ECO_MODES); while [ $$# -gt 0 ]; do mode=$$1; sdc=$$2; shift 2; \
+		for corner in slow fast; do \
+			case $$corner in slow) libs="$(ENGINE_ECO_LIBS_slow)"; spef=$(word 2,$(ENGINE_ECO_SPEFS));; \
+				fast) libs="$(ENGINE_ECO_LIBS_fast)"; spef=$(word 4,$(ENGINE_ECO_SPEFS));; esac; \
+			JUDGE_MODE=$$mode JUDGE_CORNER=$$corner JUDGE_SDC=$$sdc JUDGE_LIBS="$$libs" JUDGE_SPEF=$$spef \
+			JUDGE_LEFS="$(ENGINE_ECO_LEFS)" JUDGE_DEF=$(ENGINE_FINAL_DEF) JUDGE_OUT=$(1) $(2) \
+			openroad -no_init -threads $(TOOL_THREADS) -exit flow/common/eco_judge.tcl \
+				> $(ENGINE_LOGS)/eco_judge_$${mode}_$${corner}.log 2>&1 \
+				|| { tail -20 $(ENGINE_LOGS)/eco_judge_$${mode}_$${corner}.log; exit 1; }; \
+		done; \
+	done
+endef
+
+.PHONY: engine-eco engine-eco-order-fails
 engine-eco: $(ENGINE_ECO)/eco.txt
 	cat $<
 
 $(ENGINE_ECO)/eco.txt: $(ENGINE_STAMPS)/eco
-	python3 scripts/judged.py $(ENGINE_SIGNOFF)/report.json $(ENGINE_FINAL_DEF)
 	rm -rf $(ENGINE_ECO) $(ENGINE_ECO_RESULTS)
-	mkdir -p $(ENGINE_ECO) $(ENGINE_ECO_RESULTS)
+	mkdir -p $(ENGINE_ECO) $(ENGINE_ECO_RESULTS) $(ENGINE_LOGS)
+	$(call engine_eco_judge,$(ENGINE_ECO)/judged.txt)
+	python3 scripts/eco_agreement.py $(ENGINE_ECO)/signoff_slacks.txt $(ENGINE_ECO)/judged.txt > $(ENGINE_ECO)/agreement.txt \
+		|| { cat $(ENGINE_ECO)/agreement.txt; exit 1; }
+	cat $(ENGINE_ECO)/agreement.txt
 	$(call engine_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-		ECO_DB=$(CURDIR)/$(ENGINE_FINAL)/$(ENGINE).odb ECO_SPEFS="$(ENGINE_ECO_SPEFS)" \
-		ECO_SETUP_LIMIT=$(ECO_SETUP_LIMIT) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) ECO_REPORT=$(CURDIR)/$(ENGINE_ECO)/report.txt)
+		ECO_DB=$(CURDIR)/$(ENGINE_FINAL)/$(ENGINE).odb ECO_SPEFS="$(ENGINE_ECO_SPEFS)" ECO_MODES="$(ENGINE_ECO_MODES)" \
+		ECO_JUDGED=$(CURDIR)/$(ENGINE_ECO)/judged.txt ECO_SETUP_LIMIT=$(ECO_SETUP_LIMIT) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) \
+		ECO_REPORT=$(CURDIR)/$(ENGINE_ECO)/report.txt)
 	grep -q "^eco: after:\|^eco: nothing to fix" $(ENGINE_LOGS)/eco.log || { tail -20 $(ENGINE_LOGS)/eco.log; exit 1; }
 	if grep -q "^after:" $(ENGINE_ECO)/report.txt; then \
 		$(ENGINE_FLOW) FLOW_VARIANT=eco do-gds > $(ENGINE_LOGS)/eco_gds.log 2>&1 || { tail -20 $(ENGINE_LOGS)/eco_gds.log; exit 1; }; \
 		for corner in slow fast; do cp $(ENGINE_ECO_RESULTS)/6_final_$$corner.spef $(ENGINE_FINAL)/$(ENGINE)_$$corner.spef; done; \
 		for kind in odb v sdc gds def; do cp $(ENGINE_ECO_RESULTS)/6_final.$$kind $(ENGINE_FINAL)/$(ENGINE).$$kind; done; \
 	fi
-	mv $(ENGINE_ECO)/report.txt $@
+	cat $(ENGINE_ECO)/agreement.txt $(ENGINE_ECO)/report.txt > $@
+
+# The judgement with each SDC read before the parasitics and without
+# SIGNOFF_MODE, as the round of release 3.0's first layouts read them, must
+# disagree with sign-off by more than the 0.5 ps that the stage allows.
+engine-eco-order-fails:
+	mkdir -p $(ENGINE_ECO) $(ENGINE_LOGS)
+	$(call engine_eco_judge,$(ENGINE_ECO)/judged_order.txt,JUDGE_ORDER=sdc_first)
+	! python3 scripts/eco_agreement.py $(ENGINE_ECO)/signoff_slacks.txt $(ENGINE_ECO)/judged_order.txt > $(ENGINE_ECO)/order.txt
+	cat $(ENGINE_ECO)/order.txt
+	grep -q " differs (off by" $(ENGINE_ECO)/order.txt
 
 # PICTURES
 # The router draws no pictures, so OpenROAD renders the DEF that the checks

@@ -2,14 +2,17 @@
 # From a clean checkout: the tile to GDS and its sign-off by both grades'
 # configurations, an ECO round and a second sign-off when the first leaves
 # violations, the tile's views, the top to GDS on those views and its
-# sign-off with an ECO round in the same way, the engine floorplan's limits,
+# sign-off with an ECO round in the same way, the ECO judgement's agreement
+# check failing on the constraints read before the parasitics at both levels,
+# the engine floorplan's limits,
 # then the equivalence of the routed netlists, the project's own checks and
 # their bad inputs at the grade's period, the bench and model of revision 3,
 # the crossing check at RTL and gate level, the idle power, the broadcast
 # figures, the worst paths, the pictures and the hand-off views.
 # Each step runs even when an earlier one failed, and the last line counts
 # them.
-SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed engine-floorplan-limits \
+SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed tile-eco-order-fails engine-eco-order-fails \
+    engine-floorplan-limits \
     tile-equivalence engine-equivalence checks checks-selftest model-test bench crossing-check crossing-check-fails \
     crossing-check-gates crossing-check-gates-fails crossing-check-gates-pass-done-fails idle-power idle-power-fails \
     broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff engine-bump-trial

@@ -244,13 +244,21 @@ tile-signoff: $(TILE_FINAL_DEF)
 
 # ECO
 # A repair round on the hand-off layout with sign-off's own parasitics. It
-# runs only on the layout that the last sign-off run judged, and changes
-# nothing unless that layout has setup, hold, slew, load or fanout
-# violations. A round that changed something is merged into a GDS of its own
-# and replaces the hand-off layout, which then needs a new sign-off run.
+# runs only on the layout that the last sign-off run judged. Sign-off's timer
+# first judges each of sign-off's modes at SS and FF, and the stage stops
+# unless that judgement agrees with sign-off's figures; the router's reading
+# was seen to differ (below). The round changes nothing unless the judgement
+# shows setup or hold under its limits, or the router finds slew, load or
+# fanout violations. A round that changed something is merged into a GDS of
+# its own and replaces the hand-off layout, which then needs a new sign-off
+# run.
 TILE_ECO := $(TILE_BUILD)/eco
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/$(TILE)/eco
 TILE_ECO_SPEFS := slow $(CURDIR)/$(TILE_SIGNOFF)/parasitics/SS.spef fast $(CURDIR)/$(TILE_SIGNOFF)/parasitics/FF.spef
+# The modes and SDC files of sign-off's configurations, in their order.
+TILE_ECO_MODES := func $(CURDIR)/constraints/$(TILE).sdc shift $(CURDIR)/constraints/$(TILE)_shift.sdc
+TILE_ECO_LIBS_slow := $(ASAP7_SS_LIBS)
+TILE_ECO_LIBS_fast := $(ASAP7_FF_LIBS)
 # Release 3.0 holds every path at +5 ps of hold or more at FF, so a hold
 # slack under that is a violation for the ECO round too.
 ECO_SETUP_LIMIT ?= 0
@@ -258,26 +266,61 @@ ECO_HOLD_LIMIT ?= 5
 
 $(TILE_STAMPS)/eco: tile-check-inputs
 	$(STAMP) $@ $(TILE_SIGNOFF)/report.json $(filter %.spef,$(TILE_ECO_SPEFS)) $(TILE_FINAL_DEF) \
-		flow/common/eco.tcl --text "$(ECO_SETUP_LIMIT) $(ECO_HOLD_LIMIT)"
+		$(filter %.sdc,$(TILE_ECO_MODES)) flow/common/eco.tcl flow/common/eco_judge.tcl \
+		scripts/signoff_slacks.py scripts/eco_agreement.py --text "$(ECO_SETUP_LIMIT) $(ECO_HOLD_LIMIT)"
 
-.PHONY: tile-eco
+# $(call tile_eco_judge,OUT,ENV): sign-off's figures, and the judgement of
+# each mode at each corner in a session of its own.
+define tile_eco_judge
+	python3 scripts/judged.py $(TILE_SIGNOFF)/report.json $(TILE_FINAL_DEF)
+	python3 scripts/signoff_slacks.py $(TILE_SIGNOFF)/report.json $(filter-out %.sdc,$(TILE_ECO_MODES)) \
+		> $(TILE_ECO)/signoff_slacks.txt
+	rm -f $(1)
+	set -- $(TILE_ECO_MODES); while [ $$# -gt 0 ]; do mode=$$1; sdc=$$2; shift 2; \
+		for corner in slow fast; do \
+			case $$corner in slow) libs="$(TILE_ECO_LIBS_slow)"; spef=$(word 2,$(TILE_ECO_SPEFS));; \
+				fast) libs="$(TILE_ECO_LIBS_fast)"; spef=$(word 4,$(TILE_ECO_SPEFS));; esac; \
+			JUDGE_MODE=$$mode JUDGE_CORNER=$$corner JUDGE_SDC=$$sdc JUDGE_LIBS="$$libs" JUDGE_SPEF=$$spef \
+			JUDGE_LEFS="$(ASAP7_LEFS)" JUDGE_DEF=$(TILE_FINAL_DEF) JUDGE_OUT=$(1) $(2) \
+			openroad -no_init -threads $(TOOL_THREADS) -exit flow/common/eco_judge.tcl \
+				> $(TILE_LOGS)/eco_judge_$${mode}_$${corner}.log 2>&1 \
+				|| { tail -20 $(TILE_LOGS)/eco_judge_$${mode}_$${corner}.log; exit 1; }; \
+		done; \
+	done
+endef
+
+.PHONY: tile-eco tile-eco-order-fails
 tile-eco: $(TILE_ECO)/eco.txt
 	cat $<
 
 $(TILE_ECO)/eco.txt: $(TILE_STAMPS)/eco
-	python3 scripts/judged.py $(TILE_SIGNOFF)/report.json $(TILE_FINAL_DEF)
 	rm -rf $(TILE_ECO) $(TILE_ECO_RESULTS)
-	mkdir -p $(TILE_ECO) $(TILE_ECO_RESULTS)
+	mkdir -p $(TILE_ECO) $(TILE_ECO_RESULTS) $(TILE_LOGS)
+	$(call tile_eco_judge,$(TILE_ECO)/judged.txt)
+	python3 scripts/eco_agreement.py $(TILE_ECO)/signoff_slacks.txt $(TILE_ECO)/judged.txt > $(TILE_ECO)/agreement.txt \
+		|| { cat $(TILE_ECO)/agreement.txt; exit 1; }
+	cat $(TILE_ECO)/agreement.txt
 	$(call tile_stage,eco,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-		ECO_DB=$(CURDIR)/$(TILE_FINAL)/$(TILE).odb ECO_SPEFS="$(TILE_ECO_SPEFS)" \
-		ECO_SETUP_LIMIT=$(ECO_SETUP_LIMIT) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) ECO_REPORT=$(CURDIR)/$(TILE_ECO)/report.txt)
+		ECO_DB=$(CURDIR)/$(TILE_FINAL)/$(TILE).odb ECO_SPEFS="$(TILE_ECO_SPEFS)" ECO_MODES="$(TILE_ECO_MODES)" \
+		ECO_JUDGED=$(CURDIR)/$(TILE_ECO)/judged.txt ECO_SETUP_LIMIT=$(ECO_SETUP_LIMIT) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) \
+		ECO_REPORT=$(CURDIR)/$(TILE_ECO)/report.txt)
 	grep -q "^eco: after:\|^eco: nothing to fix" $(TILE_LOGS)/eco.log || { tail -20 $(TILE_LOGS)/eco.log; exit 1; }
 	if grep -q "^after:" $(TILE_ECO)/report.txt; then \
 		$(TILE_FLOW) FLOW_VARIANT=eco do-gds > $(TILE_LOGS)/eco_gds.log 2>&1 || { tail -20 $(TILE_LOGS)/eco_gds.log; exit 1; }; \
 		for corner in slow fast; do cp $(TILE_ECO_RESULTS)/6_final_$$corner.spef $(TILE_FINAL)/$(TILE)_$$corner.spef; done; \
 		for kind in odb v sdc gds def; do cp $(TILE_ECO_RESULTS)/6_final.$$kind $(TILE_FINAL)/$(TILE).$$kind; done; \
 	fi
-	mv $(TILE_ECO)/report.txt $@
+	cat $(TILE_ECO)/agreement.txt $(TILE_ECO)/report.txt > $@
+
+# The judgement with each SDC read before the parasitics and without
+# SIGNOFF_MODE, as the round of release 3.0's first layouts read them, must
+# disagree with sign-off by more than the 0.5 ps that the stage allows.
+tile-eco-order-fails:
+	mkdir -p $(TILE_ECO) $(TILE_LOGS)
+	$(call tile_eco_judge,$(TILE_ECO)/judged_order.txt,JUDGE_ORDER=sdc_first)
+	! python3 scripts/eco_agreement.py $(TILE_ECO)/signoff_slacks.txt $(TILE_ECO)/judged_order.txt > $(TILE_ECO)/order.txt
+	cat $(TILE_ECO)/order.txt
+	grep -q " differs (off by" $(TILE_ECO)/order.txt
 
 # PICTURE
 # The router draws no pictures, so OpenROAD renders the hand-off DEF without

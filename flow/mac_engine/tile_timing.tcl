@@ -8,12 +8,16 @@ read_db $::env(TILE_DB)
 
 # CONSTRAINTS
 # A routed tile has its clock tree, so its clock latency goes into the view.
+# Its parasitics are read before the SDC, whose port budgets rank the
+# registers' clock arrivals as it is read, and again after it, since loads
+# that the SDC sets are timed wrongly until then.
 set routed [expr {$::env(TILE_SPEF) ne ""}]
+source $::env(TILE_RC)
 if {$routed} {
+    read_spef $::env(TILE_SPEF)
     set ::clock_tree_built 1
 }
 read_sdc $::env(TILE_SDC)
-source $::env(TILE_RC)
 if {$routed} {
     set_propagated_clock [all_clocks]
     read_spef $::env(TILE_SPEF)
