@@ -233,7 +233,9 @@ engine-final: $(ENGINE_FINAL_DEF)
 
 $(ENGINE_FINAL_DEF): $(ENGINE_STAMPS)/final
 	$(call engine_stage,final,do-finish do-gds)
-	rm -rf $(ENGINE_FINAL)
+	# The ECO round writes over the hand-off layout that it read, so a new
+	# hand-off layout is repaired again even when its content equals the last.
+	rm -rf $(ENGINE_FINAL) $(ENGINE_STAMPS)/eco
 	mkdir -p $(ENGINE_FINAL)
 	for corner in slow fast; do cp $(ENGINE_RESULTS)/6_final_$$corner.spef $(ENGINE_FINAL)/$(ENGINE)_$$corner.spef; done
 	cp $(ENGINE_REPORTS)/6_final_timing.txt $(ENGINE_FINAL)

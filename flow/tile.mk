@@ -180,7 +180,9 @@ tile-final: $(TILE_FINAL_DEF)
 
 $(TILE_FINAL_DEF): $(TILE_STAMPS)/final
 	$(call tile_stage,final,do-finish do-gds)
-	rm -rf $(TILE_FINAL)
+	# The ECO round writes over the hand-off layout that it read, so a new
+	# hand-off layout is repaired again even when its content equals the last.
+	rm -rf $(TILE_FINAL) $(TILE_STAMPS)/eco
 	mkdir -p $(TILE_FINAL)
 	for corner in slow fast; do cp $(TILE_RESULTS)/6_final_$$corner.spef $(TILE_FINAL)/$(TILE)_$$corner.spef; done
 	cp $(TILE_REPORTS)/6_final_timing.txt $(TILE_REPORTS)/6_clock_tree.txt $(TILE_FINAL)
