@@ -106,3 +106,7 @@ broadcast-report-broken:
 	$(call expect_failure,broadcast_renamed,FAIL broadcast registers,python3 scripts/broadcast_registers.py \
 		--level $(ENGINE) --reference $(BROADCAST_TOP_REFERENCE) --synthesized $(BROADCAST_TOP_SYNTH) \
 		--routed $(SELFTEST)/broadcast_renamed.v)
+	sed 's/\.Q(wgt_in\[15:0\])/.Q(wgt_in[14:0])/' $(BROADCAST_TILE_REFERENCE) > $(SELFTEST)/broadcast_part.v
+	$(call expect_failure,broadcast_part,part select of another width,python3 scripts/broadcast_registers.py \
+		--level $(TILE) --reference $(SELFTEST)/broadcast_part.v --synthesized $(BROADCAST_TILE_SYNTH) \
+		--routed $(BROADCAST_TILE_NETLIST))

@@ -446,3 +446,14 @@ One row for each run that decided something. Timing is at SS (setup) and FF (hol
      - 0
      - 6,292.9 tile die, 90,897 top die
      - r74_power_layouts.rst
+   * - R75
+     - tile, top
+     - df1830d
+     - the ECO round judges the timing that sign-off judges (OpenROAD, each mode and corner in a session of its own, parasitics first, agreement within 0.5 ps required); R74's layouts rebuilt byte for byte on a new machine; the top's round adds 626 hold buffers; SIGNOFF PASS in all four configurations with ``--record`` and the power goals; every project check passes
+     - +26.3 tile, +53.8 top at 833.3 ps; flat +23.6
+     - 0
+     - +8.7 tile, +11.9 top; flat +8.6
+     - 0 at the tile's global route, 1 track at the top's
+     - 0
+     - 6,292.9 tile die, 90,897 top die
+     - r75_eco_judgement.rst

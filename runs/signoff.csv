@@ -2,37 +2,37 @@ name,figure,value
 mac_engine,bench_lanes,7
 mac_engine,bench_latency_cycles,9
 mac_engine,bench_macs_per_cycle,56
-mac_engine,cell_area_um2,1862.64
+mac_engine,cell_area_um2,1892.82
 mac_engine,core_area_um2,89517
 mac_engine,die_area_um2,90897.1
 mac_engine,excepted_endpoints,120
 mac_engine,exceptions,18
-mac_engine,hold_slack_ns,0.004533
+mac_engine,hold_slack_ns,0.011907
 mac_engine,macs_per_lane_cycle,8
 mac_engine,max_delays_ns,0.9375
 mac_engine,period_ns,0.9375
-mac_engine,power_mw,139.676
-mac_engine,setup_slack_ns,0.158288
+mac_engine,power_mw,139.638
+mac_engine,setup_slack_ns,0.158041
 mac_engine,synth_cells,6518
 mac_engine,timed_endpoints,12623
-mac_engine,wire_length_um,238749
+mac_engine,wire_length_um,239180
 mac_engine-1200,bench_lanes,7
 mac_engine-1200,bench_latency_cycles,9
 mac_engine-1200,bench_macs_per_cycle,56
-mac_engine-1200,cell_area_um2,1862.64
+mac_engine-1200,cell_area_um2,1892.82
 mac_engine-1200,core_area_um2,89517
 mac_engine-1200,die_area_um2,90897.1
 mac_engine-1200,excepted_endpoints,120
 mac_engine-1200,exceptions,18
-mac_engine-1200,hold_slack_ns,0.004533
+mac_engine-1200,hold_slack_ns,0.011907
 mac_engine-1200,macs_per_lane_cycle,8
 mac_engine-1200,max_delays_ns,0.8333
 mac_engine-1200,period_ns,0.8333
-mac_engine-1200,power_mw,153.264
-mac_engine-1200,setup_slack_ns,0.054088
+mac_engine-1200,power_mw,153.221
+mac_engine-1200,setup_slack_ns,0.053841
 mac_engine-1200,synth_cells,6518
 mac_engine-1200,timed_endpoints,12623
-mac_engine-1200,wire_length_um,238749
+mac_engine-1200,wire_length_um,239180
 mac_engine-eco,bench_lanes,7
 mac_engine-eco,bench_latency_cycles,9
 mac_engine-eco,bench_macs_per_cycle,56

@@ -60,6 +60,16 @@ def reference_flops(path, module):
                                                     body.group(1), re.S):
         width = re.search(r"\.WIDTH\((?:\d+'d)?(\d+)\)", parameters)
         output = re.search(r"\.Q\(\s*(\\\S+|[A-Za-z_][\w$]*)\s*\)", connections)
+        # A word of a wider register, such as a register behind one clock gate
+        # per 16-bit word: Q names a part select, NAME[HI:LO].
+        part = re.search(r"\.Q\(\s*(\\\S+|[A-Za-z_][\w$]*)\s*\[(\d+):(\d+)\]\s*\)", connections)
+        if width and part and not output:
+            high, low = int(part.group(2)), int(part.group(3))
+            if high - low + 1 != int(width.group(1)):
+                raise CountError(f"unread ${kind} cell in {path}: part select of another width: "
+                                 f"{connections.strip()[:120]}")
+            flops += [(part.group(1).lstrip("\\"), bit) for bit in range(low, high + 1)]
+            continue
         if not width or not output:
             raise CountError(f"unread ${kind} cell in {path}: {connections.strip()[:120]}")
         flops += [(output.group(1).lstrip("\\"), bit) for bit in range(int(width.group(1)))]

@@ -4,7 +4,7 @@ The INT16/FP16 multiply-accumulate array engine of an automotive NPU, in ASAP7 a
 
 ![Routed top without its supply nets: SRAM column on the west, two rows of four tiles about the spine, pins on the west, east and south edges and the clock pin at the northeast corner](doc/images/mac_engine.png)
 
-Release 3.0 is **in progress and not signed off**: revision 3 as ordinary RTL, laid out again in new base layers with less power at both grades (clock gates on the SRAMs and the tiles' operand registers, smaller clock buffers in the tile, cells sized down after routing). Its layouts of commit 826259d gave SIGNOFF PASS in all four configurations, `mac_tile`, `mac_tile-1200`, `mac_engine` and `mac_engine-1200`, with the power goals (run R74, not with the release bars), but no `make signoff` from a clean checkout of a release commit has been run, so release 2.2 stays the signed-off design. Open items are listed under Status.
+Release 3.0 is **in progress and not signed off**: revision 3 as ordinary RTL, laid out again in new base layers with less power at both grades (clock gates on the SRAMs and the tiles' operand registers, smaller clock buffers in the tile, cells sized down after routing). Its layouts, with the top's hold repaired by the ECO round that now judges the timing that sign-off judges, gave SIGNOFF PASS in all four configurations, `mac_tile`, `mac_tile-1200`, `mac_engine` and `mac_engine-1200`, with the power goals (run R75 on commit df1830d, with `--record`, not with the release bars), and every project check passed on them. No `make signoff` from a clean checkout of a release commit has been run, so release 2.2 stays the signed-off design. Open items are listed under Status.
 
 Release 2.2 (commit ba421b9, run R72) is the **signed-off** design: revision 3 of the register interface (`FLAGS.PASS_DONE`, `ID` 0x4D43_0703), made on release 2.1's routed top in metal and via layers alone with its spare cells (ECO 2), in both speed grades. The tile is release 2.1's. One `make signoff` from a clean checkout of ba421b9 rebuilt release 2.1's tile and top byte for byte, applied the change, and gave SIGNOFF PASS for `mac_tile`, `mac_tile-1200`, `mac_engine-eco2` and `mac_engine-eco2-1200` with the release bars, with no cell added, removed, moved or resized and the base layers, V7, M8, V8 and M9 unchanged, and every project check passed. Release 2.1 (bf9042d) was rebuilt from its own commit in a clean clone in R70; R72's first steps rebuilt its tile and top from ba421b9's unchanged sources and matched its routed DEFs byte for byte.
 
@@ -12,31 +12,31 @@ Release 2.2 (commit ba421b9, run R72) is the **signed-off** design: revision 3 o
 
 ### Release 3.0 (in progress)
 
-Release 3.0's figures are from R74 on commit 826259d, in this checkout, not from a release run. Release 2.2's are R73's rebuild of ba421b9, equal to R72's. Power is sign-off's on the locked workload at TT, and the engine's counts the specification's SRAM estimates (28.0 mW) as before.
+Release 3.0's figures are from R75 on commit df1830d, in this checkout, not from a release run: the layouts of R74 (826259d) rebuilt byte for byte on a new machine, the tile unchanged by its ECO round and the top's hold repaired by its round. Release 2.2's are R73's rebuild of ba421b9, equal to R72's. Power is sign-off's on the locked workload at TT, and the engine's counts the specification's SRAM estimates (28.0 mW) as before.
 
 | Target | Release 2.2 | Release 3.0 target | Release 3.0 measured | Run, commit |
 |---|---|---|---|---|
-| Tile power, 833.3 ps | 12.62 mW | at most 11.35 mW | 11.28 mW | R74, 826259d |
-| Tile power, 937.5 ps | 11.22 mW | at most 10.10 mW | 10.04 mW | R74, 826259d |
-| Engine power, 833.3 ps | 173.3 mW | at most 156.0 mW | 153.3 mW | R74, 826259d |
-| Engine power, 937.5 ps | 157.4 mW | at most 141.7 mW | 139.7 mW | R74, 826259d |
-| Idle engine, 833.3 ps, SRAMs by their views alone | 46.33 mW (R73) | at most 23.16 mW | 11.57 mW | R74, 826259d |
-| Tile setup at SS / hold at FF, 833.3 ps | +56.3 / +9.1 ps | not negative, hold at least +5 ps | +26.3 / +8.7 ps | R74, 826259d |
-| Tile setup at SS, 937.5 ps | +160.5 ps | not negative | +130.5 ps | R74, 826259d |
-| Top setup at SS / hold at FF, 833.3 ps | +74.9 / +8.9 ps | not negative, hold at least +5 ps | +54.1 / +4.5 ps (below the +5 ps bar) | R74, 826259d |
-| Top setup at SS, 937.5 ps | +179.1 ps | not negative | +158.3 ps | R74, 826259d |
-| Tile utilization, outline | 58.02%, 79.328 um square | 58% +/- 0.5 point | 57.75%, 79.328 um square (6,292.93 um2), unchanged | R74, 826259d |
-| Engine die | 429.408 x 211.68 um | unchanged | 429.408 x 211.68 um | R74, 826259d |
-| Mutants caught, tile | 28 of 30 / 19 of 20 | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | R74, 826259d |
-| Flat timing at 833.3 ps, setup at SS / hold at FF | +52.9 / +9.1 ps | not negative, hold at least +5 ps | +23.6 / **-4.3 ps** (`wgt_tdata[53]` to a load FIFO entry) | R74, 826259d |
-| Flat clock insertion / skew | 423.8 / 34.7 ps | at most 595 / 100 ps | 447.5 / 48.5 ps | R74, 826259d |
-| SLVT share, tile / top | 0.8% / 8.2% | at most 32% | 2.6% / 3.7% | R74, 826259d |
-| Static IR drop, tile / top / across the levels (833.3 ps) | 0.24% / 1.20% / 1.27% | 1.0% / 2.0% / 3% | 0.25% / 1.02% / 1.19% | R74, 826259d |
-| Latency, gate level | 9 cycles, 16 of 16 | exactly 9 | 9 cycles, 16 of 16 tile and mode pairs | R74, 826259d |
-| Scan shift and capture | 17 chains | every chain | tile 2 chains (3,810 flops), top 17 chains (32,335 flops) | R74, 826259d |
-| Mutants caught, top | 28 of 30 / 20 of 20 | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | R74, 826259d |
+| Tile power, 833.3 ps | 12.62 mW | at most 11.35 mW | 11.28 mW | R75, df1830d |
+| Tile power, 937.5 ps | 11.22 mW | at most 10.10 mW | 10.04 mW | R75, df1830d |
+| Engine power, 833.3 ps | 173.3 mW | at most 156.0 mW | 153.2 mW | R75, df1830d |
+| Engine power, 937.5 ps | 157.4 mW | at most 141.7 mW | 139.6 mW | R75, df1830d |
+| Idle engine, 833.3 ps, SRAMs by their views alone | 46.33 mW (R73) | at most 23.16 mW | 11.57 mW | R75, df1830d |
+| Tile setup at SS / hold at FF, 833.3 ps | +56.3 / +9.1 ps | not negative, hold at least +5 ps | +26.3 / +8.7 ps | R75, df1830d |
+| Tile setup at SS, 937.5 ps | +160.5 ps | not negative | +130.5 ps | R75, df1830d |
+| Top setup at SS / hold at FF, 833.3 ps | +74.9 / +8.9 ps | not negative, hold at least +5 ps | +53.8 / +11.9 ps (+54.1 / +4.5 ps before the ECO round) | R75, df1830d |
+| Top setup at SS, 937.5 ps | +179.1 ps | not negative | +158.0 ps | R75, df1830d |
+| Tile utilization, outline | 58.02%, 79.328 um square | 58% +/- 0.5 point | 57.75%, 79.328 um square (6,292.93 um2), unchanged | R75, df1830d |
+| Engine die | 429.408 x 211.68 um | unchanged | 429.408 x 211.68 um | R75, df1830d |
+| Mutants caught, tile | 28 of 30 / 19 of 20 | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | R75, df1830d |
+| Flat timing at 833.3 ps, setup at SS / hold at FF | +52.9 / +9.1 ps | not negative, hold at least +5 ps | +23.6 / +8.6 ps (-4.3 ps on `wgt_tdata[53]` before the ECO round) | R75, df1830d |
+| Flat clock insertion / skew | 423.8 / 34.7 ps | at most 595 / 100 ps | 448.0 / 49.0 ps | R75, df1830d |
+| SLVT share, tile / top | 0.8% / 8.2% | at most 32% | 2.6% / 3.5% | R75, df1830d |
+| Static IR drop, tile / top / across the levels (833.3 ps) | 0.24% / 1.20% / 1.27% | 1.0% / 2.0% / 3% | 0.25% / 1.02% / 1.19% | R75, df1830d |
+| Latency, gate level | 9 cycles, 16 of 16 | exactly 9 | 9 cycles, 16 of 16 tile and mode pairs | R75, df1830d |
+| Scan shift and capture | 17 chains | every chain | tile 2 chains (3,810 flops), top 17 chains (32,335 flops) | R75, df1830d |
+| Mutants caught, top | 28 of 30 / 20 of 20 | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | R75, df1830d |
 
-The flat hold miss and the top's +4.5 ps are the one failing figure of release 3.0 (section Status).
+Every figure of release 3.0 meets its target; what stays open is the release run (section Status).
 
 ### Release 2.2
 
@@ -74,25 +74,27 @@ The requirements estimated about 26,000 cells per tile and 10,000 of the top's o
 
 ## Status
 
-Release 3.0, done so far (R73, R74):
+Release 3.0, done so far (R73 to R75):
 
-* Revision 3 is ordinary RTL, model, constraints and extra benches, and the bench of revision 3 is locked. `eco/`, the ECO 2 flow and the `mac_engine-eco2` configurations left main; release 2.2 is rebuilt from ba421b9 in a clean clone.
+* Revision 3 is ordinary RTL, model, constraints and extra benches, and the bench of revision 3 is locked. The ECO 2 flow and the `mac_engine-eco2` configurations left the build; their files stand in `eco/release_2_2/` as they ran at a85fa3f, and ECO 1's in `eco/release_1_1/` as they ran at d760846. Release 2.2 is rebuilt from ba421b9 in a clean clone.
 * The starting figures of release 2.2 by group and unit at both grades, and its idle figure from an idle run of its own (`make idle-power`, 46.33 mW), in R73.
 * Clock gates (specification, section Scan and clock gating): an ICGx5 on each SRAM's clock, enabled by the access and closed in test mode, joined to the leaves' parent nets so that the SRAM pin is the balanced sink; one gate per 16-bit word of the tiles' operand registers; the addend's eight sign copies in one flop. The tile's clock tree uses buffers sized to their load under a BUFx12 root, with leaves of up to 30 sinks and its 30 ps skew bound. A power recovery stage sizes cells down after global routing and repairs setup and hold on the propagated clocks after it.
-* Both levels laid out and judged with `--record` (R74): the tile passes in both grades with its power goals, 11.28 and 10.04 mW against 11.35 and 10.10; the top passes in both grades with its power goals, 153.3 and 139.7 mW against 156.0 and 141.7, with the SRAM views down from 33.8 to 24.9 mW. The idle engine draws 11.57 mW, a quarter of release 2.2's.
+* Both levels laid out and judged with `--record` (R74, and R75 after the top's ECO round): the tile passes in both grades with its power goals, 11.28 and 10.04 mW against 11.35 and 10.10; the top passes in both grades with its power goals, 153.2 and 139.6 mW against 156.0 and 141.7, with the SRAM views down from 33.8 to 24.9 mW. The idle engine draws 11.57 mW, a quarter of release 2.2's. The project's checks pass on the layouts of R75 in this checkout.
 * Review of the change by a reviewer with no part in it (rows R3-1 to R3-5 of the design review), with P-1 to P-5 and the findings H-1 to H-3 of release 2.2: `make signoff` checks its tools and installs pytest first, the integration notes ask a metal-only change for a mask budget and a layer-limited route first, and the gate-level crossing check forces `PASS_DONE`'s first stage and refuses a netlist without it.
+* The ECO round judges the timing that sign-off judges (R75). It read the constraints before sign-off's parasitics, so the port budgets' reference pin was ranked without wires, and it read the flow's variant of function mode alone: on the top it read hold at FF as +9.37 ps where sign-off reads +4.53 ps, and repaired nothing. Now sign-off's timer, OpenROAD, judges each of sign-off's modes at SS and FF in a session of its own with the parasitics first (`flow/common/eco_judge.tcl`), the stage stops when a figure differs from sign-off's by more than 0.5 ps (`scripts/eco_agreement.py`), and the router repairs in one session with each mode and corner as a mode of its own. The judgement agreed within 0.28 ps at both levels; the top's round added 626 hold buffers, and sign-off then read hold at FF as +11.9 ps and the flat check +8.6 ps. The same judgement with the SDC read before the parasitics fails the check at both levels (`make tile-eco-order-fails`, `engine-eco-order-fails`, steps of `make signoff`).
 
 Open for release 3.0:
 
-* Hold at FF below the +5 ps bar: sign-off reads +4.5 ps on the top and the flat check -4.3 ps on `wgt_tdata[53]` into a weight FIFO entry (`make checks` fails on it), while the top's ECO round, with sign-off's parasitics and the project's constraints, reads +9.4 ps and repairs nothing. The difference between the three readings was not found; release 2.2 held +9.1 ps flat. Listed in `tb/pending`.
-* No `make signoff` from a clean checkout of a release commit has run, so release 3.0 has no verdict with the release bars, and the project's checks on its layouts listed under Targets are not recorded.
+* No `make signoff` from a clean checkout of a release commit has run, so release 3.0 has no verdict with the release bars; its figures under Targets come from runs in this checkout (R75). Listed in `tb/pending`.
 * The feeder's operand register and the load FIFO entries keep their enable muxes. Behind clock gates their flops landed 241 ps after the tiles' clock pins in the top's tree (R74), so the top's share of the operand measure is not made.
 * The tile's operand gates save clock power only when idle, and their enables from the `step_valid` port are the tile's worst paths on global routes (about +16 ps at 833.3 ps), which limits the sizing's margin to 0 ps. The single gate that they replaced was not tried with the final recovery settings.
 * The tile's setup slack at 833.3 ps fell from +56.3 to +26.3 ps, spent by the sizing. No measure of fewer flops beyond the addend's sign copies was made.
 * The power recovery runs in a session of its own on ideal clocks, because in a session with propagated clocks the router's repair sized nothing (R74, `tools/log_excerpts.rst`).
+* The router reads the project's constraints differently from sign-off even in sign-off's order (R75): on the top, hold at SS +23.52 against +25.63 ps and setup at FF +170.98 against +189.86 ps, because near-tied registers at the mean clock arrival differ by about 2 ps in their early arrival at SS and the two timers rank another one first, and because the router takes a reference pin's capture arrival early where sign-off takes it late. So the ECO round decides on OpenROAD's judgement and the router only repairs; the flow's own timing reports, the flat check and the other project checks that time in the router can differ from sign-off by that much on port paths.
+* The top's ECO round aims at the flow's 10 ps hold margin, not at the release's 5 ps: it added 626 hold buffers (30.2 um2) and cost 0.25 ps of setup; a round aimed at 5 ps was not tried.
 
 
-Closed for release 2.2 (the layouts of commit ba421b9, whose make targets and `eco/` files named below are found at that commit):
+Closed for release 2.2 (the layouts of commit ba421b9, whose make targets named below are found at that commit; the `eco/` files named below stand under `eco/release_2_2/` in main as they ran at a85fa3f):
 
 * Revision 3 (Interface specification, section Revisions): `FLAGS.PASS_DONE`, set by the result beat with `res_tlast` and cleared by write 1 with `apb_pstrb[0]` or by `rst_n`, crossing into `pclk` through two flops, and `ID` 0x4D43_0703. `rtl/`, `tb/` and `tests/cases` stay release 2.1's and locked; revision 3 is a set of patches in `eco/` (RTL, model, bench, crossing bench, the engine's extra bench, constraints) that make applies to a copy.
 * Failing first: the patched bench fails on release 2.1's RTL, on `ID` and on `PASS_DONE`, and passes on revision 3's (13 of 13 runs, with the directed run `test=pass_done`); at gate level the bench's register runs (`apb`, `pass_done`) pass on the ECO'd routed top with the routed tiles and fail on release 2.1's routed top, on `ID` and on `PASS_DONE` (`make eco2-bench-gates` and `eco2-bench-gates-fails`, on R72's build, from commit f91a8e6); CI runs the RTL pair, the patched model's tests, the crossing check of revision 3 with 1,500 clears of the new flag through the late first stage, and the ECO configuration's lock, design, bench, coverage and mutant checks.
@@ -158,7 +160,7 @@ The repository carries no tags: a release is named by the commit that was signed
 | 2.0 (revision 2, 937.5 and 833.3 ps) | da8acf5 | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` | SIGNOFF PASS, 30 checks passed, in `mac_engine` and in `mac_engine-1200` | R67, `make signoff` with the release bars from a clean checkout |
 | 2.1 (2.0 with spare cells) | bf9042d | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` | SIGNOFF PASS, 30 checks passed, in `mac_engine` and in `mac_engine-1200` | R70, `make signoff` with the release bars from a clean checkout |
 | 2.2 (revision 3, ECO 2 in metal alone) | ba421b9 | SIGNOFF PASS, 28 checks passed, in `mac_tile` and in `mac_tile-1200` (release 2.1's tile) | SIGNOFF PASS, 31 checks passed, in `mac_engine-eco2` and in `mac_engine-eco2-1200` | R72, `make signoff` with the release bars from a clean checkout |
-| 3.0 (revision 3, power recovery) | not yet signed off | SIGNOFF PASS, 27 checks passed, in `mac_tile` and `mac_tile-1200`, on 826259d's layout with `--record` | SIGNOFF PASS, 29 checks passed, in `mac_engine` and `mac_engine-1200`, the same way | R74, not a release run; flat hold open |
+| 3.0 (revision 3, power recovery) | not yet signed off | SIGNOFF PASS, 27 checks passed, in `mac_tile` and `mac_tile-1200`, on df1830d's layout with `--record` | SIGNOFF PASS, 29 checks passed, in `mac_engine` and `mac_engine-1200`, the same way, after the ECO round | R75 (R74 before the top's ECO round), not a release run |
 
 Each run is recorded in a later commit, which differs from the signed-off one only in `README.md`, `doc/` and `runs/` (and, for 2.1, a row of `tools/README.rst`; for 2.2, commit f91a8e6 also adds the gate-level bench steps to `make signoff`, run on R72's build). Release 2.2's run rebuilds release 2.1's tile and top from the same commit and checks their routed DEFs against 2.1's digests before the change. A release is rebuilt from its commit in a clean clone with `build/` pointing to an empty folder, by `make signoff`, as R42, R52 and R67 were, and as R65 and R66 rebuilt releases 1.1 and 1.0. Release 1.1 was ECO 1 on the routed top of release 1.0 and rebuilds both from d760846. Inside this project's own checkout an older commit fails the sign-off command's lock check, because the locked files now belong to release 2.1; in a clean clone the lock check has nothing to compare and passes as not applicable.
 
@@ -168,7 +170,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the crossing check of revision 3 and on release 1.0's encoding at 833.3 ps, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side (13 of 13 steps in 18.5 minutes on 826259d, from a fresh clone with an empty HOME). `make signoff` checks its tools, rebuilds both levels from a clean checkout to GDS at 833.3 ps, runs the sign-off command on each with its release bars in both grades' configurations with an ECO round where one is needed, proves the routed netlists equal to their RTL, runs the project's checks with their bad inputs, the bench, the crossing checks at RTL and gate level and the idle power, and gathers the hand-off views and spare lists of both levels under `build/handoff`. `make idle-power` measures the idle engine, and `make integration-figures` the figures of the integration notes. Release 2.2 is rebuilt from commit ba421b9 in a clean clone, with `build/` a link to an empty folder, by `make signoff`.
+It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the crossing check of revision 3 and on release 1.0's encoding at 833.3 ps, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side (13 of 13 steps in 18.5 minutes on 826259d, from a fresh clone with an empty HOME). `make signoff` checks its tools, rebuilds both levels from a clean checkout to GDS at 833.3 ps, runs the sign-off command on each with its release bars in both grades' configurations with an ECO round where one is needed, whose judgement must agree with sign-off's figures within 0.5 ps, proves the routed netlists equal to their RTL, runs the project's checks with their bad inputs, the bench, the crossing checks at RTL and gate level and the idle power, and gathers the hand-off views and spare lists of both levels under `build/handoff`. `make idle-power` measures the idle engine, and `make integration-figures` the figures of the integration notes. Release 2.2 is rebuilt from commit ba421b9 in a clean clone, with `build/` a link to an empty folder, by `make signoff`.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, `patch` and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
@@ -189,3 +191,4 @@ It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 pl
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, run records and the sign-off figures |
 | `tools/` | tool names, versions and invocations |
+| `eco/` | the scripts, patches, make includes and configurations of ECO 1 (run at commit d760846) and ECO 2 (run at commit a85fa3f, signed off at ba421b9) as they ran; no part of the build or of CI |
