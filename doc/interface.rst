@@ -312,7 +312,7 @@ At the last step of a pass every lane's accumulator and NaN flag are copied into
 Register file
 -------------
 
-Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` are ignored. Reads and writes take no wait state, except a write to ``FLAGS``, which holds ``apb_pready`` low until the clear handshake has returned to idle. With both clocks at their nominal periods this takes at most 10 ``pclk`` cycles.
+Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` are ignored. Reads and writes take no wait state, except a write to ``FLAGS``, which holds ``apb_pready`` low until the clear handshake has returned to idle. With both clocks at their nominal periods this takes at most 10 ``pclk`` cycles: a write that finds the handshake idle takes six wait states, at either grade's ``clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,7 @@ FLAGS
 
 ``PASS_DONE`` is set by the result beat that carries ``res_tlast``, with ``res_tvalid`` high. If that beat is driven from edge b (beat L-1 of a pass whose last step is at edge e, so b = e+16+L-1), the flag is set in the ``clk`` domain at edge b+1, as the other flags are set at the edge after their event, and reaches ``FLAGS`` through the same two-flop synchronizer. A set flag means that at least one pass has driven all its results since the flag was last cleared. It is cleared by writing 1 to bit 6 with ``apb_pstrb[0]`` high, and by ``rst_n``. ``presetn`` alone leaves it as it is, as it does the other flags. A pass cut by ``rst_n`` drives no ``res_tlast``, since ``res_tvalid`` is low from the reset on, and sets nothing. The flag exists because ``STATUS.BUSY`` stays high while passes follow one another, so without it the registers cannot show that a pass has ended.
 
-A flag clear is carried into the ``clk`` domain by a four-phase request and acknowledge. The ``clk`` side acts only on the request's rising edge, so a ``presetn`` that drops the request clears nothing. A write to ``FLAGS`` completes only after the whole handshake has returned to idle, so a second write that follows at once starts a handshake of its own and no clear is lost. Only bits in byte lanes enabled by ``apb_pstrb`` are cleared. A read that follows a completed clear shows the flags as cleared unless an event has set them again. A flag that is set in the same cycle as its clear arrives stays set. The ``clk`` side of the handshake is not reset by ``rst_n``, so a ``FLAGS`` write also completes while the ``clk`` domain is in reset.
+A flag clear is carried into the ``clk`` domain by a four-phase request and acknowledge. The request rises at the ``pclk`` edge that samples the write's setup phase and passes two ``clk`` flops, and the ``clk`` edge after them clears the flags and raises the acknowledge. The acknowledge passes two ``pclk`` flops, and the ``pclk`` edge after them drops the request. The fall returns the same way, and the ``pclk`` edge that finds the acknowledge's fall through its two flops raises ``apb_pready``, so the write completes at the next edge. While three ``clk`` periods are shorter than one ``pclk`` period, that gives the six wait states above. A ``presetn`` that cuts a handshake drops the request but can leave the acknowledge high; a write that then finds it high through its two flops waits for it to fall before it raises the request. The ``clk`` side acts only on the request's rising edge, so a ``presetn`` that drops the request clears nothing. A write to ``FLAGS`` completes only after the whole handshake has returned to idle, so a second write that follows at once starts a handshake of its own and no clear is lost. Only bits in byte lanes enabled by ``apb_pstrb`` are cleared. A read that follows a completed clear shows the flags as cleared unless an event has set them again. A flag that is set in the same cycle as its clear arrives stays set. The ``clk`` side of the handshake is not reset by ``rst_n``, so a ``FLAGS`` write also completes while the ``clk`` domain is in reset.
 
 Where requests meet
 -------------------

@@ -12,7 +12,7 @@ CI_LANES := \
     "SIGNOFF_CORES=4 engine-function" \
     "TOOL_THREADS=4 SIGNOFF_CORES=4 ci-tile ci-engine SIGNOFF_CORES=8 engine-function-1200" \
     "SIGNOFF_CORES=3 model-test tile-unit stuck-negation stuck-negation-fails xcheck xcheck-fails \
-        crossing-check crossing-check-fails tile-function"
+        crossing-check crossing-check-fails clear-bench clear-bench-fails tile-function"
 
 .PHONY: ci
 ci:
@@ -85,6 +85,39 @@ xcheck-fails:
 	mkdir -p $(XCHECK_BUILD)
 	$(call simulate,tests/xcheck/files.f,mac_engine_xcheck_tb,1,+no_reset) > $(XCHECK_BUILD)/no_reset.log 2>&1; \
 	status=$$?; tail -2 $(XCHECK_BUILD)/no_reset.log; test $$status -ne 0 && grep -q "0 passed, 1 failed" $(XCHECK_BUILD)/no_reset.log
+
+# FLAGS CLEAR HANDSHAKE
+# The top's clear bench in the simulator, on the RTL, and on a copy whose
+# handshake returns to idle without waiting for the acknowledge's fall, a
+# fault that the design's bench does not catch. The copy must fail on
+# apb_pready.
+CLEAR_BUILD := build/clear
+CLEAR_BENCH := tests/engine/mac_engine_clear_tb.sv
+
+# $(call clear_files,REGS_FILE,LIST)
+clear_files = sed -e 's,^rtl/mac_regs.sv$$,$(1),' -e '/^tb\//d' tb/files.f > $(2) && echo $(CLEAR_BENCH) >> $(2)
+
+.PHONY: clear-bench clear-bench-fails
+clear-bench:
+	mkdir -p $(CLEAR_BUILD)
+	$(call clear_files,rtl/mac_regs.sv,$(CLEAR_BUILD)/files.f)
+	for period in 0.9375 0.8333; do \
+		$(call simulate,$(CLEAR_BUILD)/files.f,mac_engine_clear_tb,1,+period_ns=$$period) \
+			> $(CLEAR_BUILD)/clear_$$period.log 2>&1; status=$$?; \
+		echo "$$period ns: $$(grep "^clear:" $(CLEAR_BUILD)/clear_$$period.log | cut -c8- | tr "\n" " ") $$(tail -1 $(CLEAR_BUILD)/clear_$$period.log)"; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(CLEAR_BUILD)/clear_$$period.log || exit 1; \
+	done
+
+clear-bench-fails:
+	rm -rf $(CLEAR_BUILD)/return_early
+	mkdir -p $(CLEAR_BUILD)/return_early
+	sed '/CLEAR_RETURN: begin/,/end/ s/if (!ack_sync) begin/if (!(!ack_sync)) begin/' rtl/mac_regs.sv \
+		> $(CLEAR_BUILD)/return_early/mac_regs.sv
+	test "$$(diff rtl/mac_regs.sv $(CLEAR_BUILD)/return_early/mac_regs.sv | grep -c '^>')" -eq 1 \
+		|| { echo "clear-bench-fails: the fault's line was not found once"; exit 1; }
+	$(call clear_files,$(CLEAR_BUILD)/return_early/mac_regs.sv,$(CLEAR_BUILD)/return_early/files.f)
+	$(call expect_failure,clear_return_early,acknowledge not yet fallen,\
+		$(call simulate,$(CLEAR_BUILD)/return_early/files.f,mac_engine_clear_tb,1,))
 
 # FUNCTION CHECKS OF THE SIGN-OFF COMMAND
 # The tile is tested where it stands, by the top's bench, and its mutants are

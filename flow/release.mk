@@ -13,7 +13,7 @@
 # them.
 SIGNOFF_STEPS := tile-final tile-closed tile-views engine-final engine-closed tile-eco-order-fails engine-eco-order-fails \
     engine-floorplan-limits \
-    tile-equivalence engine-equivalence checks checks-selftest model-test bench crossing-check crossing-check-fails \
+    tile-equivalence engine-equivalence checks checks-selftest model-test bench clear-bench clear-bench-fails crossing-check crossing-check-fails \
     crossing-check-gates crossing-check-gates-fails crossing-check-gates-pass-done-fails idle-power idle-power-fails \
     broadcast-report worst-paths tile-picture engine-picture engine-picture-mesh handoff engine-bump-trial
 

@@ -52,6 +52,16 @@ load_ff = 4.0
 top = "mac_engine_arith_tb"
 files = ["tests/engine/mac_engine_arith_tb.sv"]
 
+# A directed bench of the FLAGS clear handshake: apb_pready in every access
+# phase against a model of the handshake as the Interface specification gives
+# it, through writes that follow at once, writes during rst_n and presetn
+# cutting a handshake at every edge, at both grades' periods. The design's
+# bench does not check when a FLAGS write completes.
+[[extra_bench]]
+top = "mac_engine_clear_tb"
+files = ["tests/engine/mac_engine_clear_tb.sv"]
+plusargs = ["+period_ns=0.9375", "+period_ns=0.8333"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
