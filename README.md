@@ -139,6 +139,7 @@ Known limits, as in release 2.0 where not said otherwise:
 
 * One control mutant of the tile survives: the reset value of a lane's NaN flag inverted (`rtl/mac_lane.sv`, line 251). After a reset the lane's last mode is INT16, so the next FP16 pass restarts and loads the flag afresh, and INT16 results ignore it. By that reasoning no test can observe it, but the sign-off command's prover did not settle it.
 * The extra benches count in CI's mutant runs but not at a release, where the sign-off command counts the design's bench alone (28 of 30 at both levels).
+* The design's bench bounds a `FLAGS` write's wait states only from above (at most 40), so a handshake that returns to idle before the acknowledge has fallen passes it: the write then completes after 4 wait states instead of 6 and every clear still takes effect. The top's extra bench `tests/engine/mac_engine_clear_tb.sv` checks `apb_pready` in every access phase against a model of the handshake as the Interface specification gives it (section Register file, FLAGS), at both grades' periods, and fails on that fault (`make clear-bench-fails`) and, in a single run that is not a CI step, on four more one-line faults of the handshake (the waiting, request and idle branches' acknowledge tests inverted, and the return's ready value held low). Like the other extra benches it counts in CI's mutant runs, not at a release.
 * Of the 160 stuck inputs of the drain negation's prefix OR, 25 pass every bench: held at 0 on bits 56 to 79 and held at 1 on bit 79 (`make stuck-negation`, R68). By reasoning they change no result: a negative sum whose lowest set bit is 56 or higher saturates FP16 however it is negated, INT16 results bypass the negation, and the OR of bit 79 feeds nothing. No proof of that was run.
 * `FLAGS.ACC_SATURATED` in INT16 mode is not reached by a test of the top; FP16 saturation both ways is, by `tests/engine`.
 * Sign-off's power counts each SRAM twice, by its kit view and by the specification's estimate, so the power and the drops are pessimistic.
@@ -170,7 +171,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the crossing check of revision 3 and on release 1.0's encoding at 833.3 ps, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side (13 of 13 steps in 8.3 minutes on ac7aa9d, from a fresh clone with an empty HOME). `make signoff` checks its tools, rebuilds both levels from a clean checkout to GDS at 833.3 ps, runs the sign-off command on each with its release bars in both grades' configurations with an ECO round where one is needed, whose judgement must agree with sign-off's figures within 0.5 ps, proves the routed netlists equal to their RTL, runs the project's checks with their bad inputs, the bench, the crossing checks at RTL and gate level and the idle power, and gathers the hand-off views and spare lists of both levels under `build/handoff`. `make idle-power` measures the idle engine, and `make integration-figures` the figures of the integration notes. Release 2.2 is rebuilt from commit ba421b9 in a clean clone, with `build/` a link to an empty folder, by `make signoff`.
+It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the FLAGS clear bench of the top with its bad input (`make clear-bench`, `make clear-bench-fails`), the crossing check of revision 3 and on release 1.0's encoding at 833.3 ps, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side (13 of 13 steps in 8.3 minutes on ac7aa9d, from a fresh clone with an empty HOME). `make signoff` checks its tools, rebuilds both levels from a clean checkout to GDS at 833.3 ps, runs the sign-off command on each with its release bars in both grades' configurations with an ECO round where one is needed, whose judgement must agree with sign-off's figures within 0.5 ps, proves the routed netlists equal to their RTL, runs the project's checks with their bad inputs, the bench, the clear bench with its bad input, the crossing checks at RTL and gate level and the idle power, and gathers the hand-off views and spare lists of both levels under `build/handoff`. `make idle-power` measures the idle engine, and `make integration-figures` the figures of the integration notes. Release 2.2 is rebuilt from commit ba421b9 in a clean clone, with `build/` a link to an empty folder, by `make signoff`.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, `patch` and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
