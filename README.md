@@ -171,7 +171,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the FLAGS clear bench of the top with its bad input (`make clear-bench`, `make clear-bench-fails`), the crossing check of revision 3 and on release 1.0's encoding at 833.3 ps, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side (13 of 13 steps in 8.3 minutes on ac7aa9d, from a fresh clone with an empty HOME). `make signoff` checks its tools, rebuilds both levels from a clean checkout to GDS at 833.3 ps, runs the sign-off command on each with its release bars in both grades' configurations with an ECO round where one is needed, whose judgement must agree with sign-off's figures within 0.5 ps, proves the routed netlists equal to their RTL, runs the project's checks with their bad inputs, the bench, the clear bench with its bad input, the crossing checks at RTL and gate level and the idle power, and gathers the hand-off views and spare lists of both levels under `build/handoff`. `make idle-power` measures the idle engine, and `make integration-figures` the figures of the integration notes. Release 2.2 is rebuilt from commit ba421b9 in a clean clone, with `build/` a link to an empty folder, by `make signoff`.
+It runs the model tests, the tile's unit bench, the stuck-input check of the drain's negation and its bad input, the four-state reset check, the FLAGS clear bench of the top with its bad input (`make clear-bench`, `make clear-bench-fails`), the crossing check of revision 3 and on release 1.0's encoding at 833.3 ps, the sign-off command's lock, design, bench, coverage and mutant checks of both levels (with the extra benches), the bench of the 1.2 GHz grade with every run at 833.3 ps, and both levels' flows through placement at 833.3 ps and eight threads with equivalence, early sign-off by both grades' configurations and the floorplan check with its spare targets and bad inputs, in three lanes side by side (15 of 15 steps in 11.9 minutes on f376680, from a fresh clone with an empty HOME). `make signoff` checks its tools, rebuilds both levels from a clean checkout to GDS at 833.3 ps, runs the sign-off command on each with its release bars in both grades' configurations with an ECO round where one is needed, whose judgement must agree with sign-off's figures within 0.5 ps, proves the routed netlists equal to their RTL, runs the project's checks with their bad inputs, the bench, the clear bench with its bad input, the crossing checks at RTL and gate level and the idle power, and gathers the hand-off views and spare lists of both levels under `build/handoff`. `make idle-power` measures the idle engine, and `make integration-figures` the figures of the integration notes. Release 2.2 is rebuilt from commit ba421b9 in a clean clone, with `build/` a link to an empty folder, by `make signoff`.
 
 It needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Verilator, `patch` and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`, and only `tools/` names them.
 
